@@ -1,0 +1,209 @@
+Haboob-SRE design review
+========================
+
+The plan was checked before design work against the requirements alone, by working concrete cases
+through it. Every fault below was shown with a failing case and the plan was changed. Rows DR-01
+to DR-13 come from the first review of the plan. Rows DR-14 to DR-19 come from a second review of
+the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-01
+     - A peer that has no index in this engine's range has nothing to mark as last, so it stays
+       live without a head and the select never pops. When every peer is empty there is no
+       element to carry out_last.
+     - high
+     - Terminators are elements of their own with no data. Every peer ends each collective with
+       one, and they sort above every index.
+     - bench run test=terminators, protocol model check (empty stream)
+   * - DR-02
+     - Enables written while a collective runs take effect at once. A newly enabled peer is
+       granted credits whose elements are dropped, and a disabled peer's remaining elements are
+       dropped, so the collective never ends.
+     - high
+     - Writes go to a pending copy, and a commit applies it at the next collective boundary.
+     - bench run test=config
+   * - DR-03
+     - Disabling and enabling a peer again grants credits that the transport still holds, so it
+       can hold 128 credits for 64 slots. After a core reset alone the engine restarts at slot 0
+       while the transport goes on from its own sequence number.
+     - high
+     - The credit unit counts held and occupied slots per peer and grants only the difference to
+       the limit. The transport clears its credits and sequence numbers with a core reset.
+     - bench runs test=config and test=core_reset, protocol model check (limit change)
+   * - DR-04
+     - Refill reads the terminator's slot and then the next one before the terminator bit comes
+       back, so a key of the next collective enters the current list.
+     - medium
+     - Terminator slots are recorded at ingress and fetch stops after one until the boundary.
+     - bench run test=terminators, protocol model check (refill pipeline)
+   * - DR-05
+     - A lane that flushes subnormals gives 0x0000 where binary32 arithmetic gives 0x0001, for
+       example 0x0081 plus 0x8080, or a lone 0x0001.
+     - medium
+     - Lanes add in IEEE binary32 with subnormals kept and round to nearest even, as the reference
+       model does.
+     - bench run test=fp
+   * - DR-06
+     - An 8-entry egress FIFO matches the 8-cycle loop from reservation to release, and the
+       registered stall sees each freed entry one cycle late, so distinct keys pop 8 times in
+       9 cycles.
+     - medium
+     - Nine entries, one more than the loop, and one more for each stage added on the release
+       path.
+     - bench run test=distinct
+   * - DR-07
+     - A counter read spans four ring cycles while the snapshot can change between bytes, so a
+       counter can appear to go backwards.
+     - low
+     - The 32-bit value is latched when the address byte is decoded.
+     - bench run test=ring
+   * - DR-08
+     - With an asynchronous assertion in_ready is still high at an edge where the landing register
+       is already in reset, so a credit is spent on a lost element. A reset edge in the setup
+       window can leave cr_valid high with a partly cleared cr_count.
+     - medium
+     - Assertion and release are both synchronised, and the ports go idle one edge before the
+       logic enters reset and come back one edge after release.
+     - bench runs test=core_reset, test=ring_reset and test=both_resets, four-state simulation
+       after reset
+   * - DR-09
+     - A ring reset during back-to-back frames makes the node read a data byte as a command, and a
+       data byte of 0x00 reads as hop count zero and executes a write.
+     - medium
+     - Frames are exactly six bytes followed by an idle cycle. A node resynchronises on idle,
+       drops other bursts and waits for an idle cycle after reset.
+     - bench runs test=ring and test=ring_reset
+   * - DR-10
+     - Reading the 65% output budget as including the launch clock latency makes in_ready fail
+       once the tree is built.
+     - medium
+     - None needed in the budget, because port delays count from the mean clock arrival. Port
+       registers are ungated, drive their pins directly and sit at the mean latency. Moving them
+       to an early branch was not taken because it breaks the port skew rule.
+     - clock tree run: port paths at 1.0667 and 1.0256 ns with propagated clocks, each port
+       register's latency against the mean
+   * - DR-11
+     - At 975 MHz the FP32 loop, at 0 to 40 ps of slack, needs about 60 cells per adder stage over
+       32 stages, which uses the whole 4% ECO allowance before the select or the ports get any.
+     - medium
+     - The base is synthesized and repaired at 1.0256 ns and signed off at 1.0667 ns. SLVT is held
+       to 28%, and before RTL freeze fewer than 1,000 cells sit on endpoints failing at 1.0256 ns.
+     - trial layout timing at 1.0256 ns: failing endpoints and their cells by unit, and each ECO
+       round's touched instances against 4%
+   * - DR-12
+     - With the lanes in the east half of a 45 um middle band, local density there reaches 65 to
+       86% while the outer bands stay near 15%, and the read data of all banks enters the same
+       area.
+     - medium
+     - The lanes take the east half of the middle band and the east band, and every band is sized
+       at no more than 60% local density.
+     - placement run: density per region and global-route overflow
+   * - DR-13
+     - The cell estimate left out about 2,000 flops of storage, the taps and the SRAM hold
+       buffers, so the outline came to 56 to 57% instead of 54%.
+     - low
+     - Estimates corrected to 12,000 flops and 8,500 to 9,000 um2. Only control state has a reset,
+       and the outline is taken from the first synthesis with scan.
+     - first synthesis with scan: flop count and cell area, then tap cells and hold buffers after
+       the clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-14
+     - Credits were granted as events (at reset and at a commit that raises a limit or enables a
+       peer) and returned one per freed slot, held back after a lowered limit. A limit lowered at
+       one boundary and raised at the next while returns are still held back is granted at the
+       commit and again when the held returns are released, so held plus occupied passes 64.
+     - high
+     - One level rule grants the limit less held and occupied whenever that is positive, one peer
+       per cycle.
+     - bench run test=config, protocol model check
+   * - DR-15
+     - Elements were dropped when their peer was outside the running collective. Early elements
+       of the next collective, sent against credits the transport held, are then lost while the
+       transport counts them as delivered, and that collective never ends. A duplicate whose
+       original is still in a write queue passes a check on the present map.
+     - high
+     - Acceptance depends only on the window and a claimed map set at accept. Enable decides only
+       whether a peer is fetched.
+     - bench runs test=config and test=errors, protocol model check
+   * - DR-16
+     - With one terminator pointer per peer, a second short collective inside the same window
+       overwrites the first terminator's slot, fetch runs past it and the next collective's keys
+       join the current list.
+     - high
+     - A 64-bit terminator map per peer, and fetch stops after any slot whose bit is set.
+     - bench run test=terminators, protocol model check
+   * - DR-17
+     - The ports were idled from the first stage of a two-flop synchroniser, which can be
+       metastable, so a port valid can glitch at the reset edge.
+     - medium
+     - Three flops. The first drives only the second, the port hold is the second or third
+       stage and the logic reset is the third. The minimum length is two rising edges.
+     - bench runs test=core_reset, test=ring_reset and test=both_resets
+   * - DR-18
+     - Software could not tell whether a commit near a boundary was applied at that boundary or at
+       the next, so a newly enabled peer's stream could fall into the wrong collective unseen.
+     - medium
+     - COMMIT_COUNT counts applied commits, and the transport holds back the first collective of a
+       changed peer set until it advances.
+     - bench run test=config
+   * - DR-19
+     - After a reset of one domain alone the core's active configuration and the ring's pending
+       copy differ, and neither could be read, so a later commit could silently enable every peer.
+     - medium
+     - The active enables and limits are readable, and software writes the whole configuration
+       again and commits after either reset alone.
+     - bench runs test=config, test=core_reset and test=ring_reset
+
+Suspected items
+---------------
+
+These were raised without a failing case and stay listed until a test or run settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 44 24
+
+   * - item
+     - status
+     - test or run
+   * - A late duplicate of a freed slot at limit 64 is taken as the next lap's element.
+     - True by design and not detectable in the block. The interface forbids duplicates from
+       the transport.
+     - bench run test=errors (duplicates of claimed slots), protocol model check
+   * - A duplicate arriving while the original's value write is queued passes the present check.
+     - Fixed by the claimed map (DR-15).
+     - bench run test=errors
+   * - At a collective's start after reset every peer is at slot 0, so accesses burst on one bank
+       and the in-order ingress FIFO blocks.
+     - Open. Ingress slows but cannot lock up, because a queued write completes in any cycle
+       without a read of its bank.
+     - bench runs test=backpressure and test=workload (bank conflict counter)
+   * - M6 and M8 straps both run horizontally and join only through the stacks where M5 crosses
+       M8.
+     - Open.
+     - IR run: static drop per rail
+   * - Collectives shorter than about 280 pops fall below 0.75 pops per cycle because of the list
+       fill.
+     - Accepted, no fix. The derived limit is 192 pops for the fill alone and about 240 with the
+       boundary cycles. The requirement is measured on long collectives.
+     - bench run test=workload (start-up cost)

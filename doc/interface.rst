@@ -1,0 +1,476 @@
+Haboob-SRE interface
+====================
+
+The engine takes sixteen peer streams from the transport, returns credits to it as reorder slots
+free, and sends the union stream to egress, all on core_clk. A register ring on ring_clk carries
+the configuration and the counters. Every output comes straight from a flop with no logic between
+flop and pin, and every port register is ungated. The transport inputs land in flops with no
+logic before them.
+
+Ports
+-----
+
+Budgets are the outside share of the period, counted from the mean clock arrival at the block's
+registers. Figures in parentheses are at 1.0667 ns and 1.0256 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 12 50
+
+   * - name
+     - direction
+     - width
+     - clock
+     - budget
+   * - core_clk
+     - in
+     - 1
+     -
+     - 1.0667 ns, 1.0256 ns in the ECO revision, 10 ns in shift
+   * - ring_clk
+     - in
+     - 1
+     -
+     - 5.0 ns, 10 ns in shift
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - active low, synchronised in the core domain
+   * - ring_rst_n
+     - in
+     - 1
+     - asynchronous
+     - active low, synchronised in the ring domain
+   * - in_valid
+     - in
+     - 1
+     - core_clk
+     - input delay 65% (693 / 667 ps)
+   * - in_data
+     - in
+     - 288
+     - core_clk
+     - input delay 65%
+   * - in_peer
+     - in
+     - 4
+     - core_clk
+     - input delay 65%
+   * - in_slot
+     - in
+     - 6
+     - core_clk
+     - input delay 65%
+   * - in_last
+     - in
+     - 1
+     - core_clk
+     - input delay 65%
+   * - in_ready
+     - out
+     - 1
+     - core_clk
+     - output delay 65% (693 / 667 ps)
+   * - cr_valid
+     - out
+     - 1
+     - core_clk
+     - output delay 65%
+   * - cr_peer
+     - out
+     - 4
+     - core_clk
+     - output delay 65%
+   * - cr_count
+     - out
+     - 7
+     - core_clk
+     - output delay 65%
+   * - out_valid
+     - out
+     - 1
+     - core_clk
+     - output delay 40% (427 / 410 ps)
+   * - out_data
+     - out
+     - 288
+     - core_clk
+     - output delay 40%
+   * - out_last
+     - out
+     - 1
+     - core_clk
+     - output delay 40%
+   * - out_ready
+     - in
+     - 1
+     - core_clk
+     - input delay 40% (427 / 410 ps)
+   * - ring_in_valid
+     - in
+     - 1
+     - ring_clk
+     - input delay 50% (2,500 ps)
+   * - ring_in_data
+     - in
+     - 8
+     - ring_clk
+     - input delay 50%
+   * - ring_out_valid
+     - out
+     - 1
+     - ring_clk
+     - output delay 50% (2,500 ps)
+   * - ring_out_data
+     - out
+     - 8
+     - ring_clk
+     - output delay 50%
+   * - scan_en
+     - in
+     - 1
+     -
+     - 50% of the clock in both modes
+   * - scan_mode
+     - in
+     - 1
+     -
+     - 50% of the clock in both modes, held low in func and high in shift
+   * - scan_in
+     - in
+     - 17
+     - chain 16 ring_clk, others core_clk
+     - 50% of the clock in both modes
+   * - scan_out
+     - out
+     - 17
+     - chain 16 ring_clk, others core_clk
+     - 50% of the clock in both modes
+
+Minimum input delays are zero, and the hold uncertainty is 10 ps. The setup budgets inside the
+block are derived in the Haboob-SRE specification, section Port budgets.
+
+Elements and terminators
+------------------------
+
+An element is 288 bits. Bits 31:0 hold the index, and bits 32+16i+15 down to 32+16i hold BF16
+value i (i from 0 to 15). in_slot is the element's sequence number modulo 64 within its peer.
+Sequence numbers run on across collectives and restart at 0 only after a core reset.
+
+A terminator has in_last high. in_data is ignored, but the terminator takes a slot and a credit
+like an element. In each collective every active peer sends its elements in strictly increasing
+index order and then exactly one terminator, so an empty stream is a terminator alone.
+
+Transfers
+---------
+
+An ingress transfer completes at each rising edge of core_clk at which in_valid and in_ready are
+both high. in_ready does not depend on in_valid in the same cycle, and the transport may raise or
+drop in_valid in any cycle. in_peer values of PEERS and above are dropped and counted.
+
+A credit message is one cycle with cr_valid high. It has no ready, and messages may come in
+consecutive cycles. cr_count is 1 to 64 and cr_peer names the peer.
+
+Egress uses the same rule as ingress. Once out_valid is high, out_valid, out_data and out_last
+hold until a rising edge at which out_ready is high, except that a core reset drops out_valid
+(see Resets). Each run of equal indices gives one element, index in bits 31:0 and the sixteen sums
+rounded as given in the Reference model, section Combine. Runs leave in pop order, which is
+ascending index order for correct streams. After the last run of a collective one terminator is
+sent, out_last high with out_data zero. A collective with no active peer sends nothing, not even
+a terminator. Without bank conflicts or egress backpressure a run's element is presented with
+out_valid at most 8 cycles after the run's last pop (7 in this design).
+
+The order of pops and the end of each run follow the Reference model, section Select. A pop takes
+the smallest head by (terminator, index, peer), and it ends its run unless the smallest of the
+other live heads, taken before the popped peer's replacement, has the same index and is not a
+terminator. A popped peer whose next key is a real index not above the popped one counts a
+protocol error, and its element is still merged by the same rule.
+
+Credits
+-------
+
+Per peer p the core keeps held[p], the credits that the transport holds (0 to 64), and
+occupied[p], the slots accepted and not yet freed (0 to 64). The effective limit L is limit[p]
+when the peer is enabled in the active configuration and 0 otherwise.
+
+* Whenever L - held[p] - occupied[p] is above zero the peer has that difference pending.
+  One message per cycle goes to one peer with credits pending, chosen round robin, with cr_count
+  equal to its difference, and held[p] rises by cr_count at the same edge. The order among peers
+  with credits pending is not specified. No message is sent while the core's port hold is active.
+* An accept lowers held[p] by one and raises occupied[p] by one.
+* A free lowers occupied[p] by one. The pop record frees a popped slot, and a collective end
+  frees every live peer's terminator slot.
+
+A lowered limit therefore holds returns back until held plus occupied is below the new limit.
+After a core reset held and occupied are zero, so every enabled peer is granted its limit, one
+peer per cycle.
+
+An element for peer p below PEERS with slot s is accepted when ((s - free_ptr[p]) mod 64) is less
+than held[p] + occupied[p] and slot s is not claimed, where free_ptr[p] is the oldest slot not yet
+freed. Enable plays no part in acceptance. A disabled peer's accepted elements wait in its buffer
+until a collective in which it is active fetches them. Any other element is dropped and counted
+in CNT_DROPPED (peer of PEERS or above, slot outside the window, slot already claimed), and a drop
+leaves held unchanged. The values compared are those before the edge at which the element is
+checked.
+
+Register ring
+-------------
+
+The ring carries frames of exactly six consecutive valid bytes, and frames are separated by at
+least one idle cycle (ring_in_valid low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - byte
+     - contents
+   * - B0
+     - command, with bit 7 done, bit 6 write (1) or read (0) and bits 5:0 the hop count
+   * - B1
+     - register address
+   * - B2 to B5
+     - data, least significant byte first (B2 holds bits 7:0)
+
+Bytes leave on ring_out one ring_clk cycle after they arrive. A node counts bytes from the last
+idle cycle. For a frame with done low and hop count zero the node executes the access and sets
+done. A read replaces B2 to B5 by the register's value, latched when B1 is decoded. A write is
+executed at the idle cycle after B5, so a burst longer than six bytes writes nothing. For a frame
+with done low and a hop count above zero the node forwards it with the count less one, and frames
+with done high pass unchanged. A burst that is not six bytes long changes no register. It is
+still forwarded, possibly with its hop count, done bit or data bytes changed, and the next node
+drops it too. After its reset ends a node ignores ring_in and holds ring_out_valid low until it
+has seen an idle cycle. Unknown addresses read 0. Writes to them or to read-only registers are
+ignored, and the frame is still marked done.
+
+Registers
+---------
+
+Addresses are 8 bits and data 32 bits. Configuration registers hold the pending copy in the ring
+domain. Registers marked snapshot are ring-domain copies of core state, refreshed at least every
+16 ring cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 16 44
+
+   * - addr
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ID
+     - RO
+     - 0x48425331
+     - block identifier
+   * - 0x01
+     - PEER_ENABLE
+     - RW
+     - (1 << PEERS) - 1
+     - pending enables, bits from PEERS up read 0 and ignore writes
+   * - 0x02
+     - COMMIT
+     - WO, RO
+     - 0
+     - a write with any data commits the pending copy, bit 0 reads 1 while a commit is in
+       flight
+   * - 0x03
+     - COMMIT_COUNT
+     - RO
+     - 0
+     - commits applied by the core (snapshot)
+   * - 0x04
+     - ACTIVE_ENABLE
+     - RO
+     - 0 until the first snapshot
+     - active enables (snapshot)
+   * - 0x10 + p
+     - CREDIT_LIMIT[p]
+     - RW
+     - 64
+     - pending limit of peer p in bits 6:0, a written value above 64 is stored as 64
+   * - 0x20 + p
+     - ACTIVE_LIMIT[p]
+     - RO
+     - 0 until the first snapshot
+     - active limit of peer p (snapshot)
+   * - 0x30
+     - CNT_ELEMENTS
+     - RO
+     - 0
+     - elements accepted, terminators included
+   * - 0x31
+     - CNT_POPS
+     - RO
+     - 0
+     - pops, terminators excluded
+   * - 0x32
+     - CNT_RUNS
+     - RO
+     - 0
+     - run results written to egress
+   * - 0x33
+     - CNT_COLLECTIVES
+     - RO
+     - 0
+     - collective ends
+   * - 0x34
+     - CNT_HEAD_STALLS
+     - RO
+     - 0
+     - cycles without a pop because a live peer had no head
+   * - 0x35
+     - CNT_EGRESS_STALLS
+     - RO
+     - 0
+     - cycles without a pop because no egress credit was free while every head was present
+   * - 0x36
+     - CNT_BANK_CONFLICTS
+     - RO
+     - 0
+     - queued bank writes that waited for a read, one per bank and cycle
+   * - 0x37
+     - CNT_DROPPED
+     - RO
+     - 0
+     - elements and terminators dropped
+   * - 0x38
+     - CNT_PROTOCOL
+     - RO
+     - 0
+     - protocol errors (non-increasing index)
+
+Counters are 32 bits wide, wrap, live in the core domain and are cleared by a core reset. Their
+ring-domain copies and COMMIT_COUNT are refreshed by the snapshot.
+
+Commit
+------
+
+A COMMIT write sends the pending enables and limits to the core by handshake. The handshake
+carries its own held copy, so register writes during it change only the pending copy. A COMMIT
+written while one is in flight starts when the first handshake completes and carries the pending
+copy of that moment. Further COMMIT writes while one waits are merged into it.
+
+The core applies a received commit at the next collective boundary, or at once when it is idle.
+The core is idle when no active peer has fetched a key since the last boundary or reset and the
+list is empty. A commit that reaches the core while another waits replaces it. Each applied commit
+adds one to COMMIT_COUNT, so the count can advance once for several COMMIT writes, and software
+should write COMMIT only after the previous one has been applied. Grants for a newly enabled
+peer or a raised limit follow the credit rule from the edge at which the commit is applied. A
+commit that changes the enables must never be applied while the next collective's first keys are
+being fetched. The transport rule on COMMIT_COUNT ensures this, because no element of a collective
+with a changed peer set is sent before its commit has been applied.
+
+Resets
+------
+
+Let E1 be the first rising edge of a domain's clock that samples its reset pin low, and R1 the
+first that samples it high again. The pin must stay low for at least two rising edges of its own
+clock (R1 no earlier than E1 + 2), and that clock must run throughout. Nothing else is needed to
+clear the domain's pipelines and handshakes. The core ports are shown below, and the ring is alike
+with ring_clk and ring_out_valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - effect
+   * - E1 + 2
+     - in_ready, cr_valid and out_valid are low after this edge
+   * - E1 + 3
+     - the logic holds its reset state after this edge
+   * - R1 + 3
+     - first normal update of the logic, and port registers may rise after this edge
+   * - R1 + 4
+     - the first transfer can complete
+
+No port transfer completes from edge E1 + 3 to edge R1 + 3. An element on egress is lost when its
+out_valid is dropped by the reset. With scan_mode high the pins act on the logic and the port
+registers directly.
+
+A reset of one domain alone leaves the other domain running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - state
+     - core reset alone
+     - ring reset alone
+   * - active enables and limits
+     - all PEERS enabled, limit 64
+     - kept
+   * - counters, COMMIT_COUNT
+     - cleared
+     - kept, copied to the ring at the next snapshot
+   * - credits, reorder state, list, FIFOs
+     - cleared, elements in flight are lost
+     - kept, traffic goes on
+   * - pending enables and limits
+     - kept
+     - all PEERS enabled, limit 64
+   * - ring-domain copies
+     - kept until the next snapshot brings the reset values
+     - ACTIVE_ENABLE and ACTIVE_LIMIT read 0 and the counters are not defined until the first
+       snapshot, within 20 ring cycles of R1
+   * - frames on the ring
+     - pass as before
+     - cut, the node waits for an idle cycle
+   * - commit in flight
+     - applied after the reset unless the ring had seen it acknowledged, so possibly twice
+     - applied whole or not at all, as COMMIT_COUNT shows
+
+After a reset of either domain alone, software must write the whole configuration again and commit
+it before the next collective. ACTIVE_ENABLE and ACTIVE_LIMIT show what the core runs with.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - pop read and queued write on one bank
+     - The read wins. The write waits, is counted in CNT_BANK_CONFLICTS for each cycle that it
+       waits, and its slot becomes present only when it is done.
+   * - duplicate of a claimed slot
+     - Dropped and counted in CNT_DROPPED. This covers a duplicate whose original is still in the
+       write queue.
+   * - duplicate of a freed slot
+     - Cannot be told from the element of the next lap and is accepted if it lies in the window,
+       which corrupts the stream. The transport must never send a duplicate.
+   * - commit against a collective boundary
+     - A commit that reached the core before the cycle of the end record applies at that boundary.
+       A later one applies at once while the core is idle, before the next collective's first
+       fetch, and otherwise at the next boundary.
+   * - counter read against a snapshot update
+     - The 32-bit value is latched when B1 is decoded, so all four bytes come from one snapshot.
+   * - ring write against a commit handshake in flight
+     - The write changes only the pending copy. A second COMMIT waits for the first to complete.
+   * - ingress accept, free and credit message on one peer in one cycle
+     - All take effect at one edge, so held falls by one and rises by cr_count, occupied is
+       unchanged and free_ptr advances. The order is free. An element for the slot being freed is
+       still claimed at its check and is dropped.
+   * - refill fetch and ingress write to one key queue
+     - They use separate ports and both proceed. They never address one slot in the same cycle,
+       because a slot is fetched only after the edge at which its key was written.
+
+Transport rules
+---------------
+
+The transport must keep these rules, and the testbench's transport model checks them.
+
+* Send an element only against a credit held for its peer, so that the credits it holds plus the
+  peer's elements buffered in the engine never exceed 64.
+* Never send a duplicate slot.
+* Send every active peer's stream in strictly increasing index order with exactly one terminator
+  per collective.
+* Clear every credit and sequence number for this engine with a core reset, and restart each
+  peer at slot 0 after it.
+* Hold back the first collective that uses a changed peer set until COMMIT_COUNT has advanced
+  past the value read before the COMMIT.

@@ -1,0 +1,546 @@
+Haboob-SRE specification
+========================
+
+Haboob-SRE is a sparse-union reduction engine for one quarter of an 800 Gb/s collective-offload
+SmartNIC. In each collective up to sixteen peers send streams sorted by a 32-bit index. The engine
+merges them into one union stream in index order, and where several peers send the same index it
+sums their sixteen BF16 values in FP32, in pop order (lowest peer first), and rounds once to BF16.
+The block is flat on ASAP7 with about 50,000 cells and 24 SRAM macros. It is signed off at
+937.5 MHz at the SS corner (0.63 V, 100 C) and, after netlist freeze, at 975 MHz by timing ECO on
+the routed database. Both revisions are delivered, because the 975 MHz target covers the
+customer's small-message traffic and still awaits approval.
+
+The top module and level are ``haboob``. What is seen at its pins and registers is given in the
+Haboob-SRE interface, and the rules for the chip around it in the Haboob-SRE integration notes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - core_clk
+     - 1.0667 ns (937.5 MHz), 1.0256 ns (975 MHz) in the ECO revision
+     - datapath, SRAMs, core registers
+   * - ring_clk
+     - 5.0 ns (200 MHz), asynchronous to core_clk
+     - register ring node and its copies
+
+There are two timing modes. In ``func`` both clocks run at the periods above with scan_mode and
+scan_en low. In ``shift`` both clocks have a 10 ns period and scan_mode is held high by case
+analysis.
+
+Units
+-----
+
+An element lands in a register at the west pins and enters a 4-entry ingress FIFO. The head of
+the FIFO is checked against its peer's credit window and claimed map. An accepted key is written
+into the peer's key queue at the slot's address, and its values go to one of four shared value
+banks through that bank's write queue. The slot becomes present when the value write is done.
+Head staging fetches present slots in order, the select keeps every live peer's head sorted and
+pops the smallest, and the pop record drives the value read, the sixteen combine lanes and the
+egress packer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - unit
+     - module
+     - work
+     - estimate (cells)
+   * - ingress writer
+     - haboob_ingress
+     - landing register, 4-entry ingress FIFO, window and claimed checks, key write, one 2-entry
+       write queue per value bank
+     - 7,000
+   * - reorder state
+     - haboob_reorder
+     - per peer the claimed, present and terminator maps, fetch and free pointers, stopped flag
+     - 4,000
+   * - head staging
+     - haboob_head_staging (x16)
+     - three staged keys behind each head, key-queue refill
+     - 4,000
+   * - select
+     - haboob_select
+     - sorted list of live heads, pop, equal-key flags, stalls, collective end
+     - 5,000
+   * - value read
+     - haboob_value_read
+     - pop record, bank read (reads win over writes), 4:1 bank mux
+     - 1,500
+   * - combine
+     - haboob_combine_lane (x16)
+     - FP32 run accumulation and BF16 rounding of one value position
+     - 21,000
+   * - egress packer
+     - haboob_egress
+     - 9-entry output FIFO, egress credits, out_valid and out_ready
+     - 3,600
+   * - credit return
+     - haboob_credit
+     - held and occupied counts per peer, credit messages
+     - 1,500
+   * - register ring
+     - haboob_ring_node, haboob_regs
+     - frames on ring_clk, pending and active configuration, counters, commit and snapshot
+       handshakes
+     - 3,000
+   * - wrappers
+     - haboob_key_queue, haboob_value_ram, haboob_clock_gate, haboob_sync, haboob_reset_sync
+     - macros, clock gates, synchronisers
+     -
+
+The storage alone comes to about 12,000 flops. Only control state has a reset. Datapath registers
+have none, because each one is qualified by a valid bit that is reset.
+
+Pipeline
+--------
+
+A pop in cycle 0 flows through the stages below. Cycle numbers are used in the same sense
+throughout the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - The select pops list entry 0 and inserts the popped peer's next staged key.
+   * - 1
+     - The registered pop record frees the slot (reorder state and credits) and drives the value
+       bank's address (bank slot[1:0], address {peer, slot[5:2]}). Refill of the popped peer's
+       staging is decided from registered state and the key-queue read is issued.
+   * - 2
+     - The value macro's read data passes the 4:1 bank mux into each lane's value register. The
+       key queue's read data is written into staging.
+   * - 3
+     - First stage of the FP32 adder. The refilled key can be inserted by the select.
+   * - 4
+     - Second stage of the FP32 adder. The accumulator is written.
+   * - 5
+     - At a run's end the sum is rounded to BF16 into a register.
+   * - 6
+     - The result is written into the egress FIFO.
+   * - 7
+     - out_valid can be high.
+
+A run's sum therefore leaves 7 cycles after the run's last pop, against the 8 cycles that the
+requirement allows. A register added on the value path would use the spare cycle, and it would
+also lengthen the egress credit loop and need one more FIFO entry (see Egress). The accumulator loop has two cycles, so a pop that continues a run is followed by one
+cycle without a pop.
+
+The value macro's read data arrives 218 ps after the clock in its typical-only model, 240 ps with
+the 10% derate that such a model takes. About 700 ps of cycle 2 then remain for the bank mux and
+up to about 250 um of wire from the westmost bank to the eastmost lane. This figure rests on a
+typical-only model and is an estimate.
+
+Select
+------
+
+The select keeps a list of up to PEERS entries sorted by (terminator, index, peer), entry 0 the
+smallest, and beside each pair of neighbours a registered flag that says that both are real
+elements with equal indices. A pop takes entry 0, so it needs no comparison. The popped peer's
+next key comes from its staging through a 16:1 mux on a registered one-hot copy of entry 0's
+peer. It is compared with entries 1 to 15 at once, and the resulting thermometer code shifts the
+smaller entries down and inserts the key, so the replaced head is eligible in the next cycle. In
+a cycle without a pop one missing live head is inserted, lowest peer first.
+
+The select pops only when every live peer has an entry, no run wait is pending, and either the
+pop continues a run or an egress credit is free. All three conditions come from registers.
+Whether a pop continues its run is read from the equal flag of entries 0 and 1, because a peer's
+own next key cannot extend a run in a correct stream. The exact pop and run rule, including the
+case of a non-increasing index, is given in the Reference model, section Select.
+
+The critical path runs from the one-hot register through the staging mux, fifteen 37-bit
+comparators and the shift mux into the list, about 18 logic levels. Synthesis works at 1.0256 ns,
+where 993.6 ps remain after uncertainty and 946 ps after the 5% derate. Taking about 80 ps for the
+launching flop and the capture setup (an estimate), about 866 ps are left for 18 levels, which is
+48 ps a level. The key queues' read pins are kept off this loop because refill is decided in
+cycle 1 from the registered pop record.
+
+When entry 0 is a terminator and the pop condition holds, every live peer has finished. The select
+then frees every live peer's terminator slot, clears the list, sends an end record down the
+pipeline (it needs an egress credit, like a run end) and clears every stopped flag. A waiting
+commit is applied at this boundary, and the next collective starts with the active
+configuration. With no active peer nothing is popped.
+
+Head staging and reorder state
+------------------------------
+
+Each peer has a 64-slot reorder buffer made of its key queue and its share of the value banks.
+The reorder state holds, per peer, a claimed map (set at accept, cleared at free), a present map
+(set when the value write is done, or at accept for a terminator, cleared at free), a terminator
+map (set at the accept of a terminator, cleared at free), a fetch pointer, a free pointer and a
+stopped flag. Frees come in slot order, so the free pointer advances by one for each.
+
+Head staging fetches slot fetch_ptr when it is present, the peer is not stopped and active in the
+running collective, and the staged keys plus the reads in flight number fewer than three. After it
+fetches a slot whose terminator bit is set, the peer is stopped until the collective boundary.
+Because terminators are kept in a map rather than one pointer per peer, several short collectives
+can sit in one window, and no key of a later collective is staged early.
+
+The staging depth follows from the refill latency. A refill decided in cycle 1 for the pop in
+cycle 0 gives a key that can be inserted in cycle 3. If the same peer is to pop in cycles 0, 1
+and 2, three keys must already be staged, so three staged keys cover the three-cycle refill
+latency and one peer can pop in every cycle.
+
+Value banks and write queues
+----------------------------
+
+The values sit in four banks of 256 x 256 bits, each two fakeram_256x128 macros wide. Bank b
+holds values 0 to 7 in macro 2b and values 8 to 15 in macro 2b+1. Slot (p, s) lives in bank s[1:0]
+at address {p, s[5:2]}, so consecutive slots of a peer rotate over the banks. A bank serves one
+read or one write per cycle. The pop's read always wins, and a waiting write is counted as a bank
+conflict for each cycle that it waits. Terminators make no value write.
+
+At the sustained rate of about 0.8 elements per cycle in and 0.8 pops per cycle out, spread over
+four banks, each bank sees about 0.2 writes and 0.2 reads per cycle, so about 0.4 accesses. A
+queued write waits only in a cycle in which the pop reads its own bank, about one cycle in five,
+and two entries per bank cover one waiting write while the next one arrives. On a burst, such as
+the start of a collective after reset when every peer begins at slot 0, writes and reads crowd one
+bank. The in-order ingress FIFO then waits behind the full write queue and in_ready falls, which
+slows ingress but loses nothing. The burst cannot lock up, because a write completes in the first
+cycle in which its bank is not read, and reads stop whenever the select waits for a missing head.
+The bank conflict counter measures the cost in the workload and backpressure runs.
+
+Combine
+-------
+
+Each lane sums one BF16 position in IEEE binary32 with subnormals kept, and rounds once to BF16 at
+the run's end. The rules are those of the Reference model, section Combine, which the lanes
+follow exactly. The adder takes two cycles (cycles 3 and 4), and the one-cycle wait after a
+continuing pop gives the accumulator loop its two cycles.
+
+Egress
+------
+
+A pop that ends a run reserves one of nine egress credits, one per FIFO entry. The credit comes
+back when the entry leaves on out_valid and out_ready, through a registered release pulse. For a
+run popped in cycle 0 the entry leaves at the end of cycle 7 at the earliest, the release pulse is
+high in cycle 8, and the credit can be used by a pop in cycle 9. The loop from reservation to
+reuse is therefore nine cycles, and with nine credits distinct keys pop in every cycle while
+out_ready stays high. Every stage added between the pop and the release needs one more entry.
+
+Throughput
+----------
+
+A pop that continues a run costs one extra cycle. When a quarter of pops extend a run, a collective
+of N pops takes 1.25 N cycles, which bounds the sustained rate at 0.8 pops per cycle against the
+0.75 required.
+
+Each collective also costs a start-up of S cycles without a pop. Filling the list takes 16 of
+them, one insert per cycle, and the end cycle and the refill after the boundary add about four,
+so S is about 20. A collective of N pops reaches 0.75 pops per cycle when N / 0.8 + S is at most
+N / 0.75, that is when N is at least 12 S. The fill alone sets this limit at 192 pops, and with
+S = 20 it is 240 pops. Shorter collectives fall below 0.75. The sustained figure is measured on long collectives and the bench
+reports the start-up cost beside it.
+
+Configuration and credits
+-------------------------
+
+Peer enables and credit limits are written over the register ring into a pending copy in the ring
+domain. A COMMIT sends the pending copy to the core by handshake, and the core applies it at the
+next collective boundary, or at once when idle. Each applied commit adds one to COMMIT_COUNT, and
+the active enables and limits are copied back to the ring domain, so software can see when a
+change has taken effect and what the core runs with.
+
+The credit unit keeps, per peer, the credits that the transport holds and the slots accepted and
+not yet freed. One level rule grants the difference to the effective limit whenever it is
+positive, and acceptance depends only on the slot's window and the claimed map. Both rules, the
+commit rule and the register map are given in the Haboob-SRE interface, sections Credits,
+Commit and Registers.
+
+Clock crossings
+---------------
+
+Signals between the domains cross through four-phase request and acknowledge handshakes with
+two-flop synchronisers (haboob_sync) on the receiving side. The data is held stable while the
+request is high. The commit carries PEERS enables and PEERS 7-bit limits (128 bits at 16 peers)
+from the ring to the core. The snapshot carries the nine counters, COMMIT_COUNT and the active
+configuration (448 bits) from the core to the ring. A full four-phase exchange passes each
+synchroniser twice, about six ring cycles and six core cycles, so a snapshot lands about every
+7 ring cycles, well inside the 16 ring cycles that the ring's copies may lag. Because the handshakes are level based, either side can reset at
+any point and the exchange restarts cleanly.
+
+Resets
+------
+
+Each domain has a haboob_reset_sync of three plain flops. The first samples the inverted pin and
+drives only the second, which drives the third. The logic reset is the third stage and the
+port hold is the second or the third stage. Port registers alone use the port hold, so the port
+valids and in_ready fall one edge before the logic enters reset and rise one edge after it leaves.
+With scan_mode high both signals come straight from the pin, which bypasses the synchroniser.
+Every reset in the design is synchronous and active high, and no flop has an asynchronous set or
+reset. The minimum reset length, the pin-level timing and what survives a reset of one domain
+alone are given in the Haboob-SRE interface, section Resets.
+
+A third flop is needed because a two-flop synchroniser would have to take the port hold from its
+first stage, and a first stage that can go metastable must not drive logic.
+
+Scan
+----
+
+Scan is full scan over every flop except the reset synchronisers. There are 17 chains. Chains 0 to
+15 are clocked by core_clk and hold about 750 flops each, chain 16 holds the ring domain's flops on
+ring_clk, so no chain mixes clocks. scan_en drives the scan muxes and the test enable of every
+clock gate. The chains are stitched by location after the first global placement, and scan_out
+is tied low in the RTL until then.
+
+Floorplan
+---------
+
+The core is a rectangle of width to height 1.6:1, sized so that standard cells, taps and macros
+fill 54% of it. The macros take 14,981 um2 (sixteen key queues of 8.36 x 28.0 um and eight value
+macros of 16.72 x 84.0 um). The first estimate of the cells is 8,500 to 9,000 um2, which gives
+43,500 to 44,400 um2 and a core of about 265 x 166 um. All positions below are given for that core
+and are derived from the core size by the layout scripts, which find macros and pins by query.
+
+.. admonition:: First synthesis
+
+   The first synthesis with scan replaces the estimate. Its measured figures are entered here.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - estimate
+        - measured
+      * - flops
+        - 12,000
+        - (first synthesis)
+      * - cell area (um2)
+        - 8,500 to 9,000
+        - (first synthesis)
+      * - core (um) at 54% and 1.6:1
+        - 265 x 166
+        - (first synthesis)
+      * - tap cells and hold buffers after clock tree
+        - not estimated
+        - (first synthesis)
+
+Data flows from west to east. The bands are sized from the unit estimates at 0.175 um2 per cell
+and kept at no more than 60% local density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 10 10
+
+   * - region
+     - position (um)
+     - contents
+     - cells (um2)
+     - density
+   * - west band
+     - x 0 to 25, full height
+     - ingress pins, landing registers, ingress FIFO, credit return, bank write queues
+     - 1,490
+     - 36%
+   * - south row
+     - x 25 to 199, y 0 to 84
+     - eight value macros as four bank pairs, bank 0 westmost
+     - macros
+     -
+   * - north row
+     - x 25 to 219, y 138 to 166
+     - sixteen key queues as eight pairs, peer order from west, north pins in the gaps
+     - macros
+     -
+   * - middle band, west half
+     - x 25 to 135, y 84 to 138
+     - reorder state, head staging, select, value read
+     - 2,540
+     - 43%
+   * - lanes
+     - x 135 to 255, y 84 to 138, and x 199 to 255, y 0 to 84
+     - sixteen combine lanes in lane order
+     - 3,680
+     - 33%
+   * - egress strip
+     - x 255 to 265, full height
+     - egress FIFO and output registers
+     - 630
+     - 38%
+   * - ring corner
+     - x 219 to 255, y 138 to 166
+     - ring node and the ring side of the registers
+     - 530
+     - 52%
+
+The west band holds no macro, so the 35% of the cycle left at ingress is spent on wire only, and
+every landing flop stands within 20 um of its pin. The two value macros of a pair face their pin
+edges (MY and R0) across a 10 um channel, and the pairs stand back to back. About 530 signal pins
+face each channel, which has about 640 vertical tracks on M3, M5 and M7, so its overflow is
+watched in the global route. The key queues form pairs in the same way with a 4 um channel, and
+the pairs are 4 um apart. Channels and gaps carry wires only and are kept free of cells, because
+rows narrower than 14 um beside a macro get no tap cells.
+
+On the west edge, from north to south, the index bits in_data[31:0] come first, then in_peer,
+in_slot and the control pins (in_valid, in_last, in_ready, cr_valid, cr_peer, cr_count), then
+in_data[32] to in_data[287] in bit order. On the east edge out_valid, out_last and out_ready come
+first, then out_data[31:0] and the values out_data[32] to out_data[287] in lane order. The north
+pins sit in the gaps between key-queue pairs, core_clk in a central gap above the select, the
+reset and scan pins in the western gaps, and ring_clk and the ring pins in the eastern gaps beside
+the ring corner.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5
+vertical and M6 horizontal straps, and an M8 and M9 mesh whose M9 straps pass over the bump
+sites given in the Haboob-SRE integration notes, section Supply. M7 carries only the via stacks
+placed where M5 straps cross M8 straps. Over each macro, M5 straps join its M4 supply pins. The block is fed only at the bump sites on M9.
+
+Static IR drop must stay within 3% of the supply on each rail, 21 mV at the typical corner's
+0.7 V, with about 100 mA per rail. The macros are taken at 1.5 mW per key queue and 3 mW per value
+macro, 48 mW together. M6 and M8 straps both run horizontally and join only through the stacks
+where M5 crosses M8, so the path from the mesh to the M6 straps passes M5. Whether this costs
+measurable drop is settled by the IR analysis.
+
+Clock trees
+-----------
+
+The core clock enters at the north edge above the select. Its tree drives about 12,000 flops,
+40 macro clock pins (both clocks of every key queue and the clock of every value macro) and the
+clock gates, with a double-width, double-spacing rule on its trunk. Clock gates (haboob_clock_gate
+around ICGx2_ASAP7_75t_L) sit on the staging units, the list, the lanes, the write queues and the
+egress FIFO, never on port registers or reset synchronisers. Every port register is ungated, has
+no logic between it and its pin, and is balanced to the tree's mean latency. The ring clock has
+its own small tree in the ring corner.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, so a port register at the mean
+latency has the rest of the cycle for its own path. The table gives what is left inside the block
+after the outside delay and the setup uncertainty, and then after the 5% derate on the path. The
+uncertainty is 3% of the period with a floor of 32 ps on core_clk, so 32 ps is taken at both
+core periods, and 150 ps on ring_clk. Every port path is checked after the clock tree at both
+core periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 24 16
+
+   * - ports
+     - outside
+     - left at 1.0667 / 1.0256 ns
+     - after derate
+     - spent on
+   * - in_* inputs
+     - 65%
+     - 341 / 327 ps
+     - 325 / 311 ps
+     - pin buffer, wire, landing setup
+   * - in_ready, cr_*
+     - 65%
+     - 341 / 327 ps
+     - 325 / 311 ps
+     - clock to output, wire, pin buffer
+   * - out_valid, out_data, out_last
+     - 40%
+     - 608 / 583 ps
+     - 579 / 556 ps
+     - clock to output, wire, pin buffer
+   * - out_ready
+     - 40%
+     - 608 / 583 ps
+     - 579 / 556 ps
+     - FIFO read logic into the output registers
+   * - ring_in_*, ring_out_*
+     - 50% of 5 ns
+     - 2,350 ps
+     - 2,238 ps
+     - ring node logic
+
+At the transport inputs the landing flop's setup takes about 20 ps more (an estimate), which
+leaves about 300 ps at 937.5 MHz and 290 ps at 975 MHz for the pin buffer and the wire. Minimum
+input delays are zero, so each landing path must also cover the flop's hold time plus 10 ps.
+
+ECO margin
+----------
+
+At 975 MHz the internal budget falls from 1,034.7 ps to 993.6 ps after uncertainty, about 40 ps.
+The ECO may add, resize or move at most 4% of standard-cell instances over all rounds, about
+2,000, and a fix in one combine lane repeats in all sixteen. The frozen netlist must therefore
+already be close to 975 MHz:
+
+* synthesis and timing repair of the base work at 1.0256 ns, while the base is signed off with its
+  own 1.0667 ns constraints
+* SLVT is held to 28% of cells in the base against the cap of 32%, which leaves about 2,000 cells
+  for the ECO
+* before RTL freeze the cells on endpoints that fail at 1.0256 ns number fewer than 1,000
+
+Each ECO round reports its touched instances against the 4% limit and is proved equivalent to the
+frozen netlist.
+
+Size parameter
+--------------
+
+PEERS sets the number of key queues, staging units and list entries. It may be 12 to 16 and is
+planned at 16. The value banks, the lanes and the per-cycle throughput do not change with it.
+
+.. admonition:: PEERS after the first synthesis
+
+   The value of PEERS chosen after the first synthesis, and the reason for it, are entered here
+   (first synthesis).
+
+Verification and sign-off
+-------------------------
+
+The reference model, written in Python with binary32 arithmetic, gives the expected union for each
+collective and writes the test cases, whose format is given in the Reference model, section Case
+files. The self-checking testbench is written from this specification and the Haboob-SRE
+interface by an engineer other than the RTL's author. The slot, present-map and credit protocol
+between the transport, the ingress writer, head staging and the value read is checked in Murphi
+by ``make model`` outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bench run
+     - covers
+   * - test=workload
+     - 16 peers, long collectives, a quarter of pops extend a run. Prints
+       ``FIGURE pops_per_kcycle N`` (at least 750) and the start-up cost, and gives the activity
+       for power.
+   * - test=distinct
+     - all keys distinct with out_ready high, about 1,000 pops per 1,000 cycles after start-up and
+       no egress stall
+   * - test=backpressure
+     - random out_ready, slots out of order within the window, bank conflicts, the 8-cycle latency
+       when unstalled
+   * - test=terminators
+     - empty peers, all peers empty, one-element peers, back-to-back collectives with early
+       elements, a peer's last three keys popped in consecutive cycles, several short collectives
+       in one window
+   * - test=config
+     - enables and limits changed, commits swept over 50 cycles either side of a collective's last
+       pop, COMMIT_COUNT and the active configuration read back, the transport model's credit
+       bound
+   * - test=fp
+     - binary32 and BF16 corner cases
+   * - test=errors
+     - non-increasing indices, peers from PEERS up, slots outside the window, duplicate slots
+   * - test=ring
+     - frames to this node and beyond, malformed bursts, ring reset at each byte position,
+       counter reads under traffic
+   * - test=core_reset
+     - core reset alone in mid-traffic at minimum length, an access in the first allowed cycle
+   * - test=ring_reset
+     - ring reset alone in mid-traffic and mid-frame at minimum length
+   * - test=both_resets
+     - both resets at minimum length, together and overlapping, from random states and in each
+       cycle of a commit and a snapshot handshake
+   * - test=random
+     - random collectives, configurations and backpressure (seed 7)
+
+Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision and
+``signoff/haboob_eco.toml`` for the ECO revision. The ECO configuration includes the same locked
+limits, a [frozen] table against the base's routed database and its own period goal.
