@@ -472,5 +472,11 @@ The transport must keep these rules, and the testbench's transport model checks 
   per collective.
 * Clear every credit and sequence number for this engine with a core reset, and restart each
   peer at slot 0 after it.
-* Hold back the first collective that uses a changed peer set until COMMIT_COUNT has advanced
-  past the value read before the COMMIT.
+* Write a COMMIT that changes the peer set only once the collective before the one it is meant
+  for has started (its first union element has left egress, or later), and hold back every element
+  of the collective it is meant for until COMMIT_COUNT has advanced past the value read before the
+  COMMIT. A commit that reaches an idle core applies to the next collective to start, so a commit
+  written before the previous collective has started could land on that one instead. The protocol
+  model check found this case. A commit that changes only limits may be written at any time.
+* Send nothing for a disabled peer. Credits that it holds stay held, so a later enable grants
+  only the limit less the credits held and the slots occupied.
