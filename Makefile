@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/haboob.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include models/model.mk
+
+.PHONY: ci bench model-test floorplan-check early
+
+# reference model self-checks
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# specification's own sign-off checks on the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# floorplan and scan targets on the placed design
+floorplan-check: place
+	python3 scripts/check_floorplan.py --config flow/config.mk $(FLOW_RESULTS)/3_3_place_gp.def
+
+# constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
+
+ci: model-test bench place floorplan-check early

@@ -1,0 +1,53 @@
+export DESIGN_NAME = haboob
+export PLATFORM = asap7
+export FLOW_BUILD ?= build/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/haboob.v
+export FLOW_SDC = constraints/haboob_flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+# repair aims at the raised clock, which leaves room for the timing ECO
+export CORE_PERIOD_PS ?= 1025.6
+
+# corners and cells
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = LVT SLVT
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets this list after the design's settings are read, so it is overridden.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 0.54
+export CORE_ASPECT = 1.6
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+
+# routing layers, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/write_def.tcl
+
+# run
+export NUM_CORES = 8
+export OR_SEED = 7
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,71 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# x on the site grid, y on 2.16 um steps (rows and M4 tracks both)
+set site_width 0.054
+set step 2.16
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+  }
+  lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }
+}
+
+proc put_macro {inst x y orient dbu} {
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
+}
+
+# Each pair faces its pin edges (left edge at R0) across a channel: MY on the west, R0 on the east.
+proc put_pair {pair x y channel site_width dbu} {
+  lassign $pair west east
+  set width [expr {[[$west getMaster] getWidth] / double($dbu)}]
+  put_macro $west $x $y MY $dbu
+  set x [snap_up [expr {$x + $width + $channel}] $site_width]
+  put_macro $east $x $y R0 $dbu
+  return [expr {$x + $width}]
+}
+
+set west_band 25.0
+set value_channel 10.0
+set key_channel 8.0
+
+# south row: the value banks, two macros a bank, pairs back to back from the west band on
+set values [macros_of $block fakeram_256x128]
+if {[llength $values] != 8} { error "macros: expected 8 value macros, found [llength $values]" }
+set x [snap_up [expr {$core_x0 + $west_band}] $site_width]
+foreach {first second} $values {
+  set x [snap_up [put_pair [list $first $second] $x $core_y0 $value_channel $site_width $dbu] $site_width]
+}
+set value_east $x
+
+# north row: the key queues, eight mirrored pairs spread from the west band to the east edge, with
+# gaps between pairs for the north pins
+set keys [macros_of $block fakeregfile_64x64]
+if {[llength $keys] != 16} { error "macros: expected 16 key queues, found [llength $keys]" }
+set key_width [expr {[[[lindex $keys 0] getMaster] getWidth] / double($dbu)}]
+set key_height [expr {[[[lindex $keys 0] getMaster] getHeight] / double($dbu)}]
+set pair_width [expr {2 * $key_width + $key_channel}]
+set span [expr {$core_x1 - 5.0 - ($core_x0 + $west_band)}]
+set gap [expr {($span - 8 * $pair_width) / 7.0}]
+if {$gap < 3.0} { error "macros: the core is too narrow for the key queue row (gap [format %.2f $gap] um)" }
+set y [snap_down [expr {$core_y1 - $key_height}] $step]
+set pair 0
+foreach {first second} $keys {
+  set start [snap_up [expr {$core_x0 + $west_band + $pair * ($pair_width + $gap)}] $site_width]
+  put_pair [list $first $second] $start $y $key_channel $site_width $dbu
+  incr pair
+}
+
+puts [format "macros: value row %.2f to %.2f um, key row at y %.2f with %.2f um gaps" \
+  [expr {$core_x0 + $west_band}] $value_east $y $gap]
