@@ -1,0 +1,65 @@
+include tools/checks.mk
+
+CHECK_BUILD ?= build/checks
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RESULTS ?= build/flow/results/asap7/haboob/base
+CHECK_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
+CHECK_DIR = $(CHECK_BUILD)/$(CHECK_STAGE)
+CHECK_NETLIST = $(CHECK_DIR)/haboob.v
+CHECK_RTL ?= rtl/haboob_pkg.sv $(filter-out rtl/haboob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_MODELS = tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeregfile_64x64.v
+CHECK_CELLS = $(CHECK_BUILD)/cells.v
+
+# slow corner libraries for the layout report
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBS = $(foreach vt,LVT SLVT,\
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(CHECK_LIB_DIR)/fakeregfile_64x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib
+CHECK_PARTS ?= utilisation,slvt,clock,timing
+CHECK_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(CHECK_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECK_LEF_DIR)/fakeregfile_64x64.lef \
+  $(CHECK_LEF_DIR)/fakeram_256x128.lef
+
+.PHONY: checks check-netlist check-scan check-reset check-reset-netlist check-layout
+
+# The netlist is written afresh from the database on each run. The database is no prerequisite,
+# so that a check never starts the layout flow, and a missing one fails the check.
+check-netlist:
+	@test -f $(CHECK_DB) || { echo "FAIL netlist: no database $(CHECK_DB)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_LEFS="$(CHECK_LEFS)" CHECK_NETLIST=$(CHECK_NETLIST) $(CHECK_LAYOUT) scripts/write_netlist.tcl \
+	  > $(CHECK_DIR)/netlist.log 2>&1 || { tail -5 $(CHECK_DIR)/netlist.log; echo "FAIL netlist: $(CHECK_DB) not written"; exit 1; }
+
+$(CHECK_CELLS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# every chain traced in the netlist, then shifted from X in shift mode
+check-scan: check-netlist $(CHECK_CELLS)
+	python3 scripts/scan_chains.py --include $(CHECK_DIR)/scan_chains.svh $(CHECK_NETLIST)
+	scripts/run_check.sh $(CHECK_DIR)/scan.log $(call check-sim-cells,haboob_scan_tb,\
+	  tests/scan/haboob_scan_tb.sv $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_MODELS),$(CHECK_DIR))
+
+# control outputs known after a minimum reset, on the RTL and on a netlist
+check-reset:
+	scripts/run_check.sh $(CHECK_BUILD)/rtl/reset.log $(call check-sim,haboob_reset_x_tb,\
+	  tests/reset/haboob_reset_x_tb.sv $(CHECK_RTL) $(CHECK_MODELS))
+
+check-reset-netlist: check-netlist $(CHECK_CELLS)
+	scripts/run_check.sh $(CHECK_DIR)/reset.log $(call check-sim-cells,haboob_reset_x_tb,\
+	  tests/reset/haboob_reset_x_tb.sv $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_MODELS))
+
+# utilisation, threshold mix, clock trees and the failing cones at the raised clock
+check-layout:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DESIGN=$(CHECK_DB) CHECK_LIBS="$(CHECK_LIBS)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_PARTS=$(CHECK_PARTS) \
+	  CHECK_TABLE=$(CHECK_DIR)/port_latency.tsv FLOW_HOME=$(FLOW_HOME) \
+	  scripts/run_check.sh $(CHECK_DIR)/layout.log $(CHECK_LAYOUT) scripts/layout_report.tcl
+
+checks: check-scan check-reset check-reset-netlist check-layout
