@@ -6,6 +6,7 @@ module haboob_reset_x_tb;
   localparam real RING_PERIOD = 5.0;
   localparam real RING_PHASE = 1.3;
   localparam int RESET_EDGES = 2;
+  localparam int POWER_UP_RING_EDGES = 5;
   localparam int CORE_CYCLES = 600;
   localparam int RING_CYCLES = 120;
 
@@ -59,9 +60,10 @@ module haboob_reset_x_tb;
     .scan_out()
   );
 
-  // pin low for the minimum of two rising edges, then every output known from edge E1 + 2 on
+  // both pins low together, as at power-up: the core pin is held until the ring reset has acted
   initial begin
     repeat (RESET_EDGES) @(posedge core_clk);
+    repeat (POWER_UP_RING_EDGES) @(posedge ring_clk);
     #(CORE_PERIOD / 4) core_rst_n = 1'b1;
   end
 
