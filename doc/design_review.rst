@@ -4,7 +4,8 @@ Haboob-SRE design review
 The plan was checked before design work against the requirements alone, by working concrete cases
 through it. Every fault below was shown with a failing case and the plan was changed. Rows DR-01
 to DR-13 come from the first review of the plan. Rows DR-14 to DR-19 come from a second review of
-the changed plan.
+the changed plan. Row DR-20 was found by the four-state reset simulation of the synthesized
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,9 @@ the changed plan.
        dropped, so the collective never ends.
      - high
      - Writes go to a pending copy, and a commit applies it at the next collective boundary.
-     - bench run test=config
+     - bench run test=config, with the commit swept over 50 cycles either side of a collective's
+       last pop (a change of the peer set only where the collective before the one it is meant
+       for has started)
    * - DR-03
      - Disabling and enabling a peer again grants credits that the transport still holds, so it
        can hold 128 credits for 64 slots. After a core reset alone the engine restarts at slot 0
@@ -173,6 +176,26 @@ Second review
      - The active enables and limits are readable, and software writes the whole configuration
        again and commits after either reset alone.
      - bench runs test=config, test=core_reset and test=ring_reset
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-20
+     - Both resets released together after two edges each. The core synchronises an unknown
+       commit request from the ring and loads an unknown configuration.
+     - high
+     - Power-up sequencing: with both resets asserted together, core_rst_n stays low until five
+       ring_clk edges after ring_rst_n fell.
+     - four-state reset simulation of the netlist, bench run test=both_resets
 
 Suspected items
 ---------------

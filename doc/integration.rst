@@ -2,7 +2,7 @@ Haboob-SRE integration notes
 ============================
 
 Haboob-SRE is one of the four sparse-union reduction engines of the SmartNIC. It is a flat ASAP7
-block of about 265 x 166 um (an estimate until the first synthesis) with the transport ingress and
+block of 286.254 x 181.44 um (first placement, commit 36c3aff) with the transport ingress and
 credit return on its west edge, egress on its east edge, and the register ring, clocks, resets
 and scan on its north edge. Ports, registers and the behaviour seen at them are specified in the
 Haboob-SRE interface.
@@ -14,11 +14,17 @@ core_clk runs at 937.5 MHz in the base revision and at 975 MHz in the ECO revisi
 at 200 MHz, asynchronous to core_clk. Both are driven from the chip with no division at the
 block's boundary, and both must run while their reset is asserted.
 
-core_rst_n and ring_rst_n are asynchronous, active low and synchronised inside the block. Each
-must be held low for at least two rising edges of its own clock. The block's ports go idle two
-edges after the pin is sampled low and can transfer again four edges after it is sampled high, as
-the Haboob-SRE interface, section Resets, gives in detail. A reset of one domain alone leaves the
-other running, and after it software must write the whole configuration again and commit it.
+core_rst_n and ring_rst_n are asynchronous, active low and synchronised inside the block. A reset
+of one domain alone must hold its pin low for at least two rising edges of its own clock. The
+block's ports go idle two edges after the pin is sampled low and can transfer again four edges
+after it is sampled high, as the Haboob-SRE interface, section Resets, gives in detail. A reset of
+one domain alone leaves the other running, and after it software must write the whole
+configuration again and commit it.
+
+At power-up, and whenever the chip asserts both resets together, the reset controller must keep
+core_rst_n low until ring_clk has had at least five rising edges after ring_rst_n fell, and for at
+least two core_clk edges. Until the ring reset has acted, the ring's commit request is unknown,
+and a core released first can load an unknown configuration from it.
 
 Port timing
 -----------
@@ -63,9 +69,11 @@ Transport
 
 The transport logic must keep the rules of the Haboob-SRE interface, section Transport rules. At
 chip level this means that its per-engine credit counters and sequence numbers are cleared by the
-same reset as core_rst_n, that it never resends a slot, and that it learns COMMIT_COUNT over the
-register ring before it starts the first collective of a changed peer set. A commit reaches
-COMMIT_COUNT within about 20 ring cycles of being applied.
+same reset as core_rst_n, and that it never resends a slot. A COMMIT that changes the peer set is
+written only once the collective before the one it is meant for has started, and the transport
+learns COMMIT_COUNT over the register ring before it sends any element of the collective that the
+commit is meant for. A commit that changes only limits may be written at any time. A commit
+reaches COMMIT_COUNT within about 20 ring cycles of being applied.
 
 Supply
 ------
@@ -73,8 +81,8 @@ Supply
 VDD and VSS enter the block only on M9, at the chip's bump sites. The bump pitch is 50 um per
 rail in each direction, with the two rails offset by 25 um in both directions. Measured from the
 block's lower-left corner, VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at
-(50 + 50i, 50 + 50j) um, which gives 15 sites per rail on a 265 x 166 um block. The block's M9
-straps pass over these sites, and its IR analysis feeds each rail at them.
+(50 + 50i, 50 + 50j) um, which gives 24 VDD and 15 VSS sites on the 286.254 x 181.44 um block.
+The block's M9 straps pass over these sites, and its IR analysis feeds each rail at them.
 
 The block's static drop is at most 3% per rail from the bump down, with about 100 mA per rail at
 the typical corner. That share is the block's own. The drop in the package and the chip's grid

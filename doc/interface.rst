@@ -174,12 +174,13 @@ consecutive cycles. cr_count is 1 to 64 and cr_peer names the peer.
 
 Egress uses the same rule as ingress. Once out_valid is high, out_valid, out_data and out_last
 hold until a rising edge at which out_ready is high, except that a core reset drops out_valid
-(see Resets). Each run of equal indices gives one element, index in bits 31:0 and the sixteen sums
-rounded as given in the Reference model, section Combine. Runs leave in pop order, which is
-ascending index order for correct streams. After the last run of a collective one terminator is
-sent, out_last high with out_data zero. A collective with no active peer sends nothing, not even
-a terminator. Without bank conflicts or egress backpressure a run's element is presented with
-out_valid at most 8 cycles after the run's last pop (7 in this design).
+(see Resets). Each run gives one element, with the index of the run's last pop in bits 31:0 and
+the sixteen sums rounded as given in the Reference model, section Combine. Every pop of a run has
+the same index unless a protocol error let a smaller index join it. Runs leave in pop order, which
+is ascending index order for correct streams. After the last run of a collective one terminator
+is sent, out_last high with out_data zero. A collective with no active peer sends nothing, not
+even a terminator. Without bank conflicts or egress backpressure a run's element is presented
+with out_valid at most 8 cycles after the run's last pop (7 in this design).
 
 The order of pops and the end of each run follow the Reference model, section Select. A pop takes
 the smallest head by (terminator, index, peer), and it ends its run unless the smallest of the
@@ -290,7 +291,8 @@ domain. Registers marked snapshot are ring-domain copies of core state, refreshe
      - CREDIT_LIMIT[p]
      - RW
      - 64
-     - pending limit of peer p in bits 6:0, a written value above 64 is stored as 64
+     - pending limit of peer p in bits 6:0. A written value above 64, compared over all 32 data
+       bits, is stored as 64.
    * - 0x20 + p
      - ACTIVE_LIMIT[p]
      - RO
@@ -315,22 +317,25 @@ domain. Registers marked snapshot are ring-domain copies of core state, refreshe
      - CNT_COLLECTIVES
      - RO
      - 0
-     - collective ends
+     - collective end records (a collective with no active peer has none)
    * - 0x34
      - CNT_HEAD_STALLS
      - RO
      - 0
-     - cycles without a pop because a live peer had no head
+     - cycles in which the list is not empty and a live peer has no list entry
    * - 0x35
      - CNT_EGRESS_STALLS
      - RO
      - 0
-     - cycles without a pop because no egress credit was free while every head was present
+     - cycles in which every live peer has a list entry, no run wait is pending (the cycle after
+       a pop that continues its run), entry 0 would end a run or the collective, and no egress
+       credit is left
    * - 0x36
      - CNT_BANK_CONFLICTS
      - RO
      - 0
-     - queued bank writes that waited for a read, one per bank and cycle
+     - cycles in which a pop's value read takes a bank whose write queue holds a write, which
+       then waits. There is one read per cycle, so at most one is counted per cycle.
    * - 0x37
      - CNT_DROPPED
      - RO
@@ -342,8 +347,14 @@ domain. Registers marked snapshot are ring-domain copies of core state, refreshe
      - 0
      - protocol errors (non-increasing index)
 
-Counters are 32 bits wide, wrap, live in the core domain and are cleared by a core reset. Their
-ring-domain copies and COMMIT_COUNT are refreshed by the snapshot.
+Counters are 32 bits wide, wrap, live in the core domain and are cleared by a core reset. The pop,
+stall, bank conflict, drop and protocol events are registered before they are counted, so these
+counters change one core cycle after the event.
+
+After a ring reset the snapshot registers (the counters, COMMIT_COUNT, ACTIVE_ENABLE and
+ACTIVE_LIMIT) read 0 until the first snapshot copy, which lands within about six ring cycles of the
+first ring_clk edge that samples ring_rst_n high. A counter read can therefore appear to go back
+across a ring reset.
 
 Commit
 ------
@@ -353,15 +364,18 @@ carries its own held copy, so register writes during it change only the pending 
 written while one is in flight starts when the first handshake completes and carries the pending
 copy of that moment. Further COMMIT writes while one waits are merged into it.
 
-The core applies a received commit at the next collective boundary, or at once when it is idle.
-The core is idle when no active peer has fetched a key since the last boundary or reset and the
-list is empty. A commit that reaches the core while another waits replaces it. Each applied commit
-adds one to COMMIT_COUNT, so the count can advance once for several COMMIT writes, and software
-should write COMMIT only after the previous one has been applied. Grants for a newly enabled
-peer or a raised limit follow the credit rule from the edge at which the commit is applied. A
-commit that changes the enables must never be applied while the next collective's first keys are
-being fetched. The transport rule on COMMIT_COUNT ensures this, because no element of a collective
-with a changed peer set is sent before its commit has been applied.
+A commit that the core has received waits there until it is applied. It is applied at the first
+edge at which it is waiting and either the collective's end record frees the terminators (the
+boundary) or the core is idle. The core is idle when no peer has fetched a key since the last
+boundary or reset. A fetch in the same cycle counts as started, so a commit never applies at the
+edge of a collective's first fetch. A commit that reaches the core while another waits replaces
+it. Each applied commit adds one to COMMIT_COUNT, so the count can advance once for several
+COMMIT writes, and software should write COMMIT only after the previous one has been applied.
+Grants for a newly enabled peer or a raised limit follow the credit rule from the edge at which
+the commit is applied. A commit that changes the enables must never be applied while the next
+collective's first keys are being fetched. The transport rule on COMMIT_COUNT ensures this,
+because no element of a collective with a changed peer set is sent before its commit has been
+applied.
 
 Resets
 ------
@@ -369,8 +383,8 @@ Resets
 Let E1 be the first rising edge of a domain's clock that samples its reset pin low, and R1 the
 first that samples it high again. The pin must stay low for at least two rising edges of its own
 clock (R1 no earlier than E1 + 2), and that clock must run throughout. Nothing else is needed to
-clear the domain's pipelines and handshakes. The core ports are shown below, and the ring is alike
-with ring_clk and ring_out_valid.
+clear the domain's pipelines and handshakes when that domain is reset alone. The core ports are
+shown below, and the ring is alike with ring_clk and ring_out_valid.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +404,12 @@ with ring_clk and ring_out_valid.
 No port transfer completes from edge E1 + 3 to edge R1 + 3. An element on egress is lost when its
 out_valid is dropped by the reset. With scan_mode high the pins act on the logic and the port
 registers directly.
+
+When both resets are asserted together, power-up included, core_rst_n must stay low until ring_clk
+has had at least five rising edges after ring_rst_n fell, and for at least two core_clk edges.
+The ring domain's handshake flops are unknown until the ring reset has acted, and the core
+synchronises commit_req, so a core released earlier can take an unknown commit request and load
+an unknown configuration.
 
 A reset of one domain alone leaves the other domain running.
 
@@ -412,10 +432,9 @@ A reset of one domain alone leaves the other domain running.
    * - pending enables and limits
      - kept
      - all PEERS enabled, limit 64
-   * - ring-domain copies
-     - kept until the next snapshot brings the reset values
-     - ACTIVE_ENABLE and ACTIVE_LIMIT read 0 and the counters are not defined until the first
-       snapshot, within 20 ring cycles of R1
+   * - snapshot registers
+     - kept until the first snapshot after the reset brings the cleared values
+     - read 0 until the first snapshot copy (see Registers)
    * - frames on the ring
      - pass as before
      - cut, the node waits for an idle cycle
@@ -445,9 +464,10 @@ Where requests meet
      - Cannot be told from the element of the next lap and is accepted if it lies in the window,
        which corrupts the stream. The transport must never send a duplicate.
    * - commit against a collective boundary
-     - A commit that reached the core before the cycle of the end record applies at that boundary.
-       A later one applies at once while the core is idle, before the next collective's first
-       fetch, and otherwise at the next boundary.
+     - A commit that is waiting in the core during the cycle of the end record applies at that
+       boundary. A later one applies at once while the core is idle, and otherwise at the next
+       boundary. A commit whose first waiting cycle is that of the next collective's first fetch
+       is therefore held until that collective ends.
    * - counter read against a snapshot update
      - The 32-bit value is latched when B1 is decoded, so all four bytes come from one snapshot.
    * - ring write against a commit handshake in flight

@@ -100,7 +100,10 @@ These rules were needed to make the models pass and must stand in the specificat
    that may be a collective whose elements the transport has already sent. A change of the peer
    set is therefore committed only after the out_last of the previous collective has left egress,
    and the transport sends nothing of the next collective until COMMIT_COUNT has advanced. A
-   commit that only changes limits may be made at any time.
+   commit that only changes limits may be made at any time. The Haboob-SRE interface, section
+   Transport rules, allows the commit earlier, once the previous collective has started, because
+   the core is not idle from that collective's first fetch to its end. The model does not cover
+   that earlier point.
 2. The transport sends nothing for a disabled peer. Credits that it holds stay held, so a
    re-enable grants only the limit minus held minus occupied.
 3. The stopped flag is set when the read of a slot whose terminator-map bit is set is issued, not

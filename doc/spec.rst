@@ -46,57 +46,70 @@ egress packer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 45 15
+   :widths: 16 20 40 12 12
 
    * - unit
      - module
      - work
      - estimate (cells)
+     - measured (cells)
    * - ingress writer
      - haboob_ingress
      - landing register, 4-entry ingress FIFO, window and claimed checks, key write, one 2-entry
        write queue per value bank
      - 7,000
+     - 9,252
    * - reorder state
      - haboob_reorder
      - per peer the claimed, present and terminator maps, fetch and free pointers, stopped flag
      - 4,000
+     - 15,146
    * - head staging
      - haboob_head_staging (x16)
      - three staged keys behind each head, key-queue refill
      - 4,000
+     - 408 each, about 6,500
    * - select
      - haboob_select
      - sorted list of live heads, pop, equal-key flags, stalls, collective end
      - 5,000
+     - 6,499
    * - value read
      - haboob_value_read
      - pop record, bank read (reads win over writes), 4:1 bank mux
      - 1,500
+     - 1,509
    * - combine
      - haboob_combine_lane (x16)
      - FP32 run accumulation and BF16 rounding of one value position
      - 21,000
+     - 1,050 to 1,115 each, 16,800 to 17,840
    * - egress packer
      - haboob_egress
      - 9-entry output FIFO, egress credits, out_valid and out_ready
      - 3,600
+     - 5,202
    * - credit return
      - haboob_credit
      - held and occupied counts per peer, credit messages
      - 1,500
+     - 1,330
    * - register ring
      - haboob_ring_node, haboob_regs
      - frames on ring_clk, pending and active configuration, counters, commit and snapshot
        handshakes
      - 3,000
+     - 2,748 (ring node), 3,368 (registers)
    * - wrappers
      - haboob_key_queue, haboob_value_ram, haboob_clock_gate, haboob_sync, haboob_reset_sync
      - macros, clock gates, synchronisers
      -
+     -
 
-The storage alone comes to about 12,000 flops. Only control state has a reset. Datapath registers
-have none, because each one is qualified by a valid bit that is reset.
+The estimates are those of the plan. The measured figures come from unit syntheses, in which each
+module was synthesized alone. The whole block is given in the Floorplan section, and the
+comparison with the size estimate in the Size parameter section. Only control state has a reset. Datapath registers have none, because each one
+is qualified by a valid bit that is reset.
 
 Pipeline
 --------
@@ -145,11 +158,18 @@ Select
 
 The select keeps a list of up to PEERS entries sorted by (terminator, index, peer), entry 0 the
 smallest, and beside each pair of neighbours a registered flag that says that both are real
-elements with equal indices. A pop takes entry 0, so it needs no comparison. The popped peer's
-next key comes from its staging through a 16:1 mux on a registered one-hot copy of entry 0's
-peer. It is compared with entries 1 to 15 at once, and the resulting thermometer code shifts the
-smaller entries down and inserts the key, so the replaced head is eligible in the next cycle. In
-a cycle without a pop one missing live head is inserted, lowest peer first.
+elements with equal indices. A pop takes entry 0, so it needs no comparison. The key to be
+inserted comes from the source peer's staging through a 16:1 mux on a registered one-hot select.
+It is compared with all sixteen entries at once, and the resulting thermometer code shifts
+the smaller entries down and inserts the key, so the replaced head is eligible in the next cycle.
+Entry 0 takes part because a missing head can be inserted in front of it, and because on a pop
+the comparison with entry 0 is the protocol check of the popped peer's next key.
+
+In a cycle with a pop the source is entry 0's peer. In a cycle without a pop one missing live head
+is inserted, lowest peer first. The source for that insert is chosen from registers a cycle ahead,
+so a head that has just arrived in staging waits one extra cycle before it is inserted. A peer
+that pops with nothing staged leaves the list. The select keeps that peer's popped index, so that
+its next key is still checked for an index that does not increase when it is inserted later.
 
 The select pops only when every live peer has an entry, no run wait is pending, and either the
 pop continues a run or an egress credit is free. All three conditions come from registers.
@@ -157,7 +177,7 @@ Whether a pop continues its run is read from the equal flag of entries 0 and 1, 
 own next key cannot extend a run in a correct stream. The exact pop and run rule, including the
 case of a non-increasing index, is given in the Reference model, section Select.
 
-The critical path runs from the one-hot register through the staging mux, fifteen 37-bit
+The critical path runs from the one-hot register through the staging mux, sixteen 37-bit
 comparators and the shift mux into the list, about 18 logic levels. Synthesis works at 1.0256 ns,
 where 993.6 ps remain after uncertainty and 946 ps after the 5% derate. Taking about 80 ps for the
 launching flop and the capture setup (an estimate), about 866 ps are left for 18 levels, which is
@@ -169,6 +189,25 @@ then frees every live peer's terminator slot, clears the list, sends an end reco
 pipeline (it needs an egress credit, like a run end) and clears every stopped flag. A waiting
 commit is applied at this boundary, and the next collective starts with the active
 configuration. With no active peer nothing is popped.
+
+Ingress writer
+--------------
+
+The landing register at the west pins takes whatever is on them at every edge, and the landed
+element enters the 4-entry ingress FIFO only if in_ready was high at that edge. in_ready is a flop
+that is set when the port hold is off and the FIFO count, plus one for an element being pushed,
+plus one while in_ready is already high, is below four. All three terms come from registers, so
+in_ready never waits on in_valid or on the head check, and with no pop assumed the FIFO keeps room
+for the landed element and for the one that can complete at the next edge.
+
+In each cycle the FIFO head is checked against its peer's window and claimed map and is either
+accepted or dropped. An element that is not a terminator also needs room in its bank's write
+queue, counted as the queue stands at the start of the cycle, and the head waits while it is
+full. The key-queue write is registered, so the key is written at the edge after the accept. A
+terminator makes no value write, and its present bit is set at that same later edge, so that a
+fetch never reads its slot before the key is in the queue. Other keys become present when their
+value write is done, at the edge after the accept at the earliest, so their keys are always in
+the queue by then.
 
 Head staging and reorder state
 ------------------------------
@@ -265,8 +304,12 @@ request is high. The commit carries PEERS enables and PEERS 7-bit limits (128 bi
 from the ring to the core. The snapshot carries the nine counters, COMMIT_COUNT and the active
 configuration (448 bits) from the core to the ring. A full four-phase exchange passes each
 synchroniser twice, about six ring cycles and six core cycles, so a snapshot lands about every
-7 ring cycles, well inside the 16 ring cycles that the ring's copies may lag. Because the handshakes are level based, either side can reset at
-any point and the exchange restarts cleanly.
+7 ring cycles, well inside the 16 ring cycles that the ring's copies may lag. Because the
+handshakes are level based, either side can reset at any point and the exchange restarts cleanly.
+
+After a core reset the core holds off its first snapshot capture for 16 core cycles. The ring's
+synchroniser can still show the old request for two ring cycles after the core has dropped it, and
+a capture in that time would change snap_data while the ring may be copying it.
 
 Resets
 ------
@@ -277,52 +320,84 @@ port hold is the second or the third stage. Port registers alone use the port ho
 valids and in_ready fall one edge before the logic enters reset and rise one edge after it leaves.
 With scan_mode high both signals come straight from the pin, which bypasses the synchroniser.
 Every reset in the design is synchronous and active high, and no flop has an asynchronous set or
-reset. The minimum reset length, the pin-level timing and what survives a reset of one domain
-alone are given in the Haboob-SRE interface, section Resets.
+reset. The minimum reset length, the order of the two resets at power-up, the pin-level timing
+and what survives a reset of one domain alone are given in the Haboob-SRE interface, section
+Resets.
 
 A third flop is needed because a two-flop synchroniser would have to take the port hold from its
 first stage, and a first stage that can go metastable must not drive logic.
+
+Synthesis times the reset pins as ordinary inputs of their own clocks. With the pins left
+asynchronous it built the scan_mode bypass as a hazard-free multiplexer, whose extra term passed
+the raw pin on to the logic even with scan_mode at 0.
 
 Scan
 ----
 
 Scan is full scan over every flop except the reset synchronisers. There are 17 chains. Chains 0 to
-15 are clocked by core_clk and hold about 750 flops each, chain 16 holds the ring domain's flops on
-ring_clk, so no chain mixes clocks. scan_en drives the scan muxes and the test enable of every
-clock gate. The chains are stitched by location after the first global placement, and scan_out
-is tied low in the RTL until then.
+15 are clocked by core_clk and hold about 1,020 flops each, and chain 16 holds the ring domain's
+767 flops on ring_clk, so no chain mixes clocks (first synthesis, commit f4a79aa). scan_en drives
+the scan muxes and the test enable of every clock gate. While scan_en is high the enables of the
+key-queue and value-bank macros are held off, so the macros are neither read nor written and a
+scan shift leaves their contents alone. The chains are stitched by location after the first
+global placement, and scan_out is tied low in the RTL until then.
 
 Floorplan
 ---------
 
 The core is a rectangle of width to height 1.6:1, sized so that standard cells, taps and macros
 fill 54% of it. The macros take 14,981 um2 (sixteen key queues of 8.36 x 28.0 um and eight value
-macros of 16.72 x 84.0 um). The first estimate of the cells is 8,500 to 9,000 um2, which gives
-43,500 to 44,400 um2 and a core of about 265 x 166 um. All positions below are given for that core
-and are derived from the core size by the layout scripts, which find macros and pins by query.
+macros of 16.72 x 84.0 um). The first estimate of the cells was 8,500 to 9,000 um2, which gave
+43,500 to 44,400 um2 and a core of about 265 x 166 um. The positions below were worked out for that
+core. The layout scripts derive them from the measured core size and find macros and pins by
+query.
 
 .. admonition:: First synthesis
 
-   The first synthesis with scan replaces the estimate. Its measured figures are entered here.
+   The first synthesis with scan replaces the estimate. The layout sizes the core from the
+   synthesized netlist with every flop counted as its scan twin. None of these figures rests on
+   the SRAM timing models, and the macro area is that of their outlines.
 
    .. list-table::
       :header-rows: 1
+      :widths: 28 18 28 26
 
       * - figure
         - estimate
         - measured
-      * - flops
+        - run
+      * - cells
+        - about 50,000
+        - 69,462, of which 24 macros
+        - first synthesis, commit f4a79aa
+      * - registers
         - 12,000
-        - (first synthesis)
-      * - cell area (um2)
+        - 17,103
+        - first synthesis, commit f4a79aa
+      * - area before scan (um2)
+        - not estimated
+        - 24,950, of which 9,969 standard cells
+        - first synthesis, commit f4a79aa
+      * - standard cells with scan flops (um2)
         - 8,500 to 9,000
-        - (first synthesis)
-      * - core (um) at 54% and 1.6:1
+        - 11,520
+        - first placement, commit 36c3aff
+      * - core (um)
         - 265 x 166
-        - (first synthesis)
+        - 281.934 x 177.12 (aspect 1.592)
+        - first placement, commit 36c3aff
+      * - die (um)
+        - not estimated
+        - 286.254 x 181.44
+        - first placement, commit 36c3aff
+      * - utilisation
+        - 54%
+        - 0.548 at global placement
+        - first placement, commit 36c3aff
       * - tap cells and hold buffers after clock tree
         - not estimated
-        - (first synthesis)
+        - not yet measured
+        - clock tree run
 
 Data flows from west to east. The bands are sized from the unit estimates at 0.175 um2 per cell
 and kept at no more than 60% local density.
@@ -405,7 +480,7 @@ measurable drop is settled by the IR analysis.
 Clock trees
 -----------
 
-The core clock enters at the north edge above the select. Its tree drives about 12,000 flops,
+The core clock enters at the north edge above the select. Its tree drives about 16,300 flops,
 40 macro clock pins (both clocks of every key queue and the clock of every value macro) and the
 clock gates, with a double-width, double-spacing rule on its trunk. Clock gates (haboob_clock_gate
 around ICGx2_ASAP7_75t_L) sit on the staging units, the list, the lanes, the write queues and the
@@ -487,8 +562,12 @@ planned at 16. The value banks, the lanes and the per-cycle throughput do not ch
 
 .. admonition:: PEERS after the first synthesis
 
-   The value of PEERS chosen after the first synthesis, and the reason for it, are entered here
-   (first synthesis).
+   PEERS stays 16. The exit criteria measure the sustained workload with 16 peers, and the
+   requirements name 24 SRAMs, which 16 key queues and 8 value macros give. A trial synthesis with
+   PEERS = 12 gave 60,644 cells (15,211 registers) against 69,462 cells (17,103 registers) at 16
+   (first synthesis, commit f4a79aa). At 16 the block exceeds the size estimate of about 50,000
+   cells by 39%, mostly in the reorder maps, the egress FIFO storage and the snapshot copies. This
+   stands as an open item.
 
 Verification and sign-off
 -------------------------
@@ -498,7 +577,8 @@ collective and writes the test cases, whose format is given in the Reference mod
 files. The self-checking testbench is written from this specification and the Haboob-SRE
 interface by an engineer other than the RTL's author. The slot, present-map and credit protocol
 between the transport, the ingress writer, head staging and the value read is checked in Murphi
-by ``make model`` outside CI.
+by ``make model`` outside CI. Every bench run starts with the power-up sequence of the Haboob-SRE
+interface, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +602,9 @@ by ``make model`` outside CI.
        in one window
    * - test=config
      - enables and limits changed, commits swept over 50 cycles either side of a collective's last
-       pop, COMMIT_COUNT and the active configuration read back, the transport model's credit
-       bound
+       pop (for a change of the peer set only at points where the collective before the one it is
+       meant for has started), COMMIT_COUNT and the active configuration read back, the transport
+       model's credit bound
    * - test=fp
      - binary32 and BF16 corner cases
    * - test=errors
@@ -536,7 +617,7 @@ by ``make model`` outside CI.
    * - test=ring_reset
      - ring reset alone in mid-traffic and mid-frame at minimum length
    * - test=both_resets
-     - both resets at minimum length, together and overlapping, from random states and in each
+     - both resets together at the power-up minimum and overlapping, from random states and in each
        cycle of a commit and a snapshot handshake
    * - test=random
      - random collectives, configurations and backpressure (seed 7)
