@@ -21,18 +21,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.06667, "target_ns": 1.06667},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "haboob_tb",
-    "files": ["tb/haboob_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/*.hex"],
+    "files": [
+      "tb/haboob_bench_pkg.sv",
+      "tb/haboob_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,9 +73,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/haboob_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/haboob_func.sdc"]},
-  "goal": {"figure": "bench_pops_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/haboob_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pops_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
