@@ -274,7 +274,8 @@ def fp():
         vectors.append(tuple(float_to_bf16(rng.gauss(0.0, 1.0) * 10 ** rng.uniform(-30, 30))
                              for _ in range(length)))
 
-    # vectors of one length share a run, one vector per lane
+    # vectors of one length share a run, one vector per lane, rotated so that each vector
+    # passes through every lane
     index = 16
     streams = {p: [] for p in ALL_PEERS}
     for length in sorted({len(v) for v in vectors}):
@@ -282,9 +283,11 @@ def fp():
         for start in range(0, len(group), LANES):
             lanes = group[start:start + LANES]
             lanes += [lanes[k % len(lanes)] for k in range(LANES - len(lanes))]
-            for peer in range(length):
-                streams[peer].append(Element(index, tuple(v[peer] for v in lanes)))
-            index += 16
+            for turn in range(LANES):
+                turned = lanes[turn:] + lanes[:turn]
+                for peer in range(length):
+                    streams[peer].append(Element(index, tuple(v[peer] for v in turned)))
+                index += 16
     for stream in streams.values():
         stream.append(TERMINATOR)
     case.add(streams)

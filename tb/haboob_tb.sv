@@ -663,6 +663,21 @@ module haboob_tb;
     ring_wait(id, ok);
     reg_expect(REG_PEER_ENABLE, 32'h0000_A5C3 & 32'(ALL_PEERS), "PEER_ENABLE after malformed bursts");
 
+    // every bit of every active limit and enable read back at both values
+    begin
+      logic [PEERS*LIMIT_W-1:0] pattern_a;
+      logic [PEERS*LIMIT_W-1:0] pattern_b;
+      logic [PEERS-1:0] saved_mask = bench.applied_mask;
+      logic [PEERS*LIMIT_W-1:0] saved_limits = bench.applied_limits;
+      for (int p = 0; p < PEERS; p++) begin
+        pattern_a[LIMIT_W*p +: LIMIT_W] = (p % 2 == 0) ? 7'd42 : 7'd21;
+        pattern_b[LIMIT_W*p +: LIMIT_W] = (p % 2 == 0) ? 7'd21 : 7'd42;
+      end
+      apply_config(PEERS'(16'h5A5A), pattern_a, 1'b1, 1'b1);
+      apply_config(PEERS'(16'hA5A5), pattern_b, 1'b1, 1'b1);
+      apply_config(saved_mask, saved_limits, 1'b1, 1'b1);
+    end
+
     // restore the pending copy
     write_config(bench.applied_mask, bench.applied_limits, 1'b1);
   endtask
