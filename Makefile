@@ -4,6 +4,8 @@ SIGNOFF_CONFIG := signoff/haboob.toml
 include tools/tools.mk
 include flow/flow.mk
 include models/model.mk
+include tools/equiv.mk
+include scripts/checks.mk
 
 .PHONY: ci bench model-test floorplan-check early
 
@@ -11,9 +13,9 @@ include models/model.mk
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# specification's own sign-off checks on the sources
+# the sign-off command's checks on the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # floorplan and scan targets on the placed design
 floorplan-check: place
@@ -23,4 +25,4 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test bench place floorplan-check early
+ci: model-test bench place floorplan-check equiv early
