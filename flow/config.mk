@@ -22,6 +22,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export GDS_ALLOW_EMPTY = fake.*
 
+# wire estimates
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+
 # The platform sets this list after the design's settings are read, so it is overridden.
 # DFFHQx4 and DFFLQx4 have no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
@@ -51,3 +54,22 @@ export POST_GLOBAL_PLACE_TCL = flow/write_def.tcl
 export NUM_CORES = 8
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The trunk, the upper half of the levels, gets the wider rule. The tree holds the macro clock pins
+# within the registers' latency range, so they are not taken off it.
+export CTS_ARGS = -repair_clock_nets -apply_ndr half \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_post.tcl
+# The 50 ps hold of the SRAM inputs is in their Liberty already. This margin covers the step from
+# estimates to extraction, since 50 ps more on every path ran hold repair into its buffer cap.
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = flow/final_post.tcl
