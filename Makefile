@@ -26,3 +26,11 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
 ci: model-test bench place floorplan-check equiv early
+
+# whole sign-off of the routed base, then the own checks on the final database
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status

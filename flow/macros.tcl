@@ -40,12 +40,16 @@ set west_band 25.0
 set value_channel 10.0
 set key_channel 8.0
 
+# Back-to-back value macros keep the M4 spacing rule (24 nm) between their edge pins; abutted on the
+# site grid they stood 20 nm apart and the router flagged the pins.
+set back_gap 0.03
+
 # south row: the value banks, two macros a bank, pairs back to back from the west band on
 set values [macros_of $block fakeram_256x128]
 if {[llength $values] != 8} { error "macros: expected 8 value macros, found [llength $values]" }
 set x [snap_up [expr {$core_x0 + $west_band}] $site_width]
 foreach {first second} $values {
-  set x [snap_up [put_pair [list $first $second] $x $core_y0 $value_channel $site_width $dbu] $site_width]
+  set x [snap_up [expr {[put_pair [list $first $second] $x $core_y0 $value_channel $site_width $dbu] + $back_gap}] $site_width]
 }
 set value_east $x
 

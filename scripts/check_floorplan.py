@@ -244,7 +244,7 @@ def check_macros(check, design, masters):
         box = component_box(component, masters, dbu)
         check.expect(box[0] >= x0 and box[1] >= y0 and box[2] <= x1 and box[3] <= y1, f"macros: {name} outside the core")
     if len(values) == 8:
-        boxes = check_row(check, "value row", values, masters, dbu, VALUE_CHANNEL_UM, lambda space: 0 <= space <= 0.06)
+        boxes = check_row(check, "value row", values, masters, dbu, VALUE_CHANNEL_UM, lambda space: 0.024 <= space <= 0.09)
         check.expect(all(box[1] == y0 for box in boxes), "macros: value row not on the south edge of the core")
         start = (boxes[0][0] - x0) / dbu
         check.expect(abs(start - WEST_BAND_UM) <= 1.0, f"macros: value row starts {start:.2f} um from the west edge")

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/haboob.v"
-def = "build/flow/results/asap7/haboob/base/3_3_place_gp.def"
+def = "build/flow/results/asap7/haboob/base/6_final.def"
+gds = "build/flow/results/asap7/haboob/base/6_final.gds"
 
 [[mode]]
 name = "func"
