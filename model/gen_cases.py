@@ -8,6 +8,7 @@ from haboob_model import (
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ALL_PEERS = list(range(PEERS))
+SLOTS = 64
 
 
 # values
@@ -186,6 +187,10 @@ def terminators():
 
     # one element per peer, all equal
     case.add({p: [Element(77, gradient_values(rng)), TERMINATOR] for p in ALL_PEERS})
+
+    # empty collectives in a row, so that every peer's terminator lands on every slot
+    for _ in range(SLOTS):
+        case.add(build({p: 0 for p in ALL_PEERS}))
     return case
 
 
