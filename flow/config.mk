@@ -32,6 +32,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # floorplan
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_ASPECT = 1.6
+# cells, taps and macros of the first routed base (layout report of 6_final at commit cbad955),
+# from which the outline is frozen at 54%
+export ROUTED_AREA_UM2 = 28271
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

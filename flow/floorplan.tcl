@@ -46,6 +46,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set core_area [expr {($cell_area + $buffer_area + $macro_area + $taps * $tap_area) / $target}]
 }
 
+# The clock tree, repair and hold buffers grow the cells after this estimate, so the frozen
+# outline is sized from the routed base's own area when the settings give it.
+if {[info exists ::env(ROUTED_AREA_UM2)] && $::env(ROUTED_AREA_UM2) ne ""} {
+  set core_area [expr {$::env(ROUTED_AREA_UM2) / $target}]
+}
+
 # width on the site grid, height on whole 2.16 um steps so macros sit on rows and M4 tracks
 set site_width 0.054
 set step 2.16
