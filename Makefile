@@ -15,7 +15,7 @@ model-test:
 
 # the sign-off command's checks on the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # floorplan and scan targets on the placed design
 floorplan-check: place

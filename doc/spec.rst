@@ -569,6 +569,19 @@ planned at 16. The value banks, the lanes and the per-cycle throughput do not ch
    cells by 39%, mostly in the reorder maps, the egress FIFO storage and the snapshot copies. This
    stands as an open item.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 18ba1ae, the last change to ``rtl/``. A later RTL change needs a reason
+from a report, a review or a failing test, and is named in the run records.
+
+The outline is frozen with it, from the first routed base (whole sign-off run of commit 1e2beb0,
+layout report of the own checks). That base holds 89,432 placed cells with 13,006 um2 of cell
+area, and cells, taps and macros take 28,271 um2. At 54% and 1.6:1 this gives a core of
+289.44 x 181.44 um (aspect 1.595, on the site grid and whole 2.16 um steps) and a die of
+293.76 x 185.76 um. The flow sizes the core from that area (the layout setting ROUTED_AREA_UM2),
+and the rebuilt base fills 53.7% of it.
+
 Verification and sign-off
 -------------------------
 
