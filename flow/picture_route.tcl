@@ -7,7 +7,7 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
 read_def $::env(FLOW_DEF)
 
 # signal and clock wires over the cells, without the supply straps and fill
-save_image -resolution 0.4 \
+save_image -resolution 0.6 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
   $::env(FLOW_IMAGE)
