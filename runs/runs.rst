@@ -1,0 +1,71 @@
+Runs
+====
+
+One row a run that reached a stage or decided something. Timing is at SS with 5% derates and 3%
+setup uncertainty; WNS and TNS are given at 1.0667 ns and, after the slash, at 1.0256 ns. Before
+the clock tree, clocks are ideal and wires are placement estimates. Areas are standard cells
+without macros (14,981 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis
+     - f4a79aa
+     - synthesis
+     - n/a / -287.6 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,273 (Liberty)
+     - First synthesis
+   * - PEERS = 12 trial
+     - f4a79aa, RTL copy
+     - synthesis
+     - n/a / -305.3 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,940 (Liberty)
+     - First synthesis
+   * - first placement
+     - 36c3aff
+     - global placement
+     - -58.6 / -98.4
+     - -246 / -1,022
+     - not timed
+     - 327 tracks
+     - not run
+     - 11,520
+     - First placement
+   * - first routed base
+     - 1e2beb0
+     - final, whole sign-off
+     - +72.5 (sign-off) / +22.3 (flow)
+     - 0 / 0
+     - +5.1 (FF)
+     - 12 tracks before recovery, 0 after
+     - 0 router, 189 deck
+     - 13,006
+     - Clock tree and routing of the first netlist; First whole sign-off
+   * - frozen outline
+     - 8b4a1c8
+     - final
+     - +65.9 / +26.0 (flow, extracted)
+     - 0 / 0
+     - +5.2 (flow)
+     - n/a
+     - 0 router, deck not run
+     - 53.7% utilisation
+     - First whole sign-off (last section)
