@@ -55,7 +55,7 @@ without macros (14,981 um2).
      - +72.5 (sign-off) / +22.3 (flow)
      - 0 / 0
      - +5.1 (FF)
-     - 12 tracks before recovery, 0 after
+     - 29 tracks left by global route
      - 0 router, 189 deck
      - 13,006
      - Clock tree and routing of the first netlist; First whole sign-off
@@ -65,7 +65,7 @@ without macros (14,981 um2).
      - +65.9 / +26.0 (flow, extracted)
      - 0 / 0
      - +5.2 (flow)
-     - n/a
+     - 18 tracks left by global route
      - 0 router, deck not run
      - 53.7% utilisation
      - First whole sign-off (last section)
