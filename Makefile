@@ -3,6 +3,7 @@ SIGNOFF_CONFIG := signoff/haboob.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include models/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
@@ -27,10 +28,12 @@ early: place
 
 ci: model-test bench place floorplan-check equiv early
 
-# whole sign-off of the routed base, then the own checks on the final database
+# whole sign-off of the routed base and of the ECO revision, then the own checks on both
 .PHONY: signoff
-signoff: final
+signoff: final eco handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run signoff/haboob_eco.toml || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb || status=1; \
 	exit $$status

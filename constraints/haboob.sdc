@@ -3,7 +3,9 @@ set_units -time ps -capacitance fF
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+# 3% of the period, but never below the 32 ps that the specification's limits set, which binds
+# at the raised clock (3% of 1025.6 ps is 30.8 ps)
+set_clock_uncertainty -setup [expr {max(0.03 * $core_period, 32.0)}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
 

@@ -1,0 +1,51 @@
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_PERIOD_PS = 1025.6
+BASE_PERIOD_PS = 1066.67
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+FLOW_CONSTRAINTS = constraints/haboob.sdc constraints/haboob_func.sdc constraints/haboob_shift.sdc
+
+.PHONY: eco handoff
+
+# timing ECO at the raised clock, on the routed base
+$(ECO_DIR)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_BASE=$(abspath $(FLOW_RESULTS)) ECO_DIR=$(abspath $(@D)) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=7_eco > /dev/null \
+	  || (tail -40 $(@D)/7_eco.log; exit 1)
+	@grep -E "^(touched|slvt|eco|the base)" $(@D)/7_eco_round.rpt
+
+# The stream-out technology file names its LEFs relative to the DEF's folder, so the round gets
+# one of its own.
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.odb
+	$(FLOW_MAKE) do-klayout_tech do-klayout OBJECTS_DIR=$(abspath $(@D))/objects RESULTS_DIR=$(abspath $(@D))
+	GDS_ALLOW_EMPTY='$(shell $(FLOW_MAKE) print-GDS_ALLOW_EMPTY | sed 's/^[^:]*: *//')' \
+	  klayout -zz -rd design_name=haboob -rd in_def=$(@D)/7_eco.def \
+	  -rd in_files="$(shell $(FLOW_MAKE) print-GDSOAS_FILES | sed 's/^[^:]*: *//')" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/objects/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/7_eco_gds.log 2>&1 || (tail -20 $(@D)/7_eco_gds.log; exit 1)
+
+eco: $(ECO_DIR)/7_eco.gds
+
+# Hand-off views of one revision: $(1) name, $(2) results folder, $(3) stem, $(4) core period.
+# Each corner's timing model is written in a session of its own. The kit has one set of
+# extraction rules, so both corners get the same SPEF.
+define handoff-views
+$(HANDOFF_DIR)/$(1)/haboob_slow.lib: $(2)/$(3).gds flow/handoff.tcl $(FLOW_CONSTRAINTS)
+	@mkdir -p $$(@D)
+	for corner in slow fast; do \
+	  CORE_PERIOD_PS=$(4) HANDOFF_DB=$(abspath $(2))/$(3).odb HANDOFF_SPEF=$(abspath $(2))/$(3).spef \
+	  HANDOFF_DIR=$(abspath $$(@D)) HANDOFF_CORNER=$$$$corner \
+	    $(FLOW_MAKE) run RUN_SCRIPT=flow/handoff.tcl LOG_DIR=$(abspath $$(@D)) RUN_LOG_NAME_STEM=views_$$$$corner \
+	    > /dev/null || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
+	done
+	cp $(2)/$(3).gds $$(@D)/haboob.gds
+	cp $(2)/$(3).v $$(@D)/haboob.v
+	for corner in slow fast; do cp $(2)/$(3).spef $$(@D)/haboob_$$$$corner.spef; done
+	HANDOFF_DIR=$$(@D) sta -no_init -exit flow/handoff_check.tcl > $$(@D)/check.log 2>&1 \
+	  || { tail -20 $$(@D)/check.log; exit 1; }
+
+handoff: $(HANDOFF_DIR)/$(1)/haboob_slow.lib
+endef
+
+$(eval $(call handoff-views,base,$(FLOW_RESULTS),6_final,$(BASE_PERIOD_PS)))
+$(eval $(call handoff-views,eco,$(ECO_DIR),7_eco,$(ECO_PERIOD_PS)))
