@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/haboob.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/bumps.mk
 include models/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
@@ -30,7 +31,7 @@ ci: model-test bench place floorplan-check equiv early
 
 # whole sign-off of the routed base and of the ECO revision, then the own checks on both
 .PHONY: signoff
-signoff: final eco handoff
+signoff: final bumps eco handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/haboob_eco.toml || status=1; \

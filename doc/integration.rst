@@ -81,10 +81,10 @@ Supply
 VDD and VSS enter the block only on M9, at the chip's bump sites. The bump pitch is 50 um per
 rail in each direction, with the two rails offset by 25 um in both directions. Measured from the
 block's lower-left corner, VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at
-(50 + 50i, 50 + 50j) um, which gives 24 VDD and 15 VSS sites on the 286.254 x 181.44 um block.
+(50 + 50i, 50 + 50j) um, which gives 24 VDD and 15 VSS sites on the 293.76 x 185.76 um block.
 The block's M9 straps pass over these sites, and its IR analysis feeds each rail at them.
 
-The block's static drop is at most 3% per rail from the bump down, with about 100 mA per rail at
+The block's static drop is at most 3% per rail from the bump down, with about 260 mA per rail at
 the typical corner. That share is the block's own. The drop in the package and the chip's grid
 above the bumps adds to it and is the chip's part of its IR budget.
 

@@ -467,15 +467,25 @@ Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 followpin rails, M5
-vertical and M6 horizontal straps, and an M8 and M9 mesh whose M9 straps pass over the bump
-sites given in the Haboob-SRE integration notes, section Supply. M7 carries only the via stacks
-placed where M5 straps cross M8 straps. Over each macro, M5 straps join its M4 supply pins. The block is fed only at the bump sites on M9.
+vertical and M6 horizontal straps, and an M8 and M9 mesh laid from the bump sites of the
+Haboob-SRE integration notes, section Supply. M9 repeats nine times and M8 five times in each
+50 um bump pitch, with the VSS straps half a strap pitch after the VDD straps, so every bump site
+lies on straps of its own net. M9 straps are 1.7 um wide every 5.6 um per net (1.7 um keeps the
+1.0 um spacing that wide M9 needs) and M8 straps 2.0 um wide every 10 um per net, the widest the
+deck allows. M7 carries only the via stacks where M5 straps cross M8 straps, with at most four
+rows of cuts so that the M6 pad of a stack stays within the 0.64 um maximum width of M6. M6 straps
+sit midway between M8 straps, because an M6 strap under an M8 strap removes every M5 to M8 stack
+along it. Over each macro, M5 straps 0.312 um wide every 1.35 um join its M4 supply pins, six a net
+over a key queue. The block is fed only at the bump sites on M9, and the IR analysis takes its
+feed points on the M9 straps under each 16 um pad (``make bumps`` writes them from the final DEF).
 
 Static IR drop must stay within 3% of the supply on each rail, 21 mV at the typical corner's
-0.7 V, with about 100 mA per rail. The macros are taken at 1.5 mW per key queue and 3 mW per value
-macro, 48 mW together. M6 and M8 straps both run horizontally and join only through the stacks
-where M5 crosses M8, so the path from the mesh to the M6 straps passes M5. Whether this costs
-measurable drop is settled by the IR analysis.
+0.7 V. The macros are taken at 1.5 mW per key queue and 3 mW per value macro, and the sign-off
+command adds these to the macros' own Liberty power, so a key queue counts about 6.7 mW and a
+value macro about 5.7 mW. The block then draws about 183 mW on the workload, about 260 mA per
+rail, well above the plan's 100 mA. The first grid, one 0.12 um M5 strap a net over each key
+queue and a mesh not laid from the bumps, dropped 9.48% on VDD and 6.25% on VSS at the north-east
+key queue; the grid above gives 1.88% and 2.59% (power grid runs of the records).
 
 Clock trees
 -----------

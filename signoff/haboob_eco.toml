@@ -1,4 +1,4 @@
-include = "signoff/haboob.limits.toml"
+include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
 name = "haboob_eco"
 design = "design.json"
 patience = 3
