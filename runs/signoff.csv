@@ -1,0 +1,16 @@
+name,figure,value
+haboob,bench_pops_per_kcycle,790
+haboob,bench_startup_cycles,46
+haboob,cell_area_um2,12847.2
+haboob,core_area_um2,52516
+haboob,die_area_um2,54568.9
+haboob,excepted_endpoints,10638
+haboob,exceptions,10
+haboob,hold_slack_ns,0.006
+haboob,max_delays_ns,1
+haboob,period_ns,1.06667
+haboob,power_mw,182.522
+haboob,setup_slack_ns,0.070064
+haboob,synth_cells,69270
+haboob,timed_endpoints,72866
+haboob,wire_length_um,835921
