@@ -192,7 +192,7 @@ def component_box(component, masters, dbu):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_utilisation(check, design, masters, utilisation):
+def check_utilisation(check, design, masters, utilisation, routed_area=None):
     dbu = design["dbu"]
     x0, y0, x1, y1 = core_box(design)
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -206,8 +206,17 @@ def check_utilisation(check, design, masters, utilisation):
         area += master["size"][0] * master["size"][1]
     value = area / (width * height)
     print(f"core {width:.3f} x {height:.3f} um (aspect {width / height:.3f}), utilisation {value:.4f}")
-    check.expect(abs(value - utilisation) <= 0.02,
-                 f"utilisation: {value:.4f}, outside {utilisation} +- 0.02")
+    if routed_area:
+        # the frozen outline holds the routed base's area at the target, and the placed design,
+        # which the clock tree and repair still grow, stays at or under it
+        core_area = width * height
+        check.expect(abs(routed_area / core_area - utilisation) <= 0.005,
+                     f"utilisation: routed area {routed_area:.0f} um2 fills {routed_area / core_area:.4f} of the core, not {utilisation}")
+        check.expect(utilisation - 0.06 <= value <= utilisation + 0.02,
+                     f"utilisation: placed {value:.4f}, outside {utilisation - 0.06:.2f} to {utilisation + 0.02:.2f}")
+    else:
+        check.expect(abs(value - utilisation) <= 0.02,
+                     f"utilisation: {value:.4f}, outside {utilisation} +- 0.02")
     check.expect(abs(width / height - ASPECT) <= 0.02, f"outline: aspect {width / height:.3f}, not {ASPECT}")
 
 
@@ -500,7 +509,8 @@ def main():
 
     check = Check()
     check_settings(check, settings, UTILISATION)
-    check_utilisation(check, design, masters, arguments.utilisation)
+    routed = settings.get("ROUTED_AREA_UM2")
+    check_utilisation(check, design, masters, arguments.utilisation, float(routed) if routed else None)
     macros = check_macros(check, design, masters)
     check_keepouts(check, design, masters, macros)
     check_pins(check, design)

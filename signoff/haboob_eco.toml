@@ -28,6 +28,10 @@ vars = { CORE_PERIOD_PS = "1025.6" }
 figure = "period_ns"
 max = 1.0256
 
+# the workload runs at the raised clock, so its activity matches the revision's period
+[power]
+workload = "test=workload +period_ns=1.0256"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
