@@ -49,3 +49,12 @@ it is most likely equivalent, though not proved. The other keeps the credit unit
 pointer moving when no credit is granted, which changes only which of several peers with pending
 credits is served first. The bench does not check the order in which peers are served, so that
 survivor stays as a known weakness of the bench until a check of the round-robin order is added.
+
+With those rows removed, the next whole run (commit e2fd53e, same database, 18.8 minutes) gave:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 821 s
+   PASS  drc          3 of 3 items passed, 828 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

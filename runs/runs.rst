@@ -69,3 +69,23 @@ without macros (14,981 um2).
      - 0 router, deck not run
      - 53.7% utilisation
      - First whole sign-off (last section)
+   * - base on the bump grid
+     - 6d0d97d
+     - whole sign-off, all checks pass
+     - +70.1 / +26.4 (flow)
+     - 0 / 0
+     - +6.0 (FF)
+     - 18 tracks left by global route
+     - 0 router, 0 deck
+     - 12,847
+     - Whole sign-off of the base on the bump-fed grid
+   * - ECO round, 975 MHz
+     - 6d0d97d
+     - ECO round, whole sign-off less power and ir
+     - n/a / +36.0 (sign-off)
+     - 0 / 0
+     - +6.0 (FF)
+     - no reroute
+     - 0 router, 0 deck
+     - 12,847 (0 cells touched)
+     - ECO round at 975 MHz

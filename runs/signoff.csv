@@ -14,3 +14,17 @@ haboob,setup_slack_ns,0.070064
 haboob,synth_cells,69270
 haboob,timed_endpoints,72866
 haboob,wire_length_um,835921
+haboob_eco,bench_pops_per_kcycle,790
+haboob_eco,bench_startup_cycles,46
+haboob_eco,cell_area_um2,12847.2
+haboob_eco,core_area_um2,52516
+haboob_eco,die_area_um2,54568.9
+haboob_eco,excepted_endpoints,10638
+haboob_eco,exceptions,10
+haboob_eco,hold_slack_ns,0.006
+haboob_eco,max_delays_ns,1
+haboob_eco,period_ns,1.0256
+haboob_eco,setup_slack_ns,0.035998
+haboob_eco,synth_cells,69270
+haboob_eco,timed_endpoints,72866
+haboob_eco,wire_length_um,835921

@@ -1,0 +1,55 @@
+ECO round at 975 MHz
+====================
+
+Run: ``make eco`` at commit 6d0d97d on the routed base, then
+``signoff run signoff/haboob_eco.toml --record``. The round reads the base's final database and
+extracted parasitics, times it at 1025.6 ps in both modes at the slow and fast corners, and
+repairs only what fails.
+
+The base was repaired to the 975 MHz period before sign-off (the specification, section ECO
+margin), so it already meets 1025.6 ps and the round changes nothing.
+
+.. code-block:: text
+
+   base func at 1025.6 ps slow: setup wns 26.4 ps, hold wns 22.9 ps
+   base func at 1025.6 ps fast: setup wns 192.6 ps, hold wns 6.9 ps
+   the base meets 1025.6 ps at both corners, so the round touches nothing
+   touched cells: 0 added, 0 resized, 0 moved, 0 removed, 0 in all = 0.00% of 87994 standard cells (limit 4%, 3519 cells)
+   slvt share: 3.15% (2769 of 87994 cells), cap 32%
+
+================================ ==========================
+figure                           ECO revision
+================================ ==========================
+touched instances                0 of 87,994 (limit 3,519)
+SLVT share                       3.15% (cap 32%)
+setup slack, SS, 1.0256 ns       +36.0 ps (sign-off)
+hold slack, FF                   +6.0 ps
+frozen figures                   0 added, removed, resized, moved; 0 nets rerouted
+IR drop VDD, VSS                 1.93%, 2.67%
+power                            187.6 mW at 1.0256 ns
+drc, router markers              0, 0
+================================ ==========================
+
+The repair path of the script was tried once on a development base at 985 ps, a period the base
+misses: it resized 59 cells (0.07%), added and moved none, rerouted 216 nets with no router marker
+and took setup from -13.4 ps to +0.2 ps. That run needed no hold repair, so the hold branch of the
+script has not run.
+
+The setup uncertainty of the ECO revision is the specification's 32 ps floor, since 3% of
+1025.6 ps is 30.8 ps. Both corners take the one extraction of the kit's single RC rule set.
+
+The whole run of ``signoff/haboob_eco.toml`` (17.3 minutes) passed 27 checks, frozen among them,
+and failed power and ir: the power check wants the workload at the revision's own period, and the
+configuration had left the bench at the base's 1.0667 ns. With the workload at 1.0256 ns a run of
+``--only power,ir`` passed both (commit e2fd53e). No single run of the ECO configuration has passed
+whole yet.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 316 s
+   PASS  slack        36 of 36 items passed, 272 s
+   FAIL  power        3 of 4 items passed, 554 s
+           fail period/core_clk: the workload test=workload runs core_clk at 1.066 ns, and the mode func signs it off at 1.0256 ns
+   SIGNOFF FAIL haboob_eco (not signed off): 27 passed; failed: power, ir
+   (after the fix, --only power,ir)
+   PASS  ir           2 of 2 items passed, 727 s

@@ -9,32 +9,36 @@ one flat ASAP7 block with 16 key-queue register files and 8 value SRAMs, built f
 
 ![routed layout](runs/haboob_routed.png)
 
-The design is **not signed off**. No whole sign-off run has passed yet, and the open items stand
-in `signoff/pending`.
+The base revision at 937.5 MHz is **signed off**: a whole run of the `signoff` command gave
+SIGNOFF PASS at commit e2fd53e (29 checks passed, record included), and the project's own checks
+passed on the same database. The ECO revision at 975 MHz is **not yet signed off**: its whole run
+failed only power and ir, because the workload ran at the base's period; with the workload at
+1.0256 ns both pass in a run of those two checks, but no whole run of it has passed yet
+(`runs/eco_round.rst`). Open items stand in `signoff/pending`.
 
 Targets and results
 -------------------
 
-Figures come from the first whole sign-off run (commit 1e2beb0, record in `runs/first_signoff.rst`)
-unless the row names another run.
+Figures come from the whole sign-off runs of the base at commits 6d0d97d and e2fd53e (records in
+`runs/base_signoff.rst`) and the own checks on the same database, unless the row names another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +72.5 ps, hold +5.1 ps at FF | met |
-| core clock, ECO | 975 MHz (1.0256 ns) | flow estimate +26.0 ps on the frozen outline (commit 8b4a1c8) | ECO revision not signed off |
+| core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +70.1 ps, hold +6.0 ps at FF | met |
+| core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +36.0 ps, hold +6.0 ps; the ECO round touches 0 of 87,994 cells (limit 3,519); IR 1.93% and 2.67% | every check passed, over two runs |
 | ring clock | 200 MHz, asynchronous | setup +160 ps or more in both modes | met |
-| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass, port skew 15.8 ps | met |
+| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass, port skew 15.6 ps | met |
 | sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 790 (bench run test=workload), start-up 46 cycles | met |
 | distinct keys | one pop per cycle | 1000 pops per kcycle (test=distinct) | met |
 | latency | run's sum out at most 8 cycles after its last pop | 7 cycles by construction (specification, Pipeline) | met by design, not visible at the ports |
-| size | about 50,000 cells | 69,462 cells at synthesis, 89,432 placed | open, 39% over the estimate |
-| outline | 1.6:1 at 54% | 289.44 x 181.44 um core, 53.7% (commit 8b4a1c8) | met on the frozen outline |
-| static IR drop | 3% per rail | 9.48% VDD, 6.25% VSS | open |
-| DRC and LVS | no class beyond a stock block's | LVS passes; 189 M6.W.2 markers in the power grid | open |
-| SLVT share | at most 32%, base 28% | 3.8% of cells (own layout report) | met |
-| scan | full scan, 17 chains | 17,081 flops on 17 chains, flush passes (own scan check) | met |
+| size | about 50,000 cells | 69,270 cells at synthesis, 87,994 placed | open, about 39% over the estimate |
+| outline | 1.6:1 at 54% | core 289.44 x 181.44 um, 53.5% | met |
+| static IR drop | 3% per rail, bumps 50 um apart | 1.87% VDD, 2.60% VSS | met |
+| DRC and LVS | no class beyond a stock block's | 0 markers, LVS clean | met |
+| SLVT share | at most 32%, base 28% | 3.15% of cells | met |
+| scan | full scan | 17,081 flops on 17 chains, flush passes | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 98.4%; 96.7% and 95.0% | met |
-| equivalence | placed and final netlist equal to the RTL | equiv and rtl pass; placed netlist proved in CI | met |
+| equivalence | netlists equal to the RTL | equiv and rtl pass; placed netlist proved in CI | met |
 
 The RTL is frozen at commit 18ba1ae (specification, section RTL freeze).
 
