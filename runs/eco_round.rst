@@ -41,8 +41,8 @@ The setup uncertainty of the ECO revision is the specification's 32 ps floor, si
 The whole run of ``signoff/haboob_eco.toml`` (17.3 minutes) passed 27 checks, frozen among them,
 and failed power and ir: the power check wants the workload at the revision's own period, and the
 configuration had left the bench at the base's 1.0667 ns. With the workload at 1.0256 ns a run of
-``--only power,ir`` passed both (commit e2fd53e). No single run of the ECO configuration has passed
-whole yet.
+``--only power,ir`` passed both (commit e2fd53e). A second whole run (commit 9113498, 15 minutes) then passed 29 checks, power and ir
+among them, and failed only record, because the first run had not recorded power_mw.
 
 .. code-block:: text
 
@@ -53,3 +53,11 @@ whole yet.
    SIGNOFF FAIL haboob_eco (not signed off): 27 passed; failed: power, ir
    (after the fix, --only power,ir)
    PASS  ir           2 of 2 items passed, 727 s
+
+.. code-block:: text
+
+   (second whole run)
+   PASS  frozen       4 of 4 items passed, 273 s
+   FAIL  record       15 of 16 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+   SIGNOFF FAIL haboob_eco (not signed off): 29 passed; failed: record

@@ -11,10 +11,9 @@ one flat ASAP7 block with 16 key-queue register files and 8 value SRAMs, built f
 
 The base revision at 937.5 MHz is **signed off**: a whole run of the `signoff` command gave
 SIGNOFF PASS at commit e2fd53e (29 checks passed, record included), and the project's own checks
-passed on the same database. The ECO revision at 975 MHz is **not yet signed off**: its whole run
-failed only power and ir, because the workload ran at the base's period; with the workload at
-1.0256 ns both pass in a run of those two checks, but no whole run of it has passed yet
-(`runs/eco_round.rst`). Open items stand in `signoff/pending`.
+passed on the same database. The ECO revision at 975 MHz is **not yet signed off**: its second whole run passed 29
+checks and failed only record, because its power figure had not yet been recorded in
+`runs/signoff.csv` (`runs/eco_round.rst`). Open items stand in `signoff/pending`.
 
 Targets and results
 -------------------
