@@ -24,6 +24,7 @@ haboob_eco,exceptions,10
 haboob_eco,hold_slack_ns,0.006
 haboob_eco,max_delays_ns,1
 haboob_eco,period_ns,1.0256
+haboob_eco,power_mw,187.561
 haboob_eco,setup_slack_ns,0.035998
 haboob_eco,synth_cells,69270
 haboob_eco,timed_endpoints,72866

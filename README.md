@@ -13,7 +13,8 @@ The base revision at 937.5 MHz is **signed off**: a whole run of the `signoff` c
 SIGNOFF PASS at commit e2fd53e (29 checks passed, record included), and the project's own checks
 passed on the same database. The ECO revision at 975 MHz is **not yet signed off**: its second whole run passed 29
 checks and failed only record, because its power figure had not yet been recorded in
-`runs/signoff.csv` (`runs/eco_round.rst`). Open items stand in `signoff/pending`.
+`runs/signoff.csv`; that figure is now recorded, and a whole run on it has not been made yet
+(`runs/eco_round.rst`). Open items stand in `signoff/pending`.
 
 Targets and results
 -------------------
