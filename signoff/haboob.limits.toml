@@ -88,3 +88,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_pops_per_kcycle"
 min = 750
+
+# outline frozen at RTL freeze: 54% utilization at 1.6:1 gives a 293.76 x 185.76 um die
+[[goal]]
+figure = "die_area_um2"
+max = 54600
