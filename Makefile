@@ -29,12 +29,29 @@ early: place
 
 ci: model-test bench place floorplan-check equiv early
 
-# whole sign-off of the routed base and of the ECO revision, then the own checks on both
-.PHONY: signoff
-signoff: final bumps eco handoff
+# The layout flow step by step, then the whole sign-off of the routed base and of the ECO revision,
+# then the own checks on both. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
+SIGNOFF_THREADS ?= 8
+SIGNOFF_TIMES = build/signoff_times.txt
+SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb cts grt route final bumps eco handoff
+timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
+
+.PHONY: signoff release
+signoff:
+	@mkdir -p build; rm -f $(SIGNOFF_TIMES); echo "commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_TIMES)
+	@for step in $(SIGNOFF_STEPS); do \
+	  $(call timed,$$(basename $$step .odb)) $(MAKE) --no-print-directory $$step || exit 1; \
+	done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	signoff run signoff/haboob_eco.toml || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb || status=1; \
+	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
+	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb || status=1; \
+	cat $(SIGNOFF_TIMES); exit $$status
+
+# the release bars on both revisions, after a passing 'make signoff'
+release:
+	status=0; \
+	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob --release $(SIGNOFF_CONFIG) || status=1; \
+	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob_eco --release signoff/haboob_eco.toml || status=1; \
 	exit $$status
