@@ -27,7 +27,7 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test bench place floorplan-check equiv early
+ci: model-test bench check-latency place floorplan-check equiv early
 
 # The layout flow step by step, then the whole sign-off of the routed base and of the ECO revision,
 # then the own checks on both. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
@@ -45,6 +45,7 @@ signoff:
 	status=0; \
 	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
+	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status

@@ -196,9 +196,13 @@ occupied[p], the slots accepted and not yet freed (0 to 64). The effective limit
 when the peer is enabled in the active configuration and 0 otherwise.
 
 * Whenever L - held[p] - occupied[p] is above zero the peer has that difference pending.
-  One message per cycle goes to one peer with credits pending, chosen round robin, with cr_count
-  equal to its difference, and held[p] rises by cr_count at the same edge. The order among peers
-  with credits pending is not specified. No message is sent while the core's port hold is active.
+  One message per cycle goes to one peer with credits pending, with cr_count equal to its
+  difference, and held[p] rises by cr_count at the same edge. The peer is chosen round robin: the
+  first peer with credits pending after the peer of the last message, in ascending peer order
+  with peer 0 after peer 15. After a core reset the search starts at peer 0. A peer with credits
+  pending is therefore served before any other peer is served twice: at most 15 messages pass it.
+  No message is sent while the core's port hold is active, and
+  neither the hold nor a cycle without a message moves the round-robin position.
 * An accept lowers held[p] by one and raises occupied[p] by one.
 * A free lowers occupied[p] by one. The pop record frees a popped slot, and a collective end
   frees every live peer's terminator slot.

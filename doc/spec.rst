@@ -610,15 +610,17 @@ interface, section Resets.
    * - bench run
      - covers
    * - test=workload
-     - 16 peers, long collectives, a quarter of pops extend a run. Prints
-       ``FIGURE pops_per_kcycle N`` (at least 750) and the start-up cost, and gives the activity
-       for power.
+     - 16 peers, long collectives, a quarter of pops extend a run, the transport two collectives
+       ahead as in service. Prints ``FIGURE pops_per_kcycle N``, the sustained rate over the whole
+       stream from the first result of the first collective to the last result of the last,
+       boundaries and start-ups included (at least 750), ``FIGURE pops_per_kcycle_collective N``
+       within collectives beside it, and the start-up cost, and gives the activity for power.
    * - test=distinct
      - all keys distinct with out_ready high, about 1,000 pops per 1,000 cycles after start-up and
        no egress stall
    * - test=backpressure
-     - random out_ready, slots out of order within the window, bank conflicts, the 8-cycle latency
-       when unstalled
+     - random out_ready, slots out of order within the window, bank conflicts, and runs that wait
+       on out_ready next to runs that don't for the latency measurement below
    * - test=terminators
      - empty peers, all peers empty, one-element peers, back-to-back collectives with early
        elements, a peer's last three keys popped in consecutive cycles, several short collectives
@@ -627,7 +629,9 @@ interface, section Resets.
      - enables and limits changed, commits swept over 50 cycles either side of a collective's last
        pop (for a change of the peer set only at points where the collective before the one it is
        meant for has started), COMMIT_COUNT and the active configuration read back, the transport
-       model's credit bound
+       model's credit bound, and the credit message order: between two collectives, limits set to
+       the windows, one more credit for peer k, then one more for every peer with room, whose
+       messages must follow round robin from the peer after k, one a cycle
    * - test=fp
      - binary32 and BF16 corner cases
    * - test=errors
@@ -644,6 +648,22 @@ interface, section Resets.
        cycle of a commit and a snapshot handshake
    * - test=random
      - random collectives, configurations and backpressure (seed 7)
+
+Run latency. The requirement bounds the cycles from a run's last pop to the egress beat that
+carries its sum at 8, without egress backpressure (a bank conflict delays only a waiting ingress
+write, never the pop's read, so it exempts nothing here). A pop is not visible at the ports, so the
+bench takes it from a probe, ``tb/haboob_probe.sv``, bound by module name into the select
+(``haboob_select``): each edge at which ``pop_go`` is high with ``list_equal[0]`` low ends a run,
+and each edge with ``end_go`` high ends a collective. Records leave egress in the order of these
+pops. For every run the bench counts the edges from the pop to the beat, and fails when that
+exceeds 8 unless out_ready was low at some edge from the pop to the beat, or the beat came in the
+edge after a beat that waited (it queued behind that one). Each bench run prints the number of
+runs timed and waited, and ``FIGURE run_latency_cycles N``, the worst timed. The sign-off's bench
+may not reach inside the design, so it runs without the probe and prints that the latency was not
+measured; ``make check-latency`` runs all twelve bench runs on the RTL in the simulator with the
+probe bound in and fails when a run fails, the probe is missing or no run was timed. The
+gate-level and mutation runs are flat and have no select module, so the latency is measured on
+the RTL alone.
 
 Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision and
 ``signoff/haboob_eco.toml`` for the ECO revision. The ECO configuration includes the same locked

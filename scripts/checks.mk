@@ -26,7 +26,7 @@ CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECK_LEF_DIR)/asap7sc7
   $(CHECK_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECK_LEF_DIR)/fakeregfile_64x64.lef \
   $(CHECK_LEF_DIR)/fakeram_256x128.lef
 
-.PHONY: checks check-netlist check-scan check-reset check-reset-netlist check-layout
+.PHONY: checks check-netlist check-scan check-reset check-reset-netlist check-layout check-latency
 
 # The netlist is written afresh from the database on each run. The database is no prerequisite,
 # so that a check never starts the layout flow, and a missing one fails the check.
@@ -63,3 +63,8 @@ check-layout:
 	  scripts/run_check.sh $(CHECK_DIR)/layout.log $(CHECK_LAYOUT) scripts/layout_report.tcl
 
 checks: check-scan check-reset check-reset-netlist check-layout
+
+# every bench run on the RTL with the select's pop probe, which measures the run latency
+check-latency:
+	scripts/run_check.sh $(CHECK_BUILD)/latency/latency.log python3 scripts/bench_latency.py \
+	  --out $(CHECK_BUILD)/latency -- $(CHECK_SIM)

@@ -55,6 +55,16 @@ package haboob_bench_pkg;
   // less the 8 cycles at least from the end pop to the out_last transfer
   localparam int NEXT_RESULT_BOUND = 23;
 
+  // Haboob-SRE requirements: a run's sum leaves at most 8 cycles after the run's last pop
+  localparam int RUN_LATENCY_BOUND = 8;
+
+  // Pops seen by the select probe (tb/haboob_probe.sv): the edge that takes each pop that ends
+  // a run or a collective, in order. The probe exists only where the design has the select as a
+  // module of its own, so probe_present tells whether the latency can be measured.
+  bit probe_present = 1'b0;
+  int probe_edge [$];
+  bit probe_is_end [$];
+
   // transport and egress modes
   localparam int SEND_ORDERED = 0;
   localparam int SEND_RANDOM = 1;
@@ -147,6 +157,23 @@ package haboob_bench_pkg;
     logic egress_held_last;
     int last_progress = 0;
     int ahead = 1;
+
+    // run latency: edges of the pops whose records have not left egress, the last edge with
+    // out_ready low, the previous record's edge and whether it waited on out_ready
+    int latency_pop_edge [$];
+    bit latency_pop_end [$];
+    int ready_low_edge = -1;
+    int previous_beat_edge = -1;
+    bit previous_beat_waited = 1'b0;
+    int latency_worst = -1;
+    int latency_checked = 0;
+    int latency_waited = 0;
+
+    // credit messages in order, logged while credit_logging is set
+    bit credit_logging = 1'b0;
+    int credit_log_edge [$];
+    int credit_log_peer [$];
+    int credit_log_count [$];
     int done_bound = 0;
 
     // expected counters since the last core reset
@@ -288,6 +315,7 @@ package haboob_bench_pkg;
     endfunction
 
     function void finish_run();
+      report_latency();
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", errors);
       $finish;
@@ -569,6 +597,11 @@ package haboob_bench_pkg;
       peer = int'(cr_peer);
       count = int'(cr_count);
       if (first_credit_edge < 0) first_credit_edge = edge_number;
+      if (credit_logging) begin
+        credit_log_edge.push_back(edge_number);
+        credit_log_peer.push_back(peer);
+        credit_log_count.push_back(count);
+      end
       if (count < 1 || count > SLOTS) fail($sformatf("credit message for peer %0d with count %0d", peer, count));
       granted[peer] += count;
       held = granted[peer] - sent_count[peer];
@@ -669,16 +702,79 @@ package haboob_bench_pkg;
       if (expect_last[e] || last) complete_collective(board_collective, edge_number);
     endfunction
 
+    // Pops that the probe saw since the last call; a record of a pop before or during a core
+    // reset never leaves, so a reset window empties the list.
+    function void latency_take_pops();
+      while (probe_edge.size() > 0) begin
+        latency_pop_edge.push_back(probe_edge.pop_front());
+        latency_pop_end.push_back(probe_is_end.pop_front());
+      end
+    endfunction
+
+    function void latency_flush();
+      probe_edge.delete();
+      probe_is_end.delete();
+      latency_pop_edge.delete();
+      latency_pop_end.delete();
+      previous_beat_edge = -1;
+      previous_beat_waited = 1'b0;
+    endfunction
+
+    // A record waited on out_ready when out_ready was low at an edge from its pop to its
+    // transfer, or when it left in the edge after a record that waited (it queued behind that
+    // one). Every other run's latency is held to the bound. A bank conflict delays only a
+    // waiting ingress write, never the pop's read, so it exempts nothing.
+    function void latency_beat(int edge_number);
+      int pop_edge;
+      bit is_end;
+      bit waited;
+      if (!probe_present) return;
+      if (latency_pop_edge.size() == 0) begin
+        fail($sformatf("egress record at edge %0d without a pop that ends a run or a collective", edge_number));
+        return;
+      end
+      pop_edge = latency_pop_edge.pop_front();
+      is_end = latency_pop_end.pop_front();
+      waited = ready_low_edge >= pop_edge || (previous_beat_waited && previous_beat_edge == edge_number - 1);
+      if (!is_end) begin
+        if (waited) latency_waited++;
+        else begin
+          latency_checked++;
+          if (edge_number - pop_edge > latency_worst) latency_worst = edge_number - pop_edge;
+          if (edge_number - pop_edge > RUN_LATENCY_BOUND)
+            fail($sformatf("run sum left %0d cycles after the run's last pop (edge %0d), bound %0d",
+                           edge_number - pop_edge, pop_edge, RUN_LATENCY_BOUND));
+        end
+      end
+      previous_beat_edge = edge_number;
+      previous_beat_waited = waited;
+    endfunction
+
+    function void report_latency();
+      if (!probe_present) begin
+        $display("run latency not measured: this design has no select module to probe");
+        return;
+      end
+      $display("run latency: %0d runs timed, %0d waited on out_ready", latency_checked, latency_waited);
+      if (latency_checked > 0) $display("FIGURE run_latency_cycles %0d", latency_worst);
+    endfunction
+
     function void egress_step(int edge_number, bit in_window);
       bit ready = next_ready();
       out_ready = ready;
       if (!core_checking || in_window) begin
+        latency_flush();
         egress_stalled = 1'b0;
         return;
       end
       if (egress_stalled && (out_valid !== 1'b1 || out_data !== egress_held_data || out_last !== egress_held_last))
         fail("egress record changed or withdrawn while out_ready was low");
-      if (out_valid === 1'b1 && ready) egress_receive(out_data, out_last, edge_number);
+      if (!ready) ready_low_edge = edge_number;
+      latency_take_pops();
+      if (out_valid === 1'b1 && ready) begin
+        latency_beat(edge_number);
+        egress_receive(out_data, out_last, edge_number);
+      end
       egress_stalled = out_valid === 1'b1 && !ready;
       egress_held_data = out_data;
       egress_held_last = out_last;
@@ -897,19 +993,37 @@ package haboob_bench_pkg;
                  p, queue_sequence[p], sent_front[p], peer_queue[p].size(), granted[p], sent_count[p], peer_held[p], limit_check[p]);
     endfunction
 
-    function void report_rate(string what, int first, int last, int start_edge, output int rate);
+    // Two figures over collectives first to last. The sustained one counts the whole stream, from
+    // the first result of the first collective to the last result of the last, boundaries and
+    // start-ups between collectives included, and every pop after the one of the first result.
+    // The per-collective one adds each collective's pops between its first and last result.
+    function void report_rate(string what, int first, int last, int start_edge, output int rate, output int rate_collective);
       longint pops = 0;
       longint cycles = 0;
+      longint stream_pops = 0;
+      longint stream_cycles;
       for (int c = first; c <= last; c++) begin
-        if (collective_state[c] != COMPLETE || collective_outputs[c] < 3) continue;
+        if (collective_state[c] != COMPLETE) begin
+          fail($sformatf("%s: collective %0d did not complete, rate not measured", what, c));
+          rate = 0;
+          rate_collective = 0;
+          return;
+        end
+        for (int e = collective_first_output[c]; e < collective_first_output[c] + collective_outputs[c]; e++)
+          if (!(c == first && e == collective_first_output[c])) stream_pops += longint'(expect_pops[e]);
+        if (collective_outputs[c] < 3) continue;
         for (int e = collective_first_output[c] + 1; e < collective_first_output[c] + collective_outputs[c] - 1; e++) pops += longint'(expect_pops[e]);
         cycles += longint'(collective_last_result[c]) - longint'(collective_first_result[c]);
       end
-      rate = cycles > 0 ? int'(pops * 1000 / cycles) : 0;
-      $display("%s: %0d pops in %0d cycles after start-up", what, pops, cycles);
+      stream_cycles = longint'(collective_last_result[last]) - longint'(collective_first_result[first]);
+      rate = stream_cycles > 0 ? int'(stream_pops * 1000 / stream_cycles) : 0;
+      rate_collective = cycles > 0 ? int'(pops * 1000 / cycles) : 0;
+      $display("%s: %0d pops in %0d cycles from the first result to the last, boundaries included", what, stream_pops, stream_cycles);
+      $display("%s: %0d pops in %0d cycles within collectives, after start-up", what, pops, cycles);
       $display("%s: transport waited on in_ready %0d cycles and had nothing to send %0d cycles",
                what, ingress_waits, ingress_gaps);
       $display("FIGURE pops_per_kcycle %0d", rate);
+      $display("FIGURE pops_per_kcycle_collective %0d", rate_collective);
       $display("FIGURE startup_cycles %0d", collective_first_result[first] - (start_edge >= 0 ? start_edge : collective_first_send[first]));
       for (int c = first + 1; c <= last; c++) check_next_result(what, c);
     endfunction

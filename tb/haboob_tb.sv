@@ -351,14 +351,15 @@ module haboob_tb;
 
   task automatic test_workload();
     int rate;
+    int rate_collective;
     bench.send_mode = SEND_ORDERED;
     bench.send_idle_percent = 0;
     bench.ready_mode = READY_HIGH;
     bench.ahead = 2;
     load_case("workload", 1);
     run_collectives(0, bench.collectives - 1, 1'b0);
-    bench.report_rate("workload", 0, bench.collectives - 1, -1, rate);
-    if (rate < 750) bench.fail($sformatf("workload reaches %0d pops per 1000 cycles, the limit is 750", rate));
+    bench.report_rate("workload", 0, bench.collectives - 1, -1, rate, rate_collective);
+    if (rate < 750) bench.fail($sformatf("workload sustains %0d pops per 1000 cycles, the limit is 750", rate));
     check_counters("workload", 1'b1);
   endtask
 
@@ -366,6 +367,7 @@ module haboob_tb;
   // measure the engine rather than the one-element-per-cycle ingress port
   task automatic test_distinct();
     int rate;
+    int rate_collective;
     int start;
     logic [31:0] stalls;
     bench.send_mode = SEND_ORDERED;
@@ -380,7 +382,8 @@ module haboob_tb;
     bench.peer_held[0] = 1'b0;
     start = core_cyc + 1;
     run_collectives(0, bench.collectives - 1, 1'b0);
-    bench.report_rate("distinct", 0, bench.collectives - 1, start, rate);
+    bench.report_rate("distinct", 0, bench.collectives - 1, start, rate, rate_collective);
+    rate = rate_collective;
     if (rate < 975) bench.fail($sformatf("distinct keys reach %0d pops per 1000 cycles, expected near 1000", rate));
     check_counters("distinct", 1'b1);
     reg_read(REG_CNT_EGRESS_STALLS, stalls);
@@ -480,6 +483,7 @@ module haboob_tb;
     logic [31:0] dropped;
     bit issued;
     bit released;
+    bit order_checked = 1'b0;
     for (int s = -40; s <= 60; s += 5) offsets.push_back(s);
     bench.send_mode = SEND_RANDOM;
     bench.send_idle_percent = 5;
@@ -492,6 +496,8 @@ module haboob_tb;
       int release_at;
       int commit_at;
       int id;
+      // every collective before c is complete here
+      if (!order_checked && c > 0) check_credit_order(order_checked);
       if (bench.config_differs(c)) apply_config(bench.collective_mask[c], bench.collective_limits[c], 1'b0, 1'b1);
       if (next_changes) begin
         int last_peer = -1;
@@ -545,9 +551,77 @@ module haboob_tb;
     end
     $display("config: %0d commits swept from %0d to %0d cycles around a collective end",
              sweep, offset_low, offset_high);
+    if (!order_checked) bench.fail("credit order: no point between collectives left a peer above 0 room for a credit");
     check_counters("config", 1'b1);
     reg_read(REG_CNT_DROPPED, dropped);
     if (dropped != 0) bench.fail($sformatf("CNT_DROPPED is %0d after configuration changes", dropped));
+  endtask
+
+  // Credit message order (Haboob-SRE interface, section Credits): with every collective complete
+  // each peer's window is the credits that the transport holds. Limits equal to the windows leave
+  // nothing pending; one more credit for peer k alone gives one message to k; one more for every
+  // peer with room then makes them pending at one edge, and round robin must serve them in
+  // ascending order from the peer after k, one a cycle. k is the lowest peer above 0 with room,
+  // so that the order from k differs from the order from any other start. Without such a peer
+  // nothing is run and done stays low.
+  task automatic check_credit_order(output bit done);
+    logic [PEERS*LIMIT_W-1:0] limits;
+    int window [PEERS];
+    int expected [$];
+    int k = -1;
+    // the grants for the terminator slots that the last end freed go out one peer a cycle
+    core_wait_cycles(40);
+    for (int p = 0; p < PEERS; p++) begin
+      window[p] = bench.granted[p] - bench.sent_count[p];
+      limits[p*LIMIT_W +: LIMIT_W] = LIMIT_W'(window[p]);
+    end
+    // k: the lowest peer above 0 with room for two credits while another peer above it, or peer
+    // 0, has room for one, so that the last burst holds a peer on either side of the start
+    for (int p = 1; p < PEERS && k < 0; p++)
+      if (window[p] < SLOTS - 1)
+        for (int q = 0; q < PEERS; q++)
+          if ((q > p || q == 0) && window[q] < SLOTS) k = p;
+    done = k >= 0;
+    if (!done) return;
+    apply_config(ALL_PEERS, limits, 1'b0, 1'b0);
+    core_wait_cycles(40);
+    bench.credit_log_edge.delete();
+    bench.credit_log_peer.delete();
+    bench.credit_log_count.delete();
+    bench.credit_logging = 1'b1;
+    limits[k*LIMIT_W +: LIMIT_W] = LIMIT_W'(window[k] + 1);
+    apply_config(ALL_PEERS, limits, 1'b0, 1'b0);
+    core_wait_cycles(40);
+    if (bench.credit_log_peer.size() != 1 || bench.credit_log_peer[0] != k || bench.credit_log_count[0] != 1)
+      bench.fail($sformatf("credit order: %0d messages after one credit more for peer %0d, expected one to it",
+                           bench.credit_log_peer.size(), k));
+    bench.credit_log_edge.delete();
+    bench.credit_log_peer.delete();
+    bench.credit_log_count.delete();
+    for (int i = 1; i <= PEERS; i++) begin
+      int p = (k + i) % PEERS;
+      int room = p == k ? window[p] + 1 : window[p];
+      if (room < SLOTS) begin
+        limits[p*LIMIT_W +: LIMIT_W] = LIMIT_W'(room + 1);
+        expected.push_back(p);
+      end
+    end
+    apply_config(ALL_PEERS, limits, 1'b0, 1'b0);
+    core_wait_cycles(40);
+    bench.credit_logging = 1'b0;
+    if (bench.credit_log_peer.size() != expected.size())
+      bench.fail($sformatf("credit order: %0d messages after one credit more for %0d peers",
+                           bench.credit_log_peer.size(), expected.size()));
+    else
+      for (int i = 0; i < expected.size(); i++) begin
+        if (bench.credit_log_peer[i] != expected[i] || bench.credit_log_count[i] != 1)
+          bench.fail($sformatf("credit order: message %0d went to peer %0d with %0d credits, expected peer %0d with 1",
+                               i, bench.credit_log_peer[i], bench.credit_log_count[i], expected[i]));
+        if (i > 0 && bench.credit_log_edge[i] != bench.credit_log_edge[i-1] + 1)
+          bench.fail($sformatf("credit order: message %0d came %0d cycles after the one before",
+                               i, bench.credit_log_edge[i] - bench.credit_log_edge[i-1]));
+      end
+    $display("config: credit order after peer %0d, %0d peers served in round robin", k, expected.size());
   endtask
 
   // dropped elements: duplicates of queued and present slots, slots outside the window
