@@ -46,70 +46,103 @@ egress packer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 40 12 12
+   :widths: 14 18 32 9 9 18
 
    * - unit
      - module
      - work
      - estimate (cells)
-     - measured (cells)
+     - measured (cells, registers)
+     - why it differs
    * - ingress writer
      - haboob_ingress
      - landing register, 4-entry ingress FIFO, window and claimed checks, key write, one 2-entry
        write queue per value bank
      - 7,000
-     - 9,252
+     - 9,204, 3,681
+     - the landing register, the FIFO and the eight write-queue entries hold 3,681 flops of 288-bit
+       elements and 256-bit value words, about twice what the estimate allowed for storage
    * - reorder state
      - haboob_reorder
      - per peer the claimed, present and terminator maps, fetch and free pointers, stopped flag
      - 4,000
-     - 15,146
+     - 15,839, 3,292
+     - three maps of 64 bits for each of 16 peers are 3,072 flops, each with its own set and clear
+       decode, and the search for the first terminator after the fetch pointer. The estimate
+       counted two maps and no per-bit decode, and the terminator map came in with the second
+       review.
    * - head staging
      - haboob_head_staging (x16)
      - three staged keys behind each head, key-queue refill
      - 4,000
-     - 408 each, about 6,500
+     - 7,167, 2,032 (429 to 472 each)
+     - 127 flops a peer for three staged keys with their slots and the refill state, the rest the
+       key and slot multiplexing and the refill control, about 3.5 cells a flop
    * - select
      - haboob_select
      - sorted list of live heads, pop, equal-key flags, stalls, collective end
      - 5,000
-     - 6,499
+     - 6,312, 1,353
+     - 16 list entries of 44 bits, the equal flags and the per-entry comparators with their
+       insert multiplexers
    * - value read
      - haboob_value_read
      - pop record, bank read (reads win over writes), 4:1 bank mux
      - 1,500
-     - 1,509
+     - 1,242, 335
+     - close to the estimate
    * - combine
      - haboob_combine_lane (x16)
      - FP32 run accumulation and BF16 rounding of one value position
      - 21,000
-     - 1,050 to 1,115 each, 16,800 to 17,840
+     - 17,159, 1,744 (1,046 to 1,100 each)
+     - below the estimate, about 1,070 cells a lane of which 109 are flops
    * - egress packer
      - haboob_egress
      - 9-entry output FIFO, egress credits, out_valid and out_ready
      - 3,600
-     - 5,202
+     - 5,329, 2,713
+     - nine entries of 289 bits are 2,601 flops, and the estimate allowed for eight entries with
+       little logic around them
    * - credit return
      - haboob_credit
      - held and occupied counts per peer, credit messages
      - 1,500
-     - 1,330
+     - 1,215, 128
+     - one window count a peer in place of two counts
    * - register ring
      - haboob_ring_node, haboob_regs
      - frames on ring_clk, pending and active configuration, counters, commit and snapshot
        handshakes
      - 3,000
-     - 2,748 (ring node), 3,368 (registers)
-   * - wrappers
-     - haboob_key_queue, haboob_value_ram, haboob_clock_gate, haboob_sync, haboob_reset_sync
-     - macros, clock gates, synchronisers
+     - 6,830, 1,795 (3,193 ring node, 3,637 registers)
+     - the snapshot copies of nine 32-bit counters, the active configuration read back and the
+       held handshake data were not in the estimate
+   * - wrappers and top level
+     - haboob_key_queue, haboob_value_ram, haboob_clock_gate, haboob_sync, haboob_reset_sync,
+       haboob
+     - macros, clock gates, synchronisers, port logic
+     -
+     - 317
+     -
+   * - whole block
      -
      -
+     - about 50,000
+     - 70,614, 17,087 (69,294 flat)
+     - storage: the block holds 17,087 flops against the 12,000 of the estimate
 
-The estimates are those of the plan. The measured figures come from unit syntheses, in which each
-module was synthesized alone. The whole block is given in the Floorplan section, and the
-comparison with the size estimate in the Size parameter section. Only control state has a reset. Datapath registers have none, because each one
-is qualified by a valid bit that is reset.
+The estimates are those of the plan, and the block's size of about 50,000 cells in the
+requirements is an estimate, not a target. The measured figures come from one synthesis of the
+whole block with every module kept as a level of its own (``tools/unit_sizes.tcl``, RTL of the
+freeze, commit 18ba1ae), so each count is the module in its real context. Boundaries stop
+optimisation across modules, which puts the total 1.9% above the flat netlist's 69,294 cells that
+the layout uses (synthesis of the same RTL in the clean ``make signoff`` run). The difference to
+the estimate is storage: more and wider registers than planned in the ingress, reorder, egress and
+register units, while the combine lanes, which the requirements expect to be the largest share,
+came out below their estimate. The whole block is given in the Floorplan section. Only control
+state has a reset. Datapath registers have none, because each one is qualified by a valid bit
+that is reset.
 
 Pipeline
 --------
@@ -573,11 +606,11 @@ planned at 16. The value banks, the lanes and the per-cycle throughput do not ch
 .. admonition:: PEERS after the first synthesis
 
    PEERS stays 16. The exit criteria measure the sustained workload with 16 peers, and the
-   requirements name 24 SRAMs, which 16 key queues and 8 value macros give. A trial synthesis with
-   PEERS = 12 gave 60,644 cells (15,211 registers) against 69,462 cells (17,103 registers) at 16
-   (first synthesis, commit f4a79aa). At 16 the block exceeds the size estimate of about 50,000
-   cells by 39%, mostly in the reorder maps, the egress FIFO storage and the snapshot copies. This
-   stands as an open item.
+   memories of the requirements are sixteen key queues and eight value macros, 24 SRAMs. A trial
+   synthesis with PEERS = 12 gave 60,644 cells (15,211 registers) against 69,462 cells (17,103
+   registers) at 16 (first synthesis, commit f4a79aa), so twelve peers would not bring the block
+   to the estimate either. The size table in the Units section gives each unit's cells against
+   its estimate and the reason for the difference.
 
 RTL freeze
 ----------
