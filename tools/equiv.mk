@@ -43,3 +43,23 @@ equiv: $(EQUIV_INPUTS)/haboob_checked.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/st
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -n 8 run.log; echo "equivalence exit $$status"; exit $$status
+
+# The ECO round's netlist against the frozen netlist of the routed base, register by register and
+# with the scan ports compared too. The frozen netlist is read as the word-level reference.
+EQUIV_ECO_BUILD ?= $(FLOW_BUILD)/equiv_eco
+EQUIV_ECO_INPUTS = $(EQUIV_ECO_BUILD)/in
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_DIR)/7_eco.odb $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(EQUIV_ECO_INPUTS)
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_ECO_INPUTS)/frozen.findings \
+	  -o $(EQUIV_ECO_INPUTS)/frozen.v $(FLOW_RESULTS)/6_final.v > $(EQUIV_ECO_BUILD)/ref.log 2>&1 \
+	  || (tail -20 $(EQUIV_ECO_BUILD)/ref.log; exit 1)
+	cp $(ECO_DIR)/7_eco.v $(EQUIV_ECO_INPUTS)/eco.v
+	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_eco_job.yaml > $(EQUIV_ECO_BUILD)/job.yaml
+	cd $$(realpath $(EQUIV_ECO_BUILD)) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 2 run.log; echo "equivalence of the ECO netlist with the frozen netlist: exit $$status"; exit $$status
