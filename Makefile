@@ -3,6 +3,7 @@ SIGNOFF_CONFIG := signoff/haboob.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/picture.mk
 include flow/eco.mk
 include flow/bumps.mk
 include models/model.mk
@@ -33,7 +34,7 @@ ci: model-test bench check-latency place floorplan-check equiv early
 # then the own checks on both. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TIMES = build/signoff_times.txt
-SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb cts grt route final bumps eco equiv-eco handoff
+SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final bumps eco equiv-eco handoff
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
