@@ -427,10 +427,11 @@ query.
         - 54%
         - 0.548 at global placement
         - first placement, commit 36c3aff
-      * - tap cells and hold buffers after clock tree
+      * - tap cells and hold cells
         - not estimated
-        - not yet measured
-        - clock tree run
+        - 9,935 taps and end caps, 10,150 hold cells (7,335 delay cells and 2,815 buffers), 8,142
+          of them on scan-in pins
+        - routed base, record Cells added by the layout and the scan-in hold padding
 
 Data flows from west to east. The bands are sized from the unit estimates at 0.175 um2 per cell
 and kept at no more than 60% local density.
@@ -484,9 +485,20 @@ The west band holds no macro, so the 35% of the cycle left at ingress is spent o
 every landing flop stands within 20 um of its pin. The two value macros of a pair face their pin
 edges (MY and R0) across a 10 um channel, and the pairs stand back to back. About 530 signal pins
 face each channel, which has about 640 vertical tracks on M3, M5 and M7, so its overflow is
-watched in the global route. The key queues form pairs in the same way with a 4 um channel, and
-the pairs are 4 um apart. Channels and gaps carry wires only and are kept free of cells, because
-rows narrower than 14 um beside a macro get no tap cells.
+watched in the global route. The key queues form pairs in the same way with an 8 um channel, and
+the pairs spread over the north row with equal gaps between them (8.81 um in the frozen outline).
+
+.. admonition:: Placement against the bands
+
+   The bands above place the macros and the pins. The standard cells are not fenced: global
+   placement is timing- and routability-driven with no region, guide or blockage, so the units
+   settle where their connections pull them (picture ``runs/haboob_units.png``, placed base). The
+   ingress and the reorder and staging logic spread over the west and middle of the north half,
+   the select lies north-east of the centre with the register ring west of it, and the lanes
+   cluster in the south-east beside the egress strip. The channels between value macros are not
+   kept free: the placed base holds 1,779, 1,975, 1,323 and 1,234 cells (taps excluded) in the
+   four value-bank channels and 3 to 330 in each key-queue gap, with tap cells in their rows, and
+   the tap, routing and timing checks of the sign-off pass on that placement.
 
 On the west edge, from north to south, the index bits in_data[31:0] come first, then in_peer,
 in_slot and the control pins (in_valid, in_last, in_ready, cr_valid, cr_peer, cr_count), then

@@ -68,3 +68,37 @@ checks: check-scan check-reset check-reset-netlist check-layout
 check-latency:
 	scripts/run_check.sh $(CHECK_BUILD)/latency/latency.log python3 scripts/bench_latency.py \
 	  --out $(CHECK_BUILD)/latency -- $(CHECK_SIM)
+
+# reports on the routed base, kept in the build folder
+REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
+REPORT_DIR ?= $(CHECK_BUILD)/reports
+REPORT_SYNTH ?= build/flow/synth/haboob.v
+EXCEPTION_MODES ?= func shift
+CELL_PARTS ?= cells,hold,links
+CELL_SETTINGS = CELL_DB=$(REPORT_DB) CELL_SYNTH=$(REPORT_SYNTH) CELL_DIR=$(REPORT_DIR) \
+  CELL_SDC=constraints/haboob_flow.sdc CELL_SPEF=$(basename $(REPORT_DB)).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: cell-report exception-table
+
+# cells added by the layout flow, the pins that hold cells pad, and the hold checks of the scan
+# chain links at the fast and the slow corner
+cell-report:
+	@mkdir -p $(REPORT_DIR)
+	$(CELL_SETTINGS) CELL_CORNER=fast CELL_PARTS=$(CELL_PARTS) CELL_LIBS="$(subst _SS_,_FF_,$(CHECK_LIBS))" \
+	  $(CHECK_LAYOUT) scripts/cell_additions.tcl > $(REPORT_DIR)/cells_fast.log 2>&1 \
+	  || { tail -3 $(REPORT_DIR)/cells_fast.log; exit 1; }
+	$(if $(findstring links,$(CELL_PARTS)),$(CELL_SETTINGS) CELL_CORNER=slow CELL_PARTS=links CELL_LIBS="$(CHECK_LIBS)" \
+	  $(CHECK_LAYOUT) scripts/cell_additions.tcl > $(REPORT_DIR)/cells_slow.log 2>&1 \
+	  || { tail -3 $(REPORT_DIR)/cells_slow.log; exit 1; })
+	@grep -h -E '^(synthesized|kept|added|placed|hold|scan|  )' $(REPORT_DIR)/cells_fast.log \
+	  $(if $(findstring links,$(CELL_PARTS)),$(REPORT_DIR)/cells_slow.log)
+
+# endpoints under each timing exception, one run a mode
+exception-table:
+	@mkdir -p $(REPORT_DIR)
+	@for mode in $(EXCEPTION_MODES); do \
+	  EXCEPTION_DB=$(REPORT_DB) EXCEPTION_SDC=constraints/haboob_$$mode.sdc EXCEPTION_LIBS="$(CHECK_LIBS)" \
+	    EXCEPTION_TABLE=$(REPORT_DIR)/exceptions_$$mode.tsv $(CHECK_LAYOUT) scripts/exceptions.tcl \
+	    > $(REPORT_DIR)/exceptions_$$mode.log 2>&1 || { tail -3 $(REPORT_DIR)/exceptions_$$mode.log; exit 1; }; \
+	  grep -E '^(mode|case|exception|FAIL)' $(REPORT_DIR)/exceptions_$$mode.log; \
+	done
