@@ -1,0 +1,30 @@
+# Sequential equivalence of the surviving clock-gate mutant with the RTL: the test enable of lane
+# 5's accumulator gate tied high, scan_en and scan_mode held low, both designs compared after the
+# resets. Outside CI; the search takes about 20 minutes.
+MUTANT_BUILD ?= $(FLOW_BUILD)/mutant_proof
+MUTANT_RTL = $(MUTANT_BUILD)/rtl
+MUTANT_WALL_S ?= 1500
+
+.PHONY: mutant-proof
+mutant-proof:
+	@mkdir -p $(MUTANT_RTL) $(MUTANT_BUILD)/in
+	cp $(FLOW_RTL) $(MUTANT_RTL)/
+	sed -i -e '0,/^  import haboob_pkg::\*;$$/s//  import haboob_pkg::*;\n#(parameter bit ACC_SE_STUCK = 1'"'"'b0)/' \
+	  -e '/u_accumulator_gate (/,/);/s/\.scan_en (scan_en)/.scan_en (ACC_SE_STUCK ? 1'"'"'b1 : scan_en)/' \
+	  $(MUTANT_RTL)/haboob_combine_lane.sv
+	sed -i 's/haboob_combine_lane u_lane (/haboob_combine_lane #(.ACC_SE_STUCK(i == 5)) u_lane (/' $(MUTANT_RTL)/haboob.sv
+	@grep -q "ACC_SE_STUCK ? 1'b1" $(MUTANT_RTL)/haboob_combine_lane.sv && grep -q "ACC_SE_STUCK(i == 5)" $(MUTANT_RTL)/haboob.sv \
+	  || { echo "mutant-proof: the mutation was not applied"; exit 1; }
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(MUTANT_BUILD)/synth $(FLOW_SYNTH_SDC) $(addprefix $(MUTANT_RTL)/,$(notdir $(FLOW_RTL))) \
+	  > $(MUTANT_BUILD)/synth.log 2>&1 || (tail -20 $(MUTANT_BUILD)/synth.log; exit 1)
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(MUTANT_BUILD)/in/ref.findings \
+	  -o $(MUTANT_BUILD)/in/ref.v $(FLOW_RTL) > $(MUTANT_BUILD)/ref.log 2>&1 || (tail -20 $(MUTANT_BUILD)/ref.log; exit 1)
+	cp $(MUTANT_BUILD)/synth/haboob.v $(MUTANT_BUILD)/in/mutant.v
+	rm -rf $(MUTANT_BUILD)/in/stages && cp -r $(MUTANT_BUILD)/synth/stages $(MUTANT_BUILD)/in/stages
+	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(MUTANT_WALL_S)|" tools/mutant_proof_job.yaml > $(MUTANT_BUILD)/job.yaml
+	cd $$(realpath $(MUTANT_BUILD)) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 3 run.log; echo "mutant against the RTL: exit $$status (0 equivalent, 1 not, 2 no answer)"; exit $$status
