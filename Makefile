@@ -8,7 +8,9 @@ include flow/eco.mk
 include flow/bumps.mk
 include models/model.mk
 include tools/equiv.mk
+include tools/mutant_proof.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: ci bench model-test floorplan-check early
 
@@ -49,6 +51,8 @@ signoff:
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb || status=1; \
+	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
+	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
 # the release bars on both revisions, after a passing 'make signoff'

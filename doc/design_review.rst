@@ -5,7 +5,7 @@ The plan was checked before design work against the requirements alone, by worki
 through it. Every fault below was shown with a failing case and the plan was changed. Rows DR-01
 to DR-13 come from the first review of the plan. Rows DR-14 to DR-19 come from a second review of
 the changed plan. Row DR-20 was found by the four-state reset simulation of the synthesized
-netlist.
+netlist, and rows from DR-21 on by reading the signed-off base.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,86 @@ Found in verification
      - Power-up sequencing: with both resets asserted together, core_rst_n stays low until five
        ring_clk edges after ring_rst_n fell.
      - four-state reset simulation of the netlist, bench run test=both_resets
+
+Found on the signed-off base
+----------------------------
+
+These came from reading the signed-off base revision, its bench and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-21
+     - A change that adds a cycle in a lane or in egress passes every bench run, since no run
+       measures the latency from a run's last pop to its sum.
+     - medium
+     - The bench times every run from its last pop, taken from a probe bound into the select, to
+       its egress beat and fails above 8 cycles unless the run waited on out_ready. Worst 7
+       cycles.
+     - ``make check-latency`` (all twelve bench runs on the RTL); seen to fail with a bound of 6
+   * - DR-22
+     - The order in which peers with credits pending are served was free, so a mutant of the
+       credit unit's round-robin pointer survived every bench run.
+     - low
+     - The Haboob-SRE interface fixes the order (round robin from the peer after the last message,
+       peer 0 first after a core reset), and the bench checks it between collectives.
+     - bench run test=config; the mutant (last_peer updated without a grant) now fails it
+   * - DR-23
+     - A mutant that ties the test enable of lane 5's accumulator clock gate high survives every
+       bench run. It was argued equivalent with scan_mode and scan_en low, without proof.
+     - low
+     - Still unproved. The sequential equivalence check of the mutant against the RTL after both
+       resets, with scan_mode and scan_en held low, found no output that differs but no proof
+       either: inconclusive after 13.5 minutes (registers without reset fixed at power-up) and
+       19 minutes (chosen after the reset), both with the accumulator registers differing inside.
+       The mutant stays listed as a survivor.
+     - ``make mutant-proof`` (outside CI), mutation run of the sign-off
+   * - DR-24
+     - The workload figure added each collective's pops between its first and last result and
+       left out the cycles between collectives.
+     - medium
+     - The figure is the sustained rate from the first result of the first collective to the last
+       of the last, with the per-collective figure beside it: 784 and 790 pops per 1,000 cycles.
+     - bench run test=workload
+   * - DR-25
+     - The specification held the estimate of about 50,000 cells as an open target, and an open
+       item read the locked cell ceiling as a restatement of that estimate.
+     - low
+     - The estimate is no target. The specification gives each unit's measured cells against its
+       estimate with the reason for the difference, and the locked figure is the ceiling to which
+       synthesis is held.
+     - synthesis with every module kept as a level (``tools/unit_sizes.tcl``): 70,614 cells,
+       69,294 flat
+   * - DR-26
+     - About 10,000 hold cells, mostly at scan-in pins, some 15% of the synthesized cells, with
+       no record of where they go or why.
+     - low
+     - Recorded by kind and by the pins they pad. The cause is the chain order across clock-tree
+       leaves: chains are stitched before the tree, and links between leaves see about 13 ps of
+       derated skew at FF. Restitching by leaf after the tree would save about 7,500 cells; not
+       done, since the tree and netlist are frozen for the ECO.
+     - record Cells added by the layout and the scan-in hold padding (``make cell-report``)
+   * - DR-27
+     - The README picture, drawn from the routed database, shows almost only wires, so the macro
+       rows, the bands and the data flow cannot be read.
+     - low
+     - The README shows the placed base with the macros outlined and the cells coloured by unit;
+       the routed picture stays in the run records.
+     - ``make unit-picture``
+   * - DR-28
+     - The sign-off counts 10,638 of 72,866 timed endpoints under exceptions, and no record said
+       which exception covers which.
+     - low
+     - A table of each exception with its mode, endpoints and reason. Most of the count is the
+       reset pins in shift mode, where the scan_mode bypass takes them to every synchronous reset.
+     - record Timing exceptions of the base (``make exception-table``)
+
 
 Suspected items
 ---------------

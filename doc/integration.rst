@@ -2,10 +2,10 @@ Haboob-SRE integration notes
 ============================
 
 Haboob-SRE is one of the four sparse-union reduction engines of the SmartNIC. It is a flat ASAP7
-block of 286.254 x 181.44 um (first placement, commit 36c3aff) with the transport ingress and
-credit return on its west edge, egress on its east edge, and the register ring, clocks, resets
-and scan on its north edge. Ports, registers and the behaviour seen at them are specified in the
-Haboob-SRE interface.
+block of 293.76 x 185.76 um with the transport ingress and credit return on its west edge, egress
+on its east edge, and the register ring, clocks, resets and scan on its north edge. Ports,
+registers and the behaviour seen at them are specified in the Haboob-SRE interface. Figures below
+without a run named are from the release run recorded in the runs table.
 
 Clocks and resets
 -----------------
@@ -13,6 +13,29 @@ Clocks and resets
 core_clk runs at 937.5 MHz in the base revision and at 975 MHz in the ECO revision. ring_clk runs
 at 200 MHz, asynchronous to core_clk. Both are driven from the chip with no division at the
 block's boundary, and both must run while their reset is asserted.
+
+The clock trees are the same in both revisions. Every port register is ungated, drives its pin
+directly and sits close to its tree's mean latency (core_clk port registers within 11.4 ps of the
+mean in the layout report), so the chip balances its own flops to the latencies below. They are
+the tree paths of the timing model, which equal the block's own timing on the routed database
+with its parasitics, without derates and without source latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - sinks
+     - tree latency at SS (ps)
+     - tree latency at FF (ps)
+   * - core_clk
+     - 16,357
+     - 215.7 to 288.0, registers' mean 255.0
+     - 128.8 to 172.5, registers' mean 153.7
+   * - ring_clk
+     - 770
+     - 105.5 to 115.6
+     - 65.5 to 72.5
 
 core_rst_n and ring_rst_n are asynchronous, active low and synchronised inside the block. A reset
 of one domain alone must hold its pin low for at least two rising edges of its own clock. The
@@ -75,6 +98,12 @@ learns COMMIT_COUNT over the register ring before it sends any element of the co
 commit is meant for. A commit that changes only limits may be written at any time. A commit
 reaches COMMIT_COUNT within about 20 ring cycles of being applied.
 
+Credits come as one message a cycle on cr_valid, cr_peer and cr_count, with no ready, so the
+transport must take one every cycle. The transport may send an element only against a credit
+that it holds for that peer. Peers with credits pending are served round robin from the peer
+after the last message, so a peer waits at most 15 messages. After a core reset every enabled peer
+is granted its limit in peer order, one a cycle.
+
 Supply
 ------
 
@@ -84,9 +113,20 @@ block's lower-left corner, VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bump
 (50 + 50i, 50 + 50j) um, which gives 24 VDD and 15 VSS sites on the 293.76 x 185.76 um block.
 The block's M9 straps pass over these sites, and its IR analysis feeds each rail at them.
 
-The block's static drop is at most 3% per rail from the bump down, with about 260 mA per rail at
-the typical corner. That share is the block's own. The drop in the package and the chip's grid
-above the bumps adds to it and is the chip's part of its IR budget.
+The block's static drop is at most 3% per rail from the bump down. The sign-off analysis feeds
+each rail at the points of the M9 straps under its bumps (648 points for VDD and 405 for VSS,
+generated into ``signoff/haboob_bumps.toml`` by ``make bumps``) and gives 1.87% on VDD and 2.60%
+on VSS for the base, 1.93% and 2.67% for the ECO revision, at the power of the workload. That share
+is the block's own. The drop in the package and the chip's grid above the bumps adds to it and is
+the chip's part of its IR budget.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9 (M8 straps 2.0 um
+wide every 5 um, M9 straps 1.7 um wide every 2.78 um, alternating VDD and VSS). The abstract
+obstructs M1 to M9 over the whole outline, so no layer is left free above the block and chip
+wires pass around it.
 
 Register ring
 -------------
@@ -106,33 +146,55 @@ each from scan_in[n] to scan_out[n]. In the shift mode both clocks run at 10 ns,
 and scan_en selects shift. scan_mode high also makes the reset pins act on the logic directly,
 bypassing the synchronisers, which are not on any chain. scan_en also drives the test enable of
 every clock gate. In the functional mode scan_mode and scan_en must be held low. Scan ports have
-50% of the clock in both modes. The chain lengths are those of the delivered netlist.
+50% of the clock in both modes. Chains 0 to 15 hold 1,019 or 1,020 flops each (16,317 in all)
+and chain 16 holds 767. Chains 0, 2, 5, 8, 10, 13 and 16 invert from scan_in to scan_out, since
+the kit's scan flop has only an inverted output. The lengths and polarities are those of the
+delivered netlist, as the scan check of the own checks traces and shifts them.
 
 Hand-off views
 --------------
 
 Two revisions are delivered from the same frozen netlist, the base at 937.5 MHz and the ECO
 revision at 975 MHz. The outline, pins, macros and clock tree are frozen between them, so both
-have the same abstract.
+have the same abstract. ``make handoff`` writes each revision's views into a folder of its own,
+``build/flow/handoff/base`` and ``build/flow/handoff/eco``, with a README.rst that repeats the
+notes below. Use the base folder for a chip at 937.5 MHz and the eco folder for 975 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
-   * - view
+   * - file
      - content, for each revision
-   * - GDS
-     - full layout with the macros merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M9 and the M9 supply pins at the bump sites
-   * - Liberty
-     - timing model at the slow and fast corners, with the port timing and clock latencies
-   * - netlist
-     - routed Verilog with the scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for the func and shift modes
+   * - haboob.gds
+     - routed layout of 293.76 x 185.76 um. The 24 SRAM macros are empty cells, because the kit
+       has only their LEF and Liberty views.
+   * - haboob.lef
+     - abstract of the same outline. Signal pins are on M4 at the west and east edges and on M5 at
+       the north edge. VDD and VSS are the M9 straps, 52 a net, which pass over every bump site.
+       M1 to M9 are obstructed over the whole outline.
+   * - haboob_slow.lib, haboob_fast.lib
+     - timing model of the functional mode at the SS and FF corners
+   * - haboob.v
+     - routed netlist with the scan chains, without tap and filler cells
+   * - haboob_slow.spef, haboob_fast.spef
+     - parasitics of the routed layout. The kit has one set of extraction rules, so the two files
+       are the same.
+   * - haboob.sdc
+     - the block's own constraints of the functional mode, as it is signed off
 
-The SRAM macros have typical-only timing views, derated by 10% in the block's timing. Figures that
-rest on them, in the block's timing model too, are estimates.
+The model is written with propagated clocks, no source latency, no driving cell on the inputs and
+no clock uncertainty, so the chip adds its own. Its setup and hold checks hold the block's 5% OCV
+derate, while its clock-to-output arcs and clock tree paths hold none: the chip must apply its
+cell-delay derate to the block as to any other cell. Read without a derate at SS, the latest
+clock to output comes up to 30 ps too soon. Only the functional mode is modelled. scan_mode and
+scan_en are held low there and have no arcs, and the shift mode has no model. The reset pins have
+a setup arc to their clock in the model, although the block bounds them by a maximum delay of 1 ns
+from the pin and checks no hold.
+
+``make views-check`` holds each model to the block's own timing on its routed database within
+5 ps at both corners, for every input's setup and hold, every output's earliest and latest clock
+to output and each clock's tree latency, and each abstract to its routed DEF and the bump sites
+(record Hand-off views against the routed block). No port arc passes through a macro, since every port path starts
+or ends at a flop beside its pin. The SRAM macros have typical-only timing views, derated by 10% in
+the block's timing, so the minimum period and the internal paths through them are estimates.

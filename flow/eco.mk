@@ -44,7 +44,11 @@ $(HANDOFF_DIR)/$(1)/haboob_slow.lib: $(2)/$(3).gds flow/handoff.tcl $(FLOW_CONST
 	HANDOFF_DIR=$$(@D) sta -no_init -exit flow/handoff_check.tcl > $$(@D)/check.log 2>&1 \
 	  || { tail -20 $$(@D)/check.log; exit 1; }
 
-handoff: $(HANDOFF_DIR)/$(1)/haboob_slow.lib
+$(HANDOFF_DIR)/$(1)/README.rst: flow/handoff_readme.rst
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+handoff: $(HANDOFF_DIR)/$(1)/haboob_slow.lib $(HANDOFF_DIR)/$(1)/README.rst
 endef
 
 $(eval $(call handoff-views,base,$(FLOW_RESULTS),6_final,$(BASE_PERIOD_PS)))

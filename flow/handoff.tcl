@@ -6,9 +6,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
-# The model is written without the input ports' driving cell, which write_timing_model would count
-# into every arc and so hide hold at the level above. The shared constraints are read with that
-# command turned into a no-op for this session.
+# The model is written without the constraints' driving cells, so that the level above times its
+# own drivers into the pins. The shared constraints are read with that command turned into a no-op
+# for this session.
 set ::clock_tree_built 1
 rename set_driving_cell handoff_set_driving_cell
 proc set_driving_cell {args} {}
