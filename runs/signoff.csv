@@ -1,5 +1,6 @@
 name,figure,value
-haboob,bench_pops_per_kcycle,790
+haboob,bench_pops_per_kcycle,784
+haboob,bench_pops_per_kcycle_collective,790
 haboob,bench_startup_cycles,46
 haboob,cell_area_um2,12847.2
 haboob,core_area_um2,52516
@@ -14,7 +15,8 @@ haboob,setup_slack_ns,0.070064
 haboob,synth_cells,69270
 haboob,timed_endpoints,72866
 haboob,wire_length_um,835921
-haboob_eco,bench_pops_per_kcycle,790
+haboob_eco,bench_pops_per_kcycle,784
+haboob_eco,bench_pops_per_kcycle_collective,790
 haboob_eco,bench_startup_cycles,46
 haboob_eco,cell_area_um2,12847.2
 haboob_eco,core_area_um2,52516
