@@ -132,17 +132,17 @@ egress packer.
      - 70,614, 17,087 (69,294 flat)
      - storage: the block holds 17,087 flops against the 12,000 of the estimate
 
-The estimates are those of the plan, and the block's size of about 50,000 cells in the
-requirements is an estimate, not a target. The measured figures come from one synthesis of the
-whole block with every module kept as a level of its own (``tools/unit_sizes.tcl``, RTL of the
-freeze, commit 18ba1ae), so each count is the module in its real context. Boundaries stop
-optimisation across modules, which puts the total 1.9% above the flat netlist's 69,294 cells that
-the layout uses (synthesis of the same RTL in the clean ``make signoff`` run). The difference to
-the estimate is storage: more and wider registers than planned in the ingress, reorder, egress and
-register units, while the combine lanes, which the requirements expect to be the largest share,
-came out below their estimate. The whole block is given in the Floorplan section. Only control
-state has a reset. Datapath registers have none, because each one is qualified by a valid bit
-that is reset.
+The estimates are those of the plan, and the block's size of about 50,000 cells in the requirements
+is an estimate, not a target. The measured figures come from one synthesis of the whole block with
+every module kept as a level of its own (``tools/unit_sizes.tcl``, RTL of the freeze, commit
+18ba1ae), so each count is the module in its real context. Boundaries stop optimisation across
+modules, which puts the total 1.9% above the flat netlist's 69,294 cells (69,270 standard cells and
+24 macros) that the layout uses (synthesis of the same RTL in the clean ``make signoff`` run). The
+difference to the estimate is storage: more and wider registers than planned in the ingress,
+reorder, egress and register units, while the combine lanes, still the largest share, came out
+below their estimate. The whole block is given in the Floorplan
+section. Only control state has a reset. Datapath registers have none, because each one is
+qualified by a valid bit that is reset.
 
 Pipeline
 --------
