@@ -61,3 +61,33 @@ among them, and failed only record, because the first run had not recorded power
    FAIL  record       15 of 16 items passed, 0 s
            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
    SIGNOFF FAIL haboob_eco (not signed off): 29 passed; failed: record
+
+Rounds in the release run
+-------------------------
+
+The release run (commit cfae95d, record Release run of both revisions) rebuilt the base and ran
+the round again. It is the only round so far.
+
+===================================== ============================================
+figure                                round 1, release run
+===================================== ============================================
+touched instances                     0 added, resized, moved or removed of 87,994
+                                      (0.00%, limit 4% or 3,519)
+SLVT share                            3.15% (2,769 cells), cap 32%
+equivalence with the frozen netlist   proved, register by register with the scan
+                                      ports (``make equiv-eco``, exit 0)
+sign-off                              SIGNOFF PASS, ``signoff/haboob_eco.toml``,
+                                      30 checks, frozen among them
+setup slack SS, hold slack FF         +36.0 ps, +6.0 ps
+===================================== ============================================
+
+.. code-block:: text
+
+   touched cells: 0 added, 0 resized, 0 moved, 0 removed, 0 in all = 0.00% of 87994 standard cells (limit 4%, 3519 cells)
+   slvt share: 3.15% (2769 of 87994 cells), cap 32%
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The raised clock awaits the customer's approval, so both revisions stay buildable from the same
+commit: ``make signoff`` builds the base and the ECO revision, and the hand-off views of each, in
+one run.

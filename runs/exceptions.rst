@@ -11,6 +11,8 @@ minimum delays, clock groups or disabled arcs.
 Run: ``make exception-table`` at commit a91edc5 on
 ``build/flow/results/asap7/haboob/base/6_final.odb``, the base on the bump grid built at commit
 6d0d97d, which signed off, and once more with ``EXCEPTION_MODES=flow`` for the layout constraints.
+The release run (commit cfae95d) made the func and shift tables again on its rebuilt base and gave
+the same counts.
 The script ``scripts/exceptions.tcl`` reads the database with the SS Liberty and one mode's
 constraints. It records each exception as the constraints are read, with its evaluated objects and
 its line, and then lists the timing paths that the exception's own ``-from``, ``-through`` and

@@ -89,3 +89,23 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,847 (0 cells touched)
      - ECO round at 975 MHz
+   * - clean rebuild, preliminary
+     - 066d9e8
+     - make signoff from a clean clone, both whole sign-offs
+     - +70.1 / +36.0 (sign-off)
+     - 0 / 0
+     - +6.0 (FF)
+     - 18 tracks left by global route
+     - 0 router, 0 deck
+     - 12,847
+     - Release run of both revisions (last paragraph)
+   * - release run
+     - cfae95d
+     - make signoff from a clean clone, both whole sign-offs, own checks, views
+     - +70.1 / +36.0 (sign-off)
+     - 0 / 0
+     - +6.0 (FF)
+     - 18 tracks left by global route
+     - 0 router, 0 deck
+     - 12,847 (ECO: 0 cells touched)
+     - Release run of both revisions

@@ -5,7 +5,8 @@ Run: ``make views-check`` at commit a60a6cf, on the hand-off views that ``make h
 into build/flow/handoff/{base,eco}. The base revision is 6_final of the base that signed off at
 commit 6d0d97d (database, DEF and SPEF of 02:25). The ECO revision is 7_eco of the ECO stage,
 remade at 04:27. Its views were written at 02:29 from the 7_eco before that, and they still agree
-with the newer database, because the ECO round touches no cell.
+with the newer database, because the ECO round touches no cell. The release run (commit cfae95d)
+wrote both revisions' views afresh and passed this check on them (134 s).
 
 Timing model
 ------------

@@ -1,0 +1,77 @@
+Release run of both revisions
+=============================
+
+Run: ``make signoff`` at commit cfae95d, from a fresh clone with an empty build folder and an
+empty HOME, 8 threads for the layout steps and for each sign-off run. The run rebuilt the block
+from synthesis to GDS, ran the ECO round at 975 MHz, proved the round's netlist equal to the frozen
+netlist, wrote the hand-off views of both revisions, and then ran the whole sign-off of both
+configurations and the own checks. Both configurations gave SIGNOFF PASS, and every own check
+passed on both databases. The wall times are those of ``build/signoff_times.txt``.
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis                                     21 s
+floorplan, macros, taps, grid                 9 s
+scan chains and global placement              13 s
+repair and legal placement                    7 s
+unit picture of the placed base               6 s
+clock tree and its repair                     26 s
+global route and its repair                   17 s
+detailed route and fill                       13 s
+final report, parasitics, GDS merge           21 s
+bump feed points                              1 s
+ECO round at 975 MHz, its GDS                 22 s
+ECO netlist against the frozen netlist        5 s
+hand-off views of both revisions              23 s
+whole sign-off, ``signoff/haboob.toml``       1,290 s (21.5 min)
+whole sign-off, ``signoff/haboob_eco.toml``   1,408 s (23.5 min)
+run latency, twelve bench runs with probe     8 s
+own checks on the base                        8 s
+own checks on the ECO revision                8 s
+hand-off views against the routed block       134 s
+cell report and exception table               17 s
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   equivalence of the ECO netlist with the frozen netlist: exit 0
+   PASS latency: worst 7 cycles from a run's last pop to its sum at egress, bound 8, over 9614 runs timed in 12 bench runs
+   PASS scan shift: 17 chains, 17081 flops, 2104 bits through each
+   PASS reset unknowns: 0 in 600 core and 120 ring cycles from edge E1 + 2 of a 2-edge reset
+   PASS utilisation: 53.54% (28118 of 52516 um2), target 54% +- 2
+   PASS slvt share: 3.15% (2769 of 87994 cells), limit 28%
+
+The lock check compared the limits with the specification's copy and passed in both runs.
+
+================================ ======================== ========================
+figure                           base, 937.5 MHz          ECO revision, 975 MHz
+================================ ======================== ========================
+setup slack, SS                  +70.1 ps (shift)         +36.0 ps (func)
+setup slack, func mode, SS       +77.1 ps                 +36.0 ps
+hold slack, FF                   +6.0 ps                  +6.0 ps
+IR drop VDD, VSS                 1.87%, 2.60%             1.93%, 2.67%
+power, workload at the period    182.5 mW                 187.6 mW
+placed cells, cell area          87,994, 12,847 um2       87,994, 12,847 um2
+cells touched by the ECO         n/a                      0 (limit 3,519)
+die, utilisation                 293.76 x 185.76 um, 53.5% same
+DRC markers, router markers      0, 0                     0, 0
+LVS                              clean                    clean
+lines, branches covered          99.7%, 98.4%             99.7%, 98.4%
+mutants caught, all and control  96.7%, 100%              96.7%, 100%
+sustained workload               784 pops per kcycle      784 pops per kcycle
+================================ ======================== ========================
+
+Every figure of the base equals that of the earlier whole runs (commits 6d0d97d and e2fd53e), and
+the rebuilt layout is the same: the unit picture drawn in this run is byte for byte the committed
+``runs/haboob_units.png``. The cell report and exception table of this run give the figures of the
+records Cells added by the layout and the scan-in hold padding and Timing exceptions of the base,
+and the views check gives those of the record Hand-off views against the routed block. A
+preliminary run of the same command at commit 066d9e8, before the bench's latency, rate and credit
+order checks, in a clone outside the project's folder (so its lock check had nothing to compare),
+also gave SIGNOFF PASS for both (26.8 and 23.3 minutes).
+
+The one surviving mutant is the test enable of lane 5's accumulator clock gate tied high, listed
+as unproved in the review table (DR-23). Within the mutation bars it does not fail the check.
