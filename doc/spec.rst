@@ -5,7 +5,8 @@ Haboob-SRE is a sparse-union reduction engine for one quarter of an 800 Gb/s col
 SmartNIC. In each collective up to sixteen peers send streams sorted by a 32-bit index. The engine
 merges them into one union stream in index order, and where several peers send the same index it
 sums their sixteen BF16 values in FP32, in pop order (lowest peer first), and rounds once to BF16.
-The block is flat on ASAP7 with about 50,000 cells and 24 SRAM macros. It is signed off at
+The block is flat on ASAP7 with 69,270 standard cells at synthesis, against an estimate of about
+50,000, and 24 SRAM macros. It is signed off at
 937.5 MHz at the SS corner (0.63 V, 100 C) and, after netlist freeze, at 975 MHz by timing ECO on
 the routed database. Both revisions are delivered, because the 975 MHz target covers the
 customer's small-message traffic and still awaits approval.
@@ -713,3 +714,15 @@ the RTL alone.
 Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision and
 ``signoff/haboob_eco.toml`` for the ECO revision. The ECO configuration includes the same locked
 limits, a [frozen] table against the base's routed database and its own period goal.
+
+Each revision's hand-off views are checked against its routed database by ``make views-check``.
+The timing model must agree with the block's own timing within 5 ps at the SS and FF corners on
+every input's setup and hold time, every output's earliest and latest clock to output, and each
+clock's earliest and latest tree latency. Both sides are timed with propagated clocks, no source
+latency or uncertainty, no driving cell and the constraints' 4 fF on every output, and the model
+takes the constraints' derates on its delay arcs. The 5 ps cover the interpolation of the model's
+tables between their index points, which is the only difference expected between a model written
+from the routed database and that database, and stay well below the chip's own uncertainty of
+32 ps. The abstract must have the DEF's outline, pin names, pin layers, shapes and sides, obstruct
+every shape of the routed layers, and hold the supply pins on M9 at every bump site of the
+Haboob-SRE integration notes, section Supply.
