@@ -722,7 +722,7 @@ clock's earliest and latest tree latency. Both sides are timed with propagated c
 latency or uncertainty, no driving cell and the constraints' 4 fF on every output, and the model
 takes the constraints' derates on its delay arcs. The 5 ps cover the interpolation of the model's
 tables between their index points, which is the only difference expected between a model written
-from the routed database and that database, and stay well below the chip's own uncertainty of
-32 ps. The abstract must have the DEF's outline, pin names, pin layers, shapes and sides, obstruct
+from the routed database and that database, and stay well below the 32 ps of setup uncertainty
+that a core_clk path carries. The abstract must have the DEF's outline, pin names, pin layers, shapes and sides, obstruct
 every shape of the routed layers, and hold the supply pins on M9 at every bump site of the
 Haboob-SRE integration notes, section Supply.
