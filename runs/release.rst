@@ -75,3 +75,16 @@ also gave SIGNOFF PASS for both (26.8 and 23.3 minutes).
 
 The one surviving mutant is the test enable of lane 5's accumulator clock gate tied high, listed
 as unproved in the review table (DR-23). Within the mutation bars it does not fail the check.
+
+The release bars
+----------------
+
+Run: ``make release`` at commit 31a650d, which differs from cfae95d only in documents and run
+records, on the same build folder, 8 threads. It runs ``signoff run --release`` on both
+configurations, which applies the release bars and allows no open item. Both passed, in 23.5 and
+22.3 minutes, with the figures of the run above. Commit 31a650d is release 1.0.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -109,3 +109,13 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,847 (ECO: 0 cells touched)
      - Release run of both revisions
+   * - release 1.0
+     - 31a650d
+     - signoff run --release on both configurations, build of cfae95d
+     - +70.1 / +36.0 (sign-off)
+     - 0 / 0
+     - +6.0 (FF)
+     - 18 tracks left by global route
+     - 0 router, 0 deck
+     - 12,847 (ECO: 0 cells touched)
+     - Release run of both revisions (The release bars)

@@ -4,43 +4,87 @@ Haboob-SRE
 Haboob-SRE is the sparse-union reduction engine of a collective-offload SmartNIC. It merges sixteen
 peer streams, each sorted by a 32-bit index, into one union stream and sums the sixteen BF16
 values of every index that several peers send, in FP32 in pop order, rounded once to BF16. It is
-one flat ASAP7 block with 16 key-queue register files and 8 value SRAMs, built for 937.5 MHz at SS
-(0.63 V, 100 C) and then for 975 MHz by timing ECO on the routed database.
+one flat ASAP7 block of 293.76 x 185.76 um with 16 key-queue register files and 8 value SRAMs,
+built for 937.5 MHz at SS (0.63 V, 100 C) and then for 975 MHz by timing ECO on the routed
+database.
 
-![routed layout](runs/haboob_routed.png)
+![placed base, cells coloured by unit](runs/haboob_units.png)
 
-The base revision at 937.5 MHz is **signed off**: a whole run of the `signoff` command gave
-SIGNOFF PASS at commit e2fd53e (29 checks passed, record included), and the project's own checks
-passed on the same database. The ECO revision at 975 MHz is **not yet signed off**: its second whole run passed 29
-checks and failed only record, because its power figure had not yet been recorded in
-`runs/signoff.csv`; that figure is now recorded, and a whole run on it has not been made yet
-(`runs/eco_round.rst`). Open items stand in `signoff/pending`.
+The placed base of the release run, drawn by `make unit-picture` (`scripts/unit_picture.py`). The
+sixteen key queues stand along the north edge, peer 0 westmost, and the eight value macros along
+the south edge, two to a bank. Registers and clock gates keep their hierarchical names and give
+their unit directly. Every other cell takes the unit that most named cells on its nets belong to,
+counted outward from the registers with each net's vote divided among its cells and the clock and
+scan pins left out. Each 1.08 um tile shows the unit with the most cell area in it. The routed
+database is drawn in `runs/haboob_routed.png`.
+
+| colour | unit | instances | cells |
+|---|---|---|---|
+| blue | ingress writer and credit return | u_ingress, u_credit | 11,997 |
+| teal | reorder state and head staging | u_reorder, g_staging[*] | 26,661 |
+| red | select | u_select | 6,416 |
+| purple | value read | u_value_read | 1,887 |
+| green, two shades by lane | combine lanes | g_lane[*].u_lane | 16,578 |
+| orange | egress packer | u_egress | 5,717 |
+| gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
+| grey | tap and end cells, scan repeaters | | 10,795 |
+
+Both revisions are **signed off**, and **release 1.0** is commit 31a650d. One `make signoff` run
+from a clean checkout at commit cfae95d rebuilt both to GDS, and the `signoff` command gave
+SIGNOFF PASS for the base (`signoff/haboob.toml`, 937.5 MHz) and for the ECO revision
+(`signoff/haboob_eco.toml`, 975 MHz). The project's own checks passed on both databases. At commit
+31a650d, which changes only documents and records, `make release` ran `signoff run --release` on
+both configurations, and both passed (`runs/release.rst`). No item is open in `signoff/pending`.
 
 Targets and results
 -------------------
 
-Figures come from the whole sign-off runs of the base at commits 6d0d97d and e2fd53e (records in
-`runs/base_signoff.rst`) and the own checks on the same database, unless the row names another run.
+Figures come from the release run of commit cfae95d (`runs/release.rst`), unless the row names
+another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +70.1 ps, hold +6.0 ps at FF | met |
-| core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +36.0 ps, hold +6.0 ps; the ECO round touches 0 of 87,994 cells (limit 3,519); IR 1.93% and 2.67% | every check passed, over two runs |
+| core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +36.0 ps, hold +6.0 ps; the round touches 0 of 87,994 cells (limit 3,519), netlist proved equal to the frozen one | met |
 | ring clock | 200 MHz, asynchronous | setup +160 ps or more in both modes | met |
-| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass, port skew 15.6 ps | met |
-| sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 790 (bench run test=workload), start-up 46 cycles | met |
-| distinct keys | one pop per cycle | 1000 pops per kcycle (test=distinct) | met |
-| latency | run's sum out at most 8 cycles after its last pop | 7 cycles by construction (specification, Pipeline) | met by design, not visible at the ports |
-| size | about 50,000 cells | 69,270 cells at synthesis, 87,994 placed | open, about 39% over the estimate |
-| outline | 1.6:1 at 54% | core 289.44 x 181.44 um, 53.5% | met |
-| static IR drop | 3% per rail, bumps 50 um apart | 1.87% VDD, 2.60% VSS | met |
-| DRC and LVS | no class beyond a stock block's | 0 markers, LVS clean | met |
-| SLVT share | at most 32%, base 28% | 3.15% of cells | met |
-| scan | full scan | 17,081 flops on 17 chains, flush passes | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 98.4%; 96.7% and 95.0% | met |
-| equivalence | netlists equal to the RTL | equiv and rtl pass; placed netlist proved in CI | met |
+| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass | met |
+| sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 784 over the whole stream, boundaries included; 790 within collectives (test=workload) | met |
+| distinct keys | one pop per cycle | 1000 pops per kcycle within collectives (test=distinct) | met |
+| latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 9,614 runs timed in all twelve bench runs (`make check-latency`) | met |
+| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (70,614 with every unit kept apart), 87,994 placed; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
+| outline | 1.6:1 at 54% | die 293.76 x 185.76 um, core 289.44 x 181.44 um, 53.5% | met |
+| static IR drop | 3% per rail, fed at the bumps | base 1.87% VDD, 2.60% VSS; ECO 1.93%, 2.67% | met |
+| DRC and LVS | clean | 0 markers, LVS clean | met |
+| SLVT share | at most 32%, base 28% | 3.15% of cells in both revisions | met |
+| scan | full scan, clock gating | 17,081 flops on 17 chains, flush through every chain passes | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 98.4%; 96.7% and 100% | met, one survivor listed below |
+| equivalence | netlists equal to the RTL; ECO round equal to the frozen netlist | equiv and rtl pass on both; ECO netlist proved equal register by register | met |
+| hand-off views | GDS, abstract and timing model per revision | model within 0.6 ps of the block's own timing at SS and FF; abstract equal to the routed DEF | met (`runs/views.rst`) |
+
+Known weaknesses, each with its record:
+
+- One mutant survives the bench: the test enable of lane 5's accumulator clock gate tied high. Two
+  sequential equivalence searches found no output that differs but ended without a proof, so it is
+  listed as unproved (`doc/design_review.rst`, DR-23).
+- The run latency is measured on the RTL only. The sign-off's bench may not reach inside the
+  design, and the gate-level and mutation runs are flat, so the select probe is bound only in
+  `make check-latency`.
+- About 10,150 hold cells, 8,142 of them on scan-in pins, because the chains are stitched before the
+  clock tree (`runs/hold_padding.rst`). Restitching by leaf is not done, since the netlist and tree
+  are frozen for the ECO.
+- The SRAMs have typical-only timing views, so figures that rest on them are estimates.
 
 The RTL is frozen at commit 18ba1ae (specification, section RTL freeze).
+
+Hand-off views
+--------------
+
+`make handoff` writes each revision's views into `build/flow/handoff/base` and
+`build/flow/handoff/eco`: GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
+models at SS and FF, the routed netlist, SPEF and the functional SDC, each folder with a
+README.rst. `make views-check` holds each model to the block's own timing within 5 ps and each
+abstract to its routed DEF and the bump sites. The chip team's rules are in
+`doc/integration.rst`.
 
 Documents
 ---------
@@ -49,7 +93,7 @@ Documents
 |---|---|
 | `doc/spec.rst` | the specification: pipeline, sizes, floorplan, clocking, budgets |
 | `doc/interface.rst` | ports, registers, ring frames, credits, resets, outcomes where requests meet |
-| `doc/integration.rst` | rules for the chip around the block, bumps, hand-off views |
+| `doc/integration.rst` | rules for the chip around the block, clocks, bumps, hand-off views |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/protocol_model.rst` | the Murphi check of the slot, terminator and credit protocol |
 | `doc/reference_model.rst` | the Python reference model and the bench's case files |
@@ -63,12 +107,18 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make ci
 
 It runs the reference model's self-checks, the sign-off command on the sources (lock, design,
-bench and mutants), synthesis and the layout flow through global placement, the floorplan and scan
-check on the placed design, the equivalence check of the placed netlist against the RTL, and the
-sign-off command's early run on the placed DEF. Outside CI, `make model` runs the protocol model
-check, `make final` builds the routed database and GDS, `make checks` runs the project's own checks
-(scan flush through every chain, four-state reset run, layout report) and `make signoff` runs the
-whole sign-off.
+bench, coverage and mutants), the run-latency measurement on the RTL, synthesis and the layout
+flow through global placement, the floorplan and scan check on the placed design, the equivalence
+check of the placed netlist against the RTL, and the sign-off command's early run on the placed
+DEF.
+
+Outside CI, `make signoff` rebuilds both revisions from synthesis to GDS and hand-off views, proves
+the ECO netlist equal to the frozen netlist, runs the whole sign-off of both configurations and
+then the own checks (`make checks` on both databases: scan flush through every chain, four-state
+reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
+`make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
+`make release` applies the release bars to both configurations, `make model` runs the protocol
+models and `make mutant-proof` the equivalence search of the surviving mutant.
 
 Tools
 -----
@@ -77,6 +127,7 @@ Tools
   repository;
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with their
   versions and the step each one runs;
-- OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, and OpenROAD for pictures;
+- OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenSTA (`sta`) for the timing
+  model checks, OpenROAD and KLayout for pictures and the GDS merge;
 - the ASAP7 kit in `$PDK_ROOT`;
 - Verilator 5, Python 3 with numpy and pytest, and rumur (Debian package) for `make model`.
