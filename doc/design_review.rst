@@ -230,12 +230,18 @@ These came from reading the signed-off base revision, its bench and its records.
      - A mutant that ties the test enable of lane 5's accumulator clock gate high survives every
        bench run. It was argued equivalent with scan_mode and scan_en low, without proof.
      - low
-     - Still unproved. The sequential equivalence check of the mutant against the RTL after both
-       resets, with scan_mode and scan_en held low, found no output that differs but no proof
-       either: inconclusive after 13.5 minutes (registers without reset fixed at power-up) and
-       19 minutes (chosen after the reset), both with the accumulator registers differing inside.
-       The mutant stays listed as a survivor.
-     - ``make mutant-proof`` (outside CI), mutation run of the sign-off
+     - Still unproved by a tool. The argument: with the gate always open, the accumulator also
+       loads in each cycle without a valid sum, but the sum stage's registers only load with a
+       valid element, so such a load writes the value of the last valid write again. A lane
+       reads the accumulator only in the cycle after a valid write, and the first element after a
+       reset starts a run. Three equivalence searches found no differing output and no proof:
+       the whole block after both resets, with unset registers fixed (13.5 minutes) and chosen
+       after the reset (19 minutes), and one lane in a wrapper that gives it the select's
+       guarantees (8.5 minutes). Without the wrapper the lane alone is not equivalent: elements
+       during a reset and a run continued in the next cycle, which the select never gives, make
+       the outputs differ. The mutant stays listed as a survivor.
+     - ``make mutant-proof`` and ``make mutant-proof-lane`` (outside CI), mutation run of the
+       sign-off
    * - DR-24
      - The workload figure added each collective's pops between its first and last result and
        left out the cycles between collectives.
