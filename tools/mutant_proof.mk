@@ -28,3 +28,27 @@ mutant-proof:
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -n 3 run.log; echo "mutant against the RTL: exit $$status (0 equivalent, 1 not, 2 no answer)"; exit $$status
+
+# The same mutant in one lane alone, inside a wrapper that gives the lane the select's guarantees.
+# The accumulator gate's test enable is tied high in a copy of the lane.
+MUTANT_LANE = $(MUTANT_BUILD)/lane
+
+.PHONY: mutant-proof-lane
+mutant-proof-lane:
+	@mkdir -p $(MUTANT_LANE) $(MUTANT_BUILD)/in
+	sed -e '/u_accumulator_gate (/,/);/s/\.scan_en (scan_en)/.scan_en (1'"'"'b1)/' \
+	  rtl/haboob_combine_lane.sv > $(MUTANT_LANE)/haboob_combine_lane.sv
+	@grep -q "scan_en (1'b1)" $(MUTANT_LANE)/haboob_combine_lane.sv || { echo "mutant-proof-lane: the mutation was not applied"; exit 1; }
+	sed 's/LANE_MODULE/haboob_combine_lane/' tests/mutant/lane_env.sv > $(MUTANT_LANE)/lane_env.sv
+	$(SYNTH_TOOL) ref --top lane_env $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(MUTANT_BUILD)/in/lane_ref.findings \
+	  -o $(MUTANT_BUILD)/in/lane_ref.v rtl/haboob_pkg.sv rtl/haboob_clock_gate.sv rtl/haboob_combine_lane.sv \
+	  $(MUTANT_LANE)/lane_env.sv > $(MUTANT_BUILD)/lane_ref.log 2>&1 || (tail -20 $(MUTANT_BUILD)/lane_ref.log; exit 1)
+	$(SYNTH_TOOL) --top lane_env $(addprefix --lib ,$(EQUIV_LIBS)) --same-polarity --threads $(EQUIV_THREADS) \
+	  -o $(MUTANT_BUILD)/in/lane_mutant.v rtl/haboob_pkg.sv rtl/haboob_clock_gate.sv $(MUTANT_LANE)/haboob_combine_lane.sv \
+	  $(MUTANT_LANE)/lane_env.sv > $(MUTANT_BUILD)/lane_synth.log 2>&1 || (tail -20 $(MUTANT_BUILD)/lane_synth.log; exit 1)
+	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(MUTANT_WALL_S)|" tools/mutant_proof_lane_job.yaml > $(MUTANT_BUILD)/lane_job.yaml
+	cd $$(realpath $(MUTANT_BUILD)) || exit 1; \
+	$(EQUIV_TOOL) --config lane_job.yaml > lane_run.log 2>&1; status=$$?; \
+	tail -n 2 lane_run.log; echo "lane mutant against the lane: exit $$status (0 equivalent, 1 not, 2 no answer)"; exit $$status
