@@ -63,9 +63,10 @@ another run.
 
 Known weaknesses, each with its record:
 
-- One mutant survives the bench: the test enable of lane 5's accumulator clock gate tied high. Two
-  sequential equivalence searches found no output that differs but ended without a proof, so it is
-  listed as unproved (`doc/design_review.rst`, DR-23).
+- One mutant survives the bench: the test enable of lane 5's accumulator clock gate tied high. Three
+  sequential equivalence searches (the whole block twice, one lane in a wrapper once) found no
+  output that differs but ended without a proof, so it is listed as unproved (`doc/design_review.rst`,
+  DR-23).
 - The run latency is measured on the RTL only. The sign-off's bench may not reach inside the
   design, and the gate-level and mutation runs are flat, so the select probe is bound only in
   `make check-latency`.
@@ -118,7 +119,8 @@ then the own checks (`make checks` on both databases: scan flush through every c
 reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
 `make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
 `make release` applies the release bars to both configurations, `make model` runs the protocol
-models and `make mutant-proof` the equivalence search of the surviving mutant.
+models, and `make mutant-proof` and `make mutant-proof-lane` the equivalence searches of the
+surviving mutant.
 
 Tools
 -----
