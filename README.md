@@ -46,7 +46,7 @@ another run.
 |---|---|---|---|
 | core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +70.1 ps, hold +6.0 ps at FF | met |
 | core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +36.0 ps, hold +6.0 ps; the round touches 0 of 87,994 cells (limit 3,519), netlist proved equal to the frozen one | met |
-| ring clock | 200 MHz, asynchronous | setup +160 ps or more in both modes | met |
+| ring clock | 200 MHz, asynchronous | every ring_clk path inside the block's worst slacks above (all positive, both modes, SS, TT and FF); crossings check passes | met |
 | port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass | met |
 | sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 784 over the whole stream, boundaries included; 790 within collectives (test=workload) | met |
 | distinct keys | one pop per cycle | 1000 pops per kcycle within collectives (test=distinct) | met |
