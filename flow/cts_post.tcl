@@ -1,4 +1,12 @@
 source flow/report.tcl
+source flow/scan.tcl
+source flow/scan_reorder.tcl
+
+# Chains follow the clock tree from here on. The new links and the long nets to the scan ports
+# are buffered before any timing repair.
+reorder_scan_chains 16
+estimate_parasitics -placement
+repair_design_helper
 
 # port budgets now count from the built tree's mean arrival
 set ::clock_tree_built 1

@@ -110,7 +110,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_5_place_dp.hash | $(FLOW_RESULTS)/
 	$(call flow-def,3_place)
 
 # clock tree, then timing repair at both corners
-$(eval $(call flow-stamp,4_1_cts,flow/cts_post.tcl flow/report.tcl,3_5_place_dp,,$(FLOW_CTS_SETTINGS)))
+$(eval $(call flow-stamp,4_1_cts,flow/cts_post.tcl flow/scan.tcl flow/scan_reorder.tcl flow/report.tcl,3_5_place_dp,,$(FLOW_CTS_SETTINGS)))
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/4_1_cts.hash | $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) do-4_1_cts do-4_cts
 	$(call flow-def,4_cts)
