@@ -229,6 +229,14 @@ if {"hold" in $parts} {
 }
 
 # scan chain links, from the QN of one scan flop to the SI of the next
+# the cell that feeds a leaf driver's clock input
+proc leaf_parent {leaf} {
+  set pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+  set net [[$leaf findITerm $pin] getNet]
+  foreach bterm [$net getBTerms] { return [$bterm getName] }
+  [driver_of $net] getInst
+}
+
 if {"links" in $parts} {
   foreach lib $::env(CELL_LIBS) { read_liberty $lib }
   set ::clock_tree_built 1
@@ -277,10 +285,20 @@ if {"links" in $parts} {
     lassign [$inst getLocation] x1 y1
     set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
     set leaves {}
+    set parents {}
     foreach flop [list $launch $inst] {
-      lappend leaves [plain [[[driver_of [[$flop findITerm CLK] getNet]] getInst] getName]]
+      set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+      lappend leaves [plain [$leaf getName]]
+      lappend parents [leaf_parent $leaf]
     }
-    dict set links [plain [$inst getName]]/SI [list $launch $inst $holds $repeaters $distance {*}$leaves]
+    if {[lindex $leaves 0] eq [lindex $leaves 1]} {
+      set relation "same leaf"
+    } elseif {[lindex $parents 0] eq [lindex $parents 1]} {
+      set relation "sibling leaves"
+    } else {
+      set relation "distant leaves"
+    }
+    dict set links [plain [$inst getName]]/SI [list $launch $inst $holds $repeaters $distance {*}$leaves $relation]
   }
   if {[dict size $links] == 0} { fail "no scan chain link found" }
   puts "scan links at $corner, $parasitics: [dict size $links] links, $heads chain heads, $others SI pins driven otherwise"
@@ -290,7 +308,7 @@ if {"links" in $parts} {
   set ends [find_timing_paths -path_delay min -to $pins -group_path_count 1000000 -endpoint_path_count 1 \
               -unique_paths_to_endpoint]
   set table [open [file join $out_dir links_$corner.tsv] w]
-  puts $table [join {capture launch hold_cells repeaters distance_um launch_leaf capture_leaf same_leaf
+  puts $table [join {capture launch hold_cells repeaters distance_um launch_leaf capture_leaf relation
     launch_clock_early capture_clock_early capture_clock_late crpr hold_time clock_to_qn hold_cell_delay
     data_arrival slack} \t]
   set rows 0
@@ -299,7 +317,7 @@ if {"links" in $parts} {
   foreach end $ends {
     set pin [get_full_name [get_property $end endpoint]]
     if {![dict exists $links $pin]} continue
-    lassign [dict get $links $pin] launch capture holds repeaters distance launch_leaf capture_leaf
+    lassign [dict get $links $pin] launch capture holds repeaters distance launch_leaf capture_leaf relation
     set launch_clock [get_property [sta::db_to_sta_pin [$launch findITerm CLK]] arrival_min_rise]
     set capture_clock [get_property [sta::db_to_sta_pin [$capture findITerm CLK]] arrival_min_rise]
     set points [get_property $end points]
@@ -319,7 +337,7 @@ if {"links" in $parts} {
     set arrival [sta::time_sta_ui [$end data_arrival_time]]
     set slack [get_property $end slack]
     set row [list $pin [plain [$launch getName]] $holds $repeaters $distance $launch_leaf $capture_leaf \
-      [expr {$launch_leaf eq $capture_leaf}]]
+      [string map {" " _} $relation]]
     foreach value [list $launch_clock $capture_clock $capture_late $crpr $hold_time $clock_to_qn $hold_delay \
                      $arrival $slack] {
       lappend row [format %.2f $value]
@@ -333,7 +351,9 @@ if {"links" in $parts} {
       [expr {$arrival - $launch_clock - $hold_delay}] $hold_delay $slack]
     set leaf [expr {$launch_leaf eq $capture_leaf ? "same leaf" : "other leaf"}]
     set padding [expr {$holds > 0 ? "padded" : "direct"}]
-    foreach group [list $padding $leaf "$leaf, $padding"] {
+    set groups_of_link [list $padding $leaf "$leaf, $padding"]
+    if {$leaf ne "same leaf"} { lappend groups_of_link $relation "$relation, $padding" }
+    foreach group $groups_of_link {
       dict lappend groups $group $figures
     }
     dict set leaf_drivers $launch_leaf 1
@@ -345,7 +365,8 @@ if {"links" in $parts} {
   puts "scan links at $corner: [dict size $leaf_drivers] leaf drivers launch into the links, medians in um and ps"
   puts [format "  %-24s %6s %8s %8s %8s %8s %8s %8s %8s %8s" group links distance skew "hold skew" \
           "SI hold" "CLK->QN" "no cells" "cells" slack]
-  foreach group {padded direct "same leaf" "other leaf" "same leaf, padded" "other leaf, padded"} {
+  foreach group {padded direct "same leaf" "other leaf" "sibling leaves" "distant leaves" "same leaf, padded"
+                 "other leaf, padded" "sibling leaves, padded" "distant leaves, padded"} {
     if {![dict exists $groups $group]} continue
     set members [dict get $groups $group]
     set line [format "  %-24s %6d" $group [llength $members]]
