@@ -33,7 +33,8 @@ early: place
 ci: model-test bench check-latency place floorplan-check equiv early
 
 # The layout flow step by step, then the whole sign-off of the routed base and of the ECO revision,
-# then the own checks on both. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
+# then the own checks on both, whose scan shift takes its chains from the hand-off views. Each
+# step's wall time and exit code go to $(SIGNOFF_TIMES).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final bumps eco equiv-eco handoff
@@ -49,8 +50,10 @@ signoff:
 	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
-	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb || status=1; \
+	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/base/haboob_scan_chains.txt || status=1; \
+	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status

@@ -44,11 +44,18 @@ $(HANDOFF_DIR)/$(1)/haboob_slow.lib: $(2)/$(3).gds flow/handoff.tcl $(FLOW_CONST
 	HANDOFF_DIR=$$(@D) sta -no_init -exit flow/handoff_check.tcl > $$(@D)/check.log 2>&1 \
 	  || { tail -20 $$(@D)/check.log; exit 1; }
 
+$(HANDOFF_DIR)/$(1)/haboob_scan_chains.txt $(HANDOFF_DIR)/$(1)/haboob.scandef &: $(2)/$(3).gds scripts/scan_order.tcl \
+  flow/scan.tcl
+	@mkdir -p $$(@D)
+	SCAN_DB=$(abspath $(2))/$(3).odb SCAN_DIR=$(abspath $$(@D)) $$(CHECK_LAYOUT) scripts/scan_order.tcl \
+	  > $$(@D)/scan_order.log 2>&1 || { tail -20 $$(@D)/scan_order.log; exit 1; }
+
 $(HANDOFF_DIR)/$(1)/README.rst: flow/handoff_readme.rst
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-handoff: $(HANDOFF_DIR)/$(1)/haboob_slow.lib $(HANDOFF_DIR)/$(1)/README.rst
+handoff: $(HANDOFF_DIR)/$(1)/haboob_slow.lib $(HANDOFF_DIR)/$(1)/README.rst $(HANDOFF_DIR)/$(1)/haboob_scan_chains.txt \
+  $(HANDOFF_DIR)/$(1)/haboob.scandef
 endef
 
 $(eval $(call handoff-views,base,$(FLOW_RESULTS),6_final,$(BASE_PERIOD_PS)))

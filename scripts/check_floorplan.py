@@ -28,6 +28,7 @@ VALUE_MACRO = "fakeram_256x128"
 KEY_MACRO = "fakeregfile_64x64"
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 
@@ -134,7 +135,8 @@ def parse_statement(design, section, statement):
             "use": use.group(1) if use else "SIGNAL",
         }
     elif section == "NETS":
-        members = re.findall(r"\( (\S+) (\S+) \)", statement)
+        # a routed DEF follows the members with the wiring, whose points look alike
+        members = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
         design["nets"][name] = [(unescape(instance), pin) for instance, pin in members]
     elif section == "SPECIALNETS":
         for layer, width, rest in re.findall(r"(?:ROUTED|NEW) (M\d+) (\d+) ([^N]*)", statement):
@@ -384,20 +386,24 @@ class Netlist:
         return None
 
     def through_repeaters(self, net, wanted):
+        return [(instance, pin) for instance, pin, _ in self.counting_inversions(net, wanted)]
+
+    def counting_inversions(self, net, wanted, inversions=0):
         found = []
         for instance, pin in self.design["nets"].get(net, []):
             if instance == "PIN":
                 if wanted(instance, pin):
-                    found.append((instance, pin))
+                    found.append((instance, pin, inversions))
                 continue
             if self.is_output(instance, pin):
                 continue
-            if REPEATER.match(self.master(instance)):
+            master = self.master(instance)
+            if REPEATER.match(master):
                 out = self.net_of.get((instance, "Y"))
                 if out:
-                    found.extend(self.through_repeaters(out, wanted))
+                    found.extend(self.counting_inversions(out, wanted, inversions + bool(INVERTER.match(master))))
             elif wanted(instance, pin):
-                found.append((instance, pin))
+                found.append((instance, pin, inversions))
         return found
 
     def clock_port(self, instance):
@@ -455,21 +461,28 @@ def check_scan(check, design, masters):
     check.expect(plain_flops == synchronisers,
                  f"scan: {len(plain_flops - synchronisers)} flops outside the chains besides the reset synchronisers")
 
+    # Every scan flop inverts, and the repeaters on a chain come in pairs, so a chain inverts
+    # exactly when its length is odd.
     seen = set()
     lengths = {}
+    inverted = []
     for chain in range(CORE_CHAINS + 1):
         scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
         net = next((net for net, members in design["nets"].items() if ("PIN", scan_in) in members), None)
         if not check.expect(net is not None, f"scan: {scan_in} drives nothing"):
             continue
         flops = []
+        inversions = 0
         while True:
-            loads = netlist.through_repeaters(net, lambda cell, pin: pin == "SI" or (cell == "PIN" and pin == scan_out))
-            if ("PIN", scan_out) in loads:
+            loads = netlist.counting_inversions(net, lambda cell, pin: pin == "SI" or (cell == "PIN" and pin == scan_out))
+            ends = [load for load in loads if load[:2] == ("PIN", scan_out)]
+            if ends:
+                inversions += ends[0][2]
                 break
             if not check.expect(len(loads) == 1, f"scan: chain {chain} splits or stops after {len(flops)} flops"):
                 break
             flop = loads[0][0]
+            inversions += loads[0][2]
             if not check.expect(flop not in seen, f"scan: {flop} lies in two chains or a loop"):
                 break
             seen.add(flop)
@@ -478,6 +491,9 @@ def check_scan(check, design, masters):
             if not check.expect(net is not None, f"scan: {flop} output drives nothing"):
                 break
         lengths[chain] = len(flops)
+        check.expect(inversions % 2 == 0, f"scan: chain {chain} passes {inversions} inverters besides its flops")
+        if (len(flops) + inversions) % 2:
+            inverted.append(chain)
         clocks = {netlist.clock_port(flop) for flop in flops}
         wanted = "ring_clk" if chain == CORE_CHAINS else "core_clk"
         check.expect(clocks == {wanted}, f"scan: chain {chain} is clocked by {sorted(map(str, clocks))}, not {wanted}")
@@ -491,7 +507,8 @@ def check_scan(check, design, masters):
     if core and min(core) > 0:
         check.expect(max(core) - min(core) <= 1, f"scan: core chains from {min(core)} to {max(core)} flops")
     print(f"scan: {len(lengths)} chains, core chains {min(core) if core else 0} to {max(core) if core else 0} flops, "
-          f"ring chain {lengths.get(CORE_CHAINS, 0)} flops, {len(synchronisers)} reset synchroniser flops")
+          f"ring chain {lengths.get(CORE_CHAINS, 0)} flops, {len(synchronisers)} reset synchroniser flops, "
+          f"chains {', '.join(map(str, inverted))} inverted")
 
 
 def main():
@@ -500,6 +517,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", action="append", help="cell and macro LEFs (default: the platform's)")
     parser.add_argument("--utilisation", type=float, default=UTILISATION)
+    parser.add_argument("--scan-only", action="store_true", help="only the chain rules, for a layout after the reorder")
     arguments = parser.parse_args()
 
     lefs = arguments.lef or [os.path.join(PLATFORM_LEF, name) for name in LEFS]
@@ -508,13 +526,14 @@ def main():
     settings = read_config(arguments.config)
 
     check = Check()
-    check_settings(check, settings, UTILISATION)
-    routed = settings.get("ROUTED_AREA_UM2")
-    check_utilisation(check, design, masters, arguments.utilisation, float(routed) if routed else None)
-    macros = check_macros(check, design, masters)
-    check_keepouts(check, design, masters, macros)
-    check_pins(check, design)
-    check_special(check, design)
+    if not arguments.scan_only:
+        check_settings(check, settings, UTILISATION)
+        routed = settings.get("ROUTED_AREA_UM2")
+        check_utilisation(check, design, masters, arguments.utilisation, float(routed) if routed else None)
+        macros = check_macros(check, design, masters)
+        check_keepouts(check, design, masters, macros)
+        check_pins(check, design)
+        check_special(check, design)
     check_scan(check, design, masters)
 
     for failure in check.failures:
@@ -522,7 +541,7 @@ def main():
     if check.failures:
         print(f"floorplan check failed: {len(check.failures)} findings")
         return 1
-    print("floorplan check passed")
+    print("PASS chain rules" if arguments.scan_only else "floorplan check passed")
     return 0
 
 

@@ -26,7 +26,7 @@ CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECK_LEF_DIR)/asap7sc7
   $(CHECK_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECK_LEF_DIR)/fakeregfile_64x64.lef \
   $(CHECK_LEF_DIR)/fakeram_256x128.lef
 
-.PHONY: checks check-netlist check-scan check-reset check-reset-netlist check-layout check-latency
+.PHONY: checks check-netlist check-scan check-chains check-reset check-reset-netlist check-layout check-latency
 
 # The netlist is written afresh from the database on each run. The database is no prerequisite,
 # so that a check never starts the layout flow, and a missing one fails the check.
@@ -40,11 +40,28 @@ $(CHECK_CELLS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $@
 
-# every chain traced in the netlist, then shifted from X in shift mode
+# Every chain is traced in the database, and the listing is then shifted through the netlist from X
+# in shift mode, with every flop read against its place in the listing. A listing given on the
+# command line is taken as it is.
+SCAN_ORDER ?= $(CHECK_DIR)/haboob_scan_chains.txt
+
 check-scan: check-netlist $(CHECK_CELLS)
-	python3 scripts/scan_chains.py --include $(CHECK_DIR)/scan_chains.svh $(CHECK_NETLIST)
+ifeq ($(origin SCAN_ORDER),file)
+	SCAN_DB=$(CHECK_DB) SCAN_LEFS="$(CHECK_LEFS)" SCAN_DIR=$(CHECK_DIR) \
+	  scripts/run_check.sh $(CHECK_DIR)/scan_order.log $(CHECK_LAYOUT) scripts/scan_order.tcl
+else
+	@test -f $(SCAN_ORDER) || { echo "FAIL scan listing: no file $(SCAN_ORDER)"; exit 1; }
+endif
+	python3 scripts/scan_chains.py --include $(CHECK_DIR)/scan_chains.svh $(SCAN_ORDER) $(CHECK_NETLIST)
 	scripts/run_check.sh $(CHECK_DIR)/scan.log $(call check-sim-cells,haboob_scan_tb,\
 	  tests/scan/haboob_scan_tb.sv $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_MODELS),$(CHECK_DIR))
+
+# the chain rules of the floorplan check on the layout as delivered, since the chains are built
+# again after the clock tree
+check-chains:
+	@test -f $(basename $(CHECK_DB)).def || { echo "FAIL chains: no $(basename $(CHECK_DB)).def"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	scripts/run_check.sh $(CHECK_DIR)/chains.log python3 scripts/check_floorplan.py --scan-only $(basename $(CHECK_DB)).def
 
 # control outputs known after a minimum reset, on the RTL and on a netlist
 check-reset:
@@ -62,7 +79,7 @@ check-layout:
 	  CHECK_TABLE=$(CHECK_DIR)/port_latency.tsv FLOW_HOME=$(FLOW_HOME) \
 	  scripts/run_check.sh $(CHECK_DIR)/layout.log $(CHECK_LAYOUT) scripts/layout_report.tcl
 
-checks: check-scan check-reset check-reset-netlist check-layout
+checks: check-scan check-chains check-reset check-reset-netlist check-layout
 
 # every bench run on the RTL with the select's pop probe, which measures the run latency
 check-latency:

@@ -3,139 +3,131 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_\w+$")
-BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+POLARITIES = ("true", "inverted")
 
 
-def net_name(text):
-    text = text.strip()
-    if text.startswith("\\"):
-        return text[1:].strip()
-    return text.replace(" ", "")
-
-
-def read_netlist(path):
+def read_masters(path):
     with open(path) as netlist:
         text = netlist.read()
     text = re.sub(r"//[^\n]*", "", text)
-    cells = {}
-    loads = defaultdict(list)
-    aliases = {}
-    for statement in text.split(";"):
-        statement = statement.strip()
-        assign = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
-        if assign:
-            aliases[net_name(assign.group(1))] = net_name(assign.group(2))
-            continue
-        found = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
-        if not found or found.group(1) in ("module", "input", "output", "wire", "inout"):
-            continue
-        master, name, body = found.group(1), net_name(found.group(2)), found.group(3)
-        pins = {}
-        for pin, net in CONNECTION.findall(body):
-            if net.startswith("{") or not net:
+    masters = {}
+    for master, name in INSTANCE.findall(text):
+        if master not in ("module", "input", "output", "wire", "inout", "assign"):
+            masters[name.lstrip("\\")] = master
+    return masters
+
+
+class ListingError(Exception):
+    pass
+
+
+def read_listing(path, chain_count):
+    chains = []
+    header = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
                 continue
-            pins[pin] = net_name(net)
-            loads[pins[pin]].append((name, pin))
-        cells[name] = (master, pins)
-    for port, net in aliases.items():
-        loads[net].append(("PORT", port))
-    return cells, loads
+            if words[0] in ("design", "database") and len(words) == 2 and not chains:
+                header[words[0]] = words[1]
+            elif words[0] == "chain" and len(words) == 8:
+                chain, scan_in, scan_out, clock, edge, length, polarity = words[1:]
+                index = len(chains)
+                if chain != str(index) or scan_in != f"scan_in[{index}]" or scan_out != f"scan_out[{index}]":
+                    raise ListingError(f"line {number}: chain {index} expected, found {' '.join(words[1:4])}")
+                if edge != "rising" or polarity not in POLARITIES or not length.isdigit():
+                    raise ListingError(f"line {number}: edge, length or polarity not understood")
+                chains.append({"clock": clock, "length": int(length), "inverted": POLARITIES.index(polarity),
+                               "flops": []})
+            elif words[0].isdigit() and len(words) == 3 and chains and words[2] in POLARITIES:
+                flops = chains[-1]["flops"]
+                if int(words[0]) != len(flops):
+                    raise ListingError(f"line {number}: position {len(flops)} expected, found {words[0]}")
+                flops.append((words[1], POLARITIES.index(words[2])))
+            else:
+                raise ListingError(f"line {number}: not understood: {line.strip()[:80]}")
+    for key in ("design", "database"):
+        if key not in header:
+            raise ListingError(f"no {key} line")
+    if len(chains) != chain_count:
+        raise ListingError(f"{len(chains)} chains listed, {chain_count} expected")
+    for index, chain in enumerate(chains):
+        if len(chain["flops"]) != chain["length"] or chain["length"] == 0:
+            raise ListingError(f"chain {index}: length {chain['length']}, {len(chain['flops'])} flops listed")
+    return header, chains
 
 
-# Next stop along a chain from a net: a scan input or the chain's scan output, through repeaters.
-def next_stops(net, cells, loads, inversions, port, seen):
-    stops = []
-    if net == port:
-        stops.append(("PORT", inversions))
-    for name, pin in loads.get(net, []):
-        if name == "PORT":
-            if pin == port:
-                stops.append(("PORT", inversions))
-            continue
-        master, pins = cells[name]
-        if pin == "SI" and SCAN_FLOP.match(master):
-            stops.append((name, inversions))
-        elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and name not in seen:
-            seen.add(name)
-            out = pins.get("Y")
-            if out:
-                extra = 1 if INVERTER.match(master) else 0
-                stops.extend(next_stops(out, cells, loads, inversions + extra, port, seen))
-    return stops
-
-
-def trace(chain, cells, loads, limit):
-    port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
-    net = port_in
-    flops = []
-    inversions = 0
-    while len(flops) <= limit:
-        stops = next_stops(net, cells, loads, 0, port_out, set())
-        if len(stops) != 1:
-            where = flops[-1] if flops else port_in
-            names = ", ".join(stop for stop, _ in stops[:4]) or "nothing"
-            return flops, inversions, f"after {where} the chain reaches {len(stops)} stops ({names})"
-        stop, extra = stops[0]
-        inversions += extra
-        if stop == "PORT":
-            return flops, inversions, None
-        master, pins = cells[stop]
-        flops.append(stop)
-        # every kit scan flop drives QN, so each one inverts
-        inversions += 1
-        net = pins.get("QN")
-        if net is None:
-            return flops, inversions, f"{stop} drives nothing"
-    return flops, inversions, "a loop"
+# The task returns the bit that entered at scan_in, as read at each flop's QN. Escaped names
+# end in a space before the pin.
+def write_include(path, chains):
+    longest = max(len(chain["flops"]) for chain in chains)
+    lines = [
+        f"localparam int CHAINS = {len(chains)};",
+        f"localparam int LONGEST = {longest};",
+        "localparam int LENGTH [CHAINS] = '{%s};" % ", ".join(str(len(chain["flops"])) for chain in chains),
+        "localparam bit INVERTED [CHAINS] = '{%s};" % ", ".join(str(chain["inverted"]) for chain in chains),
+        "",
+        "task automatic read_chains(output logic [LONGEST-1:0] shifted [CHAINS]);",
+        "  for (int chain = 0; chain < CHAINS; chain++) shifted[chain] = 'x;",
+    ]
+    for index, chain in enumerate(chains):
+        for position, (name, inverted) in enumerate(chain["flops"]):
+            # QN holds the complement of the stored bit
+            operator = "" if inverted else "~"
+            lines.append(f"  shifted[{index}][{position}] = {operator}dut.\\{name} .QN;")
+    lines.append("endtask")
+    with open(path, "w") as include:
+        include.write("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", type=int, default=17)
-    parser.add_argument("--include", required=True, help="SystemVerilog include with the traced chains")
-    parser.add_argument("netlist")
+    parser.add_argument("--include", required=True, help="SystemVerilog include with the listed chains")
+    parser.add_argument("listing", help="scan chain listing written from the database")
+    parser.add_argument("netlist", help="netlist written from the same database")
     args = parser.parse_args()
 
-    cells, loads = read_netlist(args.netlist)
-    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
-    plain_flops = sorted(name for name, (master, _) in cells.items() if PLAIN_FLOP.match(master))
-    lengths, inverted, faults = [], [], []
-    chained = set()
-    for chain in range(args.chains):
-        flops, inversions, fault = trace(chain, cells, loads, len(scan_flops))
-        if fault:
-            faults.append(f"chain {chain}: {fault}")
-        repeated = chained.intersection(flops)
-        if repeated:
-            faults.append(f"chain {chain}: {len(repeated)} flops already on another chain")
-        chained.update(flops)
-        lengths.append(len(flops))
-        inverted.append(inversions % 2)
-        print(f"chain {chain}: {len(flops)} flops, {inversions - len(flops)} inverters, "
-              f"{'inverted' if inversions % 2 else 'true'} at scan_out")
-    missing = scan_flops - chained
-    if missing:
-        faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    print(f"traced: {len(chained)} of {len(scan_flops)} scan flops on {args.chains} chains, "
-          f"{len(plain_flops)} plain flops left out")
+    try:
+        header, chains = read_listing(args.listing, args.chains)
+    except (OSError, ListingError) as error:
+        print(f"FAIL scan listing: {args.listing}: {error}")
+        sys.exit(1)
+    masters = read_masters(args.netlist)
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    plain_flops = sum(1 for master in masters.values() if PLAIN_FLOP.match(master))
 
-    with open(args.include, "w") as include:
-        include.write(f"localparam int CHAINS = {args.chains};\n")
-        include.write(f"localparam int LONGEST = {max(lengths)};\n")
-        include.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(map(str, lengths)))
-        include.write("localparam bit INVERTED [CHAINS] = '{%s};\n" % ", ".join(map(str, inverted)))
-    for fault in faults:
+    # every scan flop of the netlist listed exactly once
+    faults = []
+    seen = {}
+    for index, chain in enumerate(chains):
+        for position, (name, _) in enumerate(chain["flops"]):
+            if name in seen:
+                faults.append(f"chain {index}: {name} at position {position} also listed on chain {seen[name]}")
+            seen[name] = index
+            if name not in scan_flops:
+                kind = f"a {masters[name]}" if name in masters else "not"
+                faults.append(f"chain {index}: {name} at position {position} is {kind} in the netlist")
+        print(f"chain {index}: {len(chain['flops'])} flops on {chain['clock']}, "
+              f"{POLARITIES[chain['inverted']]} at scan_out")
+    missing = scan_flops - set(seen)
+    if missing:
+        faults.append(f"{len(missing)} scan flops of the netlist not listed, such as {sorted(missing)[0]}")
+    print(f"listed: {len(seen)} flops on {len(chains)} chains from {header['database']}, "
+          f"{len(scan_flops)} scan flops and {plain_flops} plain flops in the netlist")
+
+    for fault in faults[:20]:
         print(fault)
     if faults:
-        print(f"FAIL scan trace: {len(faults)} faults, {len(chained)} of {len(scan_flops)} flops chained")
+        print(f"FAIL scan listing: {len(faults)} faults against {args.netlist}")
         sys.exit(1)
-    print(f"PASS scan trace: {len(chained)} flops on {args.chains} chains")
+    write_include(args.include, chains)
+    print(f"PASS scan listing: {len(seen)} flops on {len(chains)} chains")
 
 
 if __name__ == "__main__":

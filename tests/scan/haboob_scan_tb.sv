@@ -6,6 +6,7 @@ module haboob_scan_tb;
 
   localparam real PERIOD = 10.0;
   localparam int CYCLES = 2 * LONGEST + 64;
+  localparam int SNAPSHOT_FROM = LONGEST + 8;
 
   logic clock = 1'b0;
   logic [CHAINS-1:0] scan_in = 'x;
@@ -14,6 +15,9 @@ module haboob_scan_tb;
   int known_from [CHAINS];
   int mismatches [CHAINS];
   int checked [CHAINS];
+  logic [LONGEST-1:0] shifted [CHAINS];
+  bit [LONGEST-1:0] wrong_flops [CHAINS];
+  int snapshots;
 
   always #(PERIOD / 2) clock = ~clock;
 
@@ -73,26 +77,40 @@ module haboob_scan_tb;
           if (bit_out !== (pattern[chain][cycle - LENGTH[chain] + 1] ^ INVERTED[chain])) mismatches[chain]++;
         end
       end
+
+      // every listed flop holds the bit shifted in at its position
+      if (cycle >= SNAPSHOT_FROM) begin
+        read_chains(shifted);
+        snapshots++;
+        for (int chain = 0; chain < CHAINS; chain++)
+          for (int position = 0; position < LENGTH[chain]; position++)
+            if (shifted[chain][position] !== pattern[chain][cycle - position]) wrong_flops[chain][position] = 1'b1;
+      end
     end
 
     failed = 0;
     total = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length;
+      int wrong;
       length = known_from[chain] + 1;
+      wrong = $countones(wrong_flops[chain]);
       total += LENGTH[chain];
       if (known_from[chain] < 0)
-        $display("chain %0d: scan_out never known, %0d flops traced", chain, LENGTH[chain]);
+        $display("chain %0d: scan_out never known, %0d of %0d flops held a wrong bit", chain, wrong, LENGTH[chain]);
       else
-        $display("chain %0d: %0d flops shifted, %0d traced, %s, %0d of %0d bits wrong", chain, length,
-                 LENGTH[chain], INVERTED[chain] ? "inverted" : "true", mismatches[chain], checked[chain]);
-      if (length != LENGTH[chain] || mismatches[chain] != 0 || checked[chain] < CYCLES - LONGEST) failed++;
+        $display("chain %0d: %0d flops shifted, %0d listed, %s, %0d of %0d bits wrong, %0d of %0d flops held a wrong bit",
+                 chain, length, LENGTH[chain], INVERTED[chain] ? "inverted" : "true", mismatches[chain],
+                 checked[chain], wrong, LENGTH[chain]);
+      if (length != LENGTH[chain] || mismatches[chain] != 0 || checked[chain] < CYCLES - LONGEST || wrong != 0)
+        failed++;
     end
     if (failed != 0) begin
-      $display("FAIL scan shift: %0d of %0d chains wrong, %0d flops traced", failed, CHAINS, total);
+      $display("FAIL scan shift: %0d of %0d chains wrong, %0d flops listed", failed, CHAINS, total);
       $error("scan shift failed");
     end else begin
-      $display("PASS scan shift: %0d chains, %0d flops, %0d bits through each", CHAINS, total, CYCLES);
+      $display("PASS scan shift: %0d chains, %0d flops, %0d bits through each, every flop read in %0d cycles",
+               CHAINS, total, CYCLES, snapshots);
     end
     $finish;
   end
