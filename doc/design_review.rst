@@ -5,7 +5,9 @@ The plan was checked before design work against the requirements alone, by worki
 through it. Every fault below was shown with a failing case and the plan was changed. Rows DR-01
 to DR-13 come from the first review of the plan. Rows DR-14 to DR-19 come from a second review of
 the changed plan. Row DR-20 was found by the four-state reset simulation of the synthesized
-netlist, and rows from DR-21 on by reading the signed-off base.
+netlist, and rows DR-21 to DR-28 by reading the signed-off base. Rows from DR-29 on come from a
+review of the scan chain rebuild by clock-tree leaf (release 1.1) before its first layout run,
+worked on release 1.0's databases.
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +266,10 @@ These came from reading the signed-off base revision, its bench and its records.
      - low
      - Recorded by kind and by the pins they pad. The cause is the chain order across clock-tree
        leaves: chains are stitched before the tree, and links between leaves see about 13 ps of
-       derated skew at FF. Restitching by leaf after the tree would save about 7,500 cells; not
-       done, since the tree and netlist are frozen for the ECO.
-     - record Cells added by the layout and the scan-in hold padding (``make cell-report``)
+       derated skew at FF. Release 1.0 kept them, since its tree and netlist were frozen for the
+       ECO. Release 1.1 builds the chains again by leaf after the tree (DR-29 to DR-32).
+     - record Cells added by the layout and the scan-in hold padding (``make cell-report``),
+       record Scan chains rebuilt by clock-tree leaf
    * - DR-27
      - The README picture, drawn from the routed database, shows almost only wires, so the macro
        rows, the bands and the data flow cannot be read.
@@ -281,6 +284,44 @@ These came from reading the signed-off base revision, its bench and its records.
      - A table of each exception with its mode, endpoints and reason. Most of the count is the
        reset pins in shift mode, where the scan_mode bypass takes them to every synchronous reset.
      - record Timing exceptions of the base (``make exception-table``)
+   * - DR-29
+     - The rebuild kept the net behind the first repeater of each scan_in path as the chain's head
+       and removed the rest of the path. In 12 of 17 chains that repeater is a repair inverter, so
+       9 chains changed polarity (chain 2: scan_in, two inverters, first SI became scan_in, one
+       inverter, first SI) and 7 scan_in port buffers were removed, and no check failed.
+     - high
+     - The paths from scan_in to the first flop and from the last flop to scan_out stay whole. The
+       last flop's output is moved only at a pin after an even number of inversions whose later
+       nets feed nothing else. The step traces every chain before and after and fails if a length
+       or polarity changed.
+     - clock tree step (its log gives each chain's length and polarity), ``make check-chains``
+       (a chain inverts exactly when its length is odd; seen to fail on a placed DEF with one head
+       inverter of chain 2 made a buffer)
+   * - DR-30
+     - A clock-tree node that drives flops as well as other tree nodes was taken as a leaf, and
+       the flops below its children were left off the chains. With one flop's clock moved onto
+       clkbuf_leaf_1_core_clk, 4,796 SI pins were left open and the step reported no error. The
+       tree of the block has no such node today.
+     - medium
+     - A node's own flops form one more child of it. The step fails unless the order holds every
+       flop of the clock exactly once.
+     - clock tree step, ``make check-chains`` and the scan shift check on both routed databases
+   * - DR-31
+     - The chain rules (lengths within one flop, one clock a chain, no end on a synchroniser's
+       first stage, the reset synchronisers off the chains) were held only to the placed design,
+       which CI checks before the rebuild. The delivered chains were held to none of them.
+     - medium
+     - ``make check-chains`` applies the floorplan check's chain rules, and the rule that
+       inverters on a chain come in pairs, to the routed DEF of each revision in ``make signoff``.
+     - ``make check-chains``
+   * - DR-32
+     - The specification's section Scan and the sign-off configuration's reason for the inserted
+       scan ports said that the chains are stitched after global placement. The integration notes
+       gave 16,317 core flops on the chains, where there are 16,314.
+     - low
+     - Both documents and the reason state the two stitches. The count is 16,314, as the listing
+       of the chain order gives it.
+     - scan chain order view (``make handoff``), scan shift check
 
 
 Suspected items

@@ -141,15 +141,44 @@ sections Register ring and Registers.
 Scan
 ----
 
-The block has full scan in 17 chains. Chains 0 to 15 shift on core_clk and chain 16 on ring_clk,
-each from scan_in[n] to scan_out[n]. In the shift mode both clocks run at 10 ns, scan_mode is high
-and scan_en selects shift. scan_mode high also makes the reset pins act on the logic directly,
-bypassing the synchronisers, which are not on any chain. scan_en also drives the test enable of
-every clock gate. In the functional mode scan_mode and scan_en must be held low. Scan ports have
-50% of the clock in both modes. Chains 0 to 15 hold 1,019 or 1,020 flops each (16,317 in all)
-and chain 16 holds 767. Chains 0, 2, 5, 8, 10, 13 and 16 invert from scan_in to scan_out, since
-the kit's scan flop has only an inverted output. The lengths and polarities are those of the
-delivered netlist, as the scan check of the own checks traces and shifts them.
+The block has full scan in 17 chains, each from scan_in[n] to scan_out[n]. In the shift mode both
+clocks run at 10 ns, scan_mode is high and scan_en selects shift. scan_mode high also makes the
+reset pins act on the logic directly, bypassing the synchronisers, which are not on any chain.
+scan_en also drives the test enable of every clock gate. In the functional mode scan_mode and
+scan_en must be held low. Scan ports have 50% of the clock in both modes. All flops shift on the
+rising edge.
+
+===== =========== ============ ======== ===== ==============
+chain scan input  scan output  clock    flops at scan_out
+===== =========== ============ ======== ===== ==============
+0     scan_in[0]  scan_out[0]  core_clk 1,019 inverted
+1     scan_in[1]  scan_out[1]  core_clk 1,020 true
+2     scan_in[2]  scan_out[2]  core_clk 1,019 inverted
+3     scan_in[3]  scan_out[3]  core_clk 1,020 true
+4     scan_in[4]  scan_out[4]  core_clk 1,020 true
+5     scan_in[5]  scan_out[5]  core_clk 1,019 inverted
+6     scan_in[6]  scan_out[6]  core_clk 1,020 true
+7     scan_in[7]  scan_out[7]  core_clk 1,020 true
+8     scan_in[8]  scan_out[8]  core_clk 1,019 inverted
+9     scan_in[9]  scan_out[9]  core_clk 1,020 true
+10    scan_in[10] scan_out[10] core_clk 1,019 inverted
+11    scan_in[11] scan_out[11] core_clk 1,020 true
+12    scan_in[12] scan_out[12] core_clk 1,020 true
+13    scan_in[13] scan_out[13] core_clk 1,019 inverted
+14    scan_in[14] scan_out[14] core_clk 1,020 true
+15    scan_in[15] scan_out[15] core_clk 1,020 true
+16    scan_in[16] scan_out[16] ring_clk   767 inverted
+===== =========== ============ ======== ===== ==============
+
+The kit's scan flop has only an inverted output, so a chain inverts from scan_in to scan_out
+exactly when its length is odd. The chains are built by clock-tree leaf after the clock tree
+(Haboob-SRE specification, section Scan), so the order of flops along a chain follows the tree and
+not the placement. Each revision's views hold that order, written from its routed database, in
+``haboob_scan_chains.txt`` and in ``haboob.scandef``. The listing gives each chain's ports, clock,
+edge, length and polarity, then its flops from scan_in onwards, each with the polarity of the bit
+that it stores against the bit shifted in. Pattern generation for the chip must take the chains
+from these files. The own checks shift every chain of both revisions from these files and read
+every flop against its listed position.
 
 Hand-off views
 --------------
@@ -177,6 +206,9 @@ notes below. Use the base folder for a chip at 937.5 MHz and the eco folder for 
      - timing model of the functional mode at the SS and FF corners
    * - haboob.v
      - routed netlist with the scan chains, without tap and filler cells
+   * - haboob_scan_chains.txt, haboob.scandef
+     - order of the scan chains from the routed database: each chain's ports, clock, edge, length
+       and polarity, and its flops in shift order (SCANDEF with one ordered section a chain)
    * - haboob_slow.spef, haboob_fast.spef
      - parasitics of the routed layout. The kit has one set of extraction rules, so the two files
        are the same.

@@ -369,12 +369,41 @@ Scan
 ----
 
 Scan is full scan over every flop except the reset synchronisers. There are 17 chains. Chains 0 to
-15 are clocked by core_clk and hold about 1,020 flops each, and chain 16 holds the ring domain's
-767 flops on ring_clk, so no chain mixes clocks (first synthesis, commit f4a79aa). scan_en drives
-the scan muxes and the test enable of every clock gate. While scan_en is high the enables of the
-key-queue and value-bank macros are held off, so the macros are neither read nor written and a
-scan shift leaves their contents alone. The chains are stitched by location after the first
-global placement, and scan_out is tied low in the RTL until then.
+15 are clocked by core_clk and hold 1,019 or 1,020 flops each (16,314 in all), and chain 16 holds
+the ring domain's 767 flops on ring_clk, so no chain mixes clocks. scan_en drives the scan muxes
+and the test enable of every clock gate. While scan_en is high the enables of the key-queue and
+value-bank macros are held off, so the macros are neither read nor written and a scan shift
+leaves their contents alone. scan_out is tied low in the RTL until the chains are stitched.
+
+The chains are built twice. After the first global placement they are stitched by location, a
+serpentine through horizontal bands, so that the placed design already has connected chains for
+the checks on it. After the clock tree is built, and before any setup or hold repair, they are
+taken apart and built again by clock-tree leaf, with these rules:
+
+* The flops on one clock net (the net of a leaf buffer, or of a clock gate without a buffer
+  after it) are linked together, each time to the nearest flop not yet linked.
+* The leaves follow the tree depth first from the clock port. The children of a tree node are
+  taken nearest first, measured from the last linked flop to the mean location of each child's
+  flops, so that leaves under one parent buffer follow each other.
+* The core order is cut into chains 0 to 15 by position. Chain c takes the positions from
+  ``c * N / 16`` to ``(c + 1) * N / 16 - 1``, in integer division, of the N = 16,314 core flops.
+  The ring flops form chain 16 alone.
+* No chain ends on a synchroniser's first stage. Where one would, the last other flop of the
+  chain is moved to its end.
+* The paths from each scan_in port to its first flop and from its last flop to scan_out keep
+  their port buffers and repair inverters, so each chain keeps its polarity. The step fails if a
+  chain's length or polarity changes or a flop is left out.
+
+The reason is hold at FF. On a link between flops of different leaves, the 5% early and late
+derates act on the clock paths below the point where they part, and such a link needs about 13 ps
+more than one within a leaf. The placement order put 65% of the links between leaves, and release
+1.0 carried 8,142 hold cells on scan-in pins. The tree order leaves 881 of 17,064 links between
+leaves, 711 of them between siblings under one parent buffer (record Scan chains rebuilt by
+clock-tree leaf).
+
+Every chain's order is delivered with the hand-off views as a listing and as SCANDEF, written
+from the routed database. The scan shift check takes the chains from that listing and reads
+every flop during the shift.
 
 Floorplan
 ---------
