@@ -37,7 +37,8 @@ ci: model-test bench check-latency place floorplan-check equiv early
 # step's wall time and exit code go to $(SIGNOFF_TIMES).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TIMES = build/signoff_times.txt
-SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final bumps eco equiv-eco handoff
+SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps eco \
+	equiv-eco handoff
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
