@@ -459,9 +459,11 @@ query.
         - first placement, commit 36c3aff
       * - tap cells and hold cells
         - not estimated
-        - 9,935 taps and end caps, 10,150 hold cells (7,335 delay cells and 2,815 buffers), 8,142
-          of them on scan-in pins
-        - routed base, record Cells added by the layout and the scan-in hold padding
+        - 9,935 taps and end caps. Release 1.0: 10,150 hold cells, 8,142 of them on scan-in pins.
+          Release 1.1, with the chains built by clock-tree leaf: 2,570 hold cells, 195 on scan-in
+          pins
+        - routed base, records Cells added by the layout and the scan-in hold padding, and Scan
+          chains rebuilt by clock-tree leaf
 
 Data flows from west to east. The bands are sized from the unit estimates at 0.175 um2 per cell
 and kept at no more than 60% local density.

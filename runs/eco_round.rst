@@ -91,3 +91,18 @@ setup slack SS, hold slack FF         +36.0 ps, +6.0 ps
 The raised clock awaits the customer's approval, so both revisions stay buildable from the same
 commit: ``make signoff`` builds the base and the ECO revision, and the hand-off views of each, in
 one run.
+
+Release 1.1
+-----------
+
+The release 1.1 run (commit 7fdf180, record Release run of both revisions) ran the same round on
+the base rebuilt with the chains in clock-tree order. The base meets 1.0256 ns in the flow's
+timing (setup +17.8 ps at SS, hold +8.4 ps at FF), so the round again touches no cell, and the
+sign-off of the ECO revision gives setup +28.7 ps at SS and hold +5.7 ps at FF.
+
+.. code-block:: text
+
+   touched cells: 0 added, 0 resized, 0 moved, 0 removed, 0 in all = 0.00% of 80076 standard cells (limit 4%, 3203 cells)
+   slvt share: 3.97% (3176 of 80076 cells), cap 32%
+   equivalence of the ECO netlist with the frozen netlist: exit 0
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -150,30 +150,14 @@ and the SI hold time to 10.1 ps. Without their cells 1,333 padded links would fa
 margin at SS and 183 would fail, against 5,819 and 2,032 at FF. The padded links keep a median
 slack of 54.3 ps at SS.
 
-What recovery would take
-------------------------
+Recovery
+--------
 
-None of the following was tried.
-
-* Stitching by leaf after the clock tree. The chains would be rebuilt in the clock tree hook,
-  before its hold repair, with the flops of each leaf kept together and the leaves taken in
-  band order. The links between leaves would then fall from 11,161 to about the number of leaf
-  drivers less the chains, about 870. At the measured 59% that is about 510 padded links and
-  about 630 cells, against the 8,142 hold cells now on scan-in pins. This estimate assumes that
-  the padding rate between leaves stays as measured. Chain lengths would be balanced at leaf
-  boundaries (about 19 flops). The Haboob-SRE specification, section Scan, would then say that
-  the chains are stitched after the tree. The timing ECO freezes the tree and the netlist, so
-  this applies only to a rebuilt base.
-* Hold margin. ``HOLD_SLACK_MARGIN`` applies to every path, not only to scan-in pins. At 0 ps
-  about 4,600 links would need no padding (estimate above). The margin covers the step from
-  estimates to extraction, however, and the base signed off with only 6.0 ps of hold slack at
-  FF.
-* Lockup latches on the links between leaves. These help where launch and capture are far
-  apart in the tree. Here the skew is about 13 ps, and a DLLx1 takes 0.219 um2 against
-  0.058 um2 for an HB1xp67, so one latch a link costs more than the cells it saves.
-* A different scan flop or a slower SI path. ASAP7's scan flops (SDFH and SDFL, x1 to x4) have
-  no delayed scan output, and a slower SI path is a delay cell, which is what the repair inserts
-  now.
+Release 1.1 builds the chains again by clock-tree leaf after the tree, before its hold repair,
+which removes the links between distant leaves that caused this padding. Its rebuilt base carries
+195 hold cells on scan-in pins and 2,570 hold cells in all, against 8,142 and 10,150 here. The
+scheme, the clock tree stage figures and the comparison with this base are in the record Scan
+chains rebuilt by clock-tree leaf.
 
 What was not checked
 --------------------
@@ -181,5 +165,5 @@ What was not checked
 The categories follow instance names and masters. A resize made by the hold repair (192 after
 global route, by its log) is not told apart from one made for setup. The estimate of a link
 without padding subtracts cell delays and leaves the wire and load changes aside. No layout was
-rebuilt to test the recovery, so its figures are estimates from this database. The ring chain
-(766 links, 7% padded) is included in the link figures and was not studied apart.
+rebuilt for this record. The ring chain (766 links, 7% padded) is included in the link figures
+and was not studied apart.

@@ -119,3 +119,23 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,847 (ECO: 0 cells touched)
      - Release run of both revisions (The release bars)
+   * - scan chains by clock-tree leaf
+     - a7739ef
+     - final, whole sign-off of both revisions
+     - +69.8 / +28.7 (sign-off)
+     - 0 / 0
+     - +5.7 (FF)
+     - 14 tracks left by global route
+     - 0 router, 0 deck
+     - 12,339 (ECO: 0 cells touched)
+     - Scan chains rebuilt by clock-tree leaf
+   * - release run 1.1
+     - 7fdf180
+     - make signoff from a clean clone, both whole sign-offs, own checks, views
+     - +69.8 / +28.7 (sign-off)
+     - 0 / 0
+     - +5.7 (FF)
+     - 14 tracks left by global route
+     - 0 router, 0 deck
+     - 12,339 (ECO: 0 cells touched)
+     - Release run of both revisions (Release 1.1)

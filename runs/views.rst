@@ -272,6 +272,15 @@ obstruction stopped 5.76 um short of the north edge over the east half.
    FAIL abstract: pin in_data[5]: shape [('M4', (0, 173060, 84, 173084))] in the abstract, [('M4', (0, 172560, 84, 172584))] in the DEF
    FAIL abstract: layer M7: 178 of 55447 shapes not covered, such as (184780, 179813, 185040, 180187), ...
 
+Release 1.1
+-----------
+
+The release 1.1 run (commit 7fdf180, record Release run of both revisions) wrote both revisions'
+views from its rebuilt base and passed this check in 97 s. The largest difference of any port was
+0.78 ps without a driving cell and 3.42 ps with it, and both abstracts passed with the same pin
+and supply figures as above. The scan chain order files of that release are checked by the scan
+shift check of ``make checks`` instead, which takes its chains from them.
+
 Not checked
 -----------
 
