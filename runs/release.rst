@@ -88,3 +88,76 @@ configurations, which applies the release bars and allows no open item. Both pas
 
    SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1
+-----------
+
+Run: ``make signoff`` at commit 7fdf180, from a fresh clone with an empty build folder and an
+empty HOME, 8 threads for the layout steps and for each sign-off run. This release builds the scan
+chains again by clock-tree leaf after the clock tree (record Scan chains rebuilt by clock-tree
+leaf). The synthesized netlist and the placement are those of release 1.0. Both configurations
+gave SIGNOFF PASS, the ECO netlist was proved equal to the frozen netlist, and every own check
+passed on both databases, with the scan shift taking its chains from the hand-off views. The
+routed DEF and both pictures equal those of the first run of the scheme at commit a7739ef byte for
+byte, and the record check found every figure as ``runs/signoff.csv`` holds it.
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis                                     22 s
+floorplan, macros, taps, grid                 10 s
+scan chains and global placement              15 s
+repair and legal placement                    7 s
+unit picture of the placed base               6 s
+clock tree, chain rebuild and repair          30 s
+global route and its repair                   16 s
+detailed route and fill                       11 s
+final report, parasitics, GDS merge           22 s
+routed picture                                6 s
+bump feed points                              2 s
+ECO round at 975 MHz, its GDS                 24 s
+ECO netlist against the frozen netlist        4 s
+hand-off views of both revisions              25 s
+whole sign-off, ``signoff/haboob.toml``       1,192 s (19.9 min)
+whole sign-off, ``signoff/haboob_eco.toml``   1,207 s (20.1 min)
+run latency, twelve bench runs with probe     6 s
+own checks on the base                        12 s
+own checks on the ECO revision                11 s
+hand-off views against the routed block       97 s
+cell report and exception table               10 s
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   equivalence of the ECO netlist with the frozen netlist: exit 0
+   PASS latency: worst 7 cycles from a run's last pop to its sum at egress, bound 8, over 9614 runs timed in 12 bench runs
+   PASS scan shift: 17 chains, 17081 flops, 2104 bits through each, every flop read in 1076 cycles
+   PASS chain rules
+   PASS reset unknowns: 0 in 600 core and 120 ring cycles from edge E1 + 2 of a 2-edge reset
+   PASS utilisation: 52.57% (27609 of 52516 um2), target 54% +- 2
+   PASS slvt share: 3.97% (3176 of 80076 cells), limit 28%
+
+================================ ======================== ========================
+figure                           base, 937.5 MHz          ECO revision, 975 MHz
+================================ ======================== ========================
+setup slack, SS                  +69.8 ps (func)          +28.7 ps (func)
+setup slack, shift mode, SS      +86.1 ps                 +86.1 ps
+hold slack, FF                   +5.7 ps                  +5.7 ps
+IR drop VDD, VSS                 1.86%, 2.60%             1.92%, 2.67%
+power, workload at the period    182.4 mW                 187.4 mW
+placed cells, cell area          80,076, 12,339 um2       80,076, 12,339 um2
+cells touched by the ECO         n/a                      0 (limit 3,203)
+die, utilisation                 293.76 x 185.76 um, 52.6% same
+DRC markers, router markers      0, 0                     0, 0
+LVS                              clean                    clean
+lines, branches covered          99.7%, 98.4%             99.7%, 98.4%
+mutants caught, all and control  96.7%, 100%              96.7%, 100%
+sustained workload               784 pops per kcycle      784 pops per kcycle
+================================ ======================== ========================
+
+The cell report of this run gives the figures of the record Scan chains rebuilt by clock-tree
+leaf: 2,570 hold cells, 195 of them on scan-in pins. The views check gives a largest difference
+of 0.78 ps (3.42 ps with the driving cell). A continuous-integration run (``.ci/run``) on a clean
+clone of the same commit, with an empty HOME, passed in 6.6 minutes.

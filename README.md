@@ -10,13 +10,14 @@ database.
 
 ![placed base, cells coloured by unit](runs/haboob_units.png)
 
-The placed base of the release run, drawn by `make unit-picture` (`scripts/unit_picture.py`). The
+The placed base, drawn by `make unit-picture` (`scripts/unit_picture.py`) in the release 1.1 run,
+whose placement equals release 1.0's, since the chains are rebuilt only after the clock tree. The
 sixteen key queues stand along the north edge, peer 0 westmost, and the eight value macros along
 the south edge, two to a bank. Registers and clock gates keep their hierarchical names and give
 their unit directly. Every other cell takes the unit that most named cells on its nets belong to,
 counted outward from the registers with each net's vote divided among its cells and the clock and
 scan pins left out. Each 1.08 um tile shows the unit with the most cell area in it. The routed
-database is drawn in `runs/haboob_routed.png`.
+base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-picture`).
 
 | colour | unit | instances | cells |
 |---|---|---|---|
@@ -29,37 +30,52 @@ database is drawn in `runs/haboob_routed.png`.
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-Both revisions are **signed off**, and **release 1.0** is commit 31a650d. One `make signoff` run
-from a clean checkout at commit cfae95d rebuilt both to GDS, and the `signoff` command gave
-SIGNOFF PASS for the base (`signoff/haboob.toml`, 937.5 MHz) and for the ECO revision
-(`signoff/haboob_eco.toml`, 975 MHz). The project's own checks passed on both databases. At commit
-31a650d, which changes only documents and records, `make release` ran `signoff run --release` on
-both configurations, and both passed (`runs/release.rst`). No item is open in `signoff/pending`.
+Both revisions are **signed off** in release 1.1. One `make signoff` run from a clean checkout at
+commit 7fdf180 rebuilt both to GDS, and the `signoff` command gave SIGNOFF PASS for the base
+(`signoff/haboob.toml`, 937.5 MHz) and for the ECO revision (`signoff/haboob_eco.toml`, 975 MHz).
+The project's own checks passed on both databases (`runs/release.rst`, section Release 1.1). No
+item is open in `signoff/pending`.
+
+Release 1.1 builds the scan chains again by clock-tree leaf after the clock tree, which removes
+most of the hold cells that release 1.0 put on scan-in pins. Its RTL, netlist, constraints,
+macros, pins and outline are those of release 1.0 (`runs/scan_reorder.rst`).
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| hold cells on scan-in pins (`make cell-report`) | 8,142 | 195 |
+| hold cells in all | 10,150 | 2,570 |
+| placed standard cells | 87,994 | 80,076 |
+| power at the workload, base and ECO | 182.5 mW, 187.6 mW | 182.4 mW, 187.4 mW |
+| setup slack at SS, base and ECO | +70.1 ps, +36.0 ps | +69.8 ps, +28.7 ps |
+| hold slack at FF | +6.0 ps | +5.7 ps |
+
+**Release 1.0** is commit 31a650d and still builds from it: its release run was commit cfae95d
+(`runs/release.rst`), with the chains stitched by location before the clock tree.
 
 Targets and results
 -------------------
 
-Figures come from the release run of commit cfae95d (`runs/release.rst`), unless the row names
-another run.
+Figures come from the release 1.1 run of commit 7fdf180 (`runs/release.rst`, section Release 1.1),
+unless the row names another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +70.1 ps, hold +6.0 ps at FF | met |
-| core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +36.0 ps, hold +6.0 ps; the round touches 0 of 87,994 cells (limit 3,519), netlist proved equal to the frozen one | met |
+| core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +69.8 ps, hold +5.7 ps at FF | met |
+| core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +28.7 ps, hold +5.7 ps; the round touches 0 of 80,076 cells (limit 3,203), netlist proved equal to the frozen one | met |
 | ring clock | 200 MHz, asynchronous | every ring_clk path inside the block's worst slacks above (all positive, both modes, SS, TT and FF); crossings check passes | met |
 | port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass | met |
 | sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 784 over the whole stream, boundaries included; 790 within collectives (test=workload) | met |
 | distinct keys | one pop per cycle | 1000 pops per kcycle within collectives (test=distinct) | met |
 | latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 9,614 runs timed in all twelve bench runs (`make check-latency`) | met |
-| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (70,614 with every unit kept apart), 87,994 placed; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
-| outline | 1.6:1 at 54% | die 293.76 x 185.76 um, core 289.44 x 181.44 um, 53.5% | met |
-| static IR drop | 3% per rail, fed at the bumps | base 1.87% VDD, 2.60% VSS; ECO 1.93%, 2.67% | met |
+| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (70,614 with every unit kept apart), 80,076 placed; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
+| outline | 1.6:1 at 54% | die 293.76 x 185.76 um, core 289.44 x 181.44 um, 52.6% | met |
+| static IR drop | 3% per rail, fed at the bumps | base 1.86% VDD, 2.60% VSS; ECO 1.92%, 2.67% | met |
 | DRC and LVS | clean | 0 markers, LVS clean | met |
-| SLVT share | at most 32%, base 28% | 3.15% of cells in both revisions | met |
-| scan | full scan, clock gating | 17,081 flops on 17 chains, flush through every chain passes | met |
+| SLVT share | at most 32%, base 28% | 3.97% of cells in both revisions | met |
+| scan | full scan, clock gating | 17,081 flops on 17 chains, built by clock-tree leaf; flush through every chain and read-out of every flop against the chain order view pass; chain rules hold on both routed databases | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 98.4%; 96.7% and 100% | met, one survivor listed below |
 | equivalence | netlists equal to the RTL; ECO round equal to the frozen netlist | equiv and rtl pass on both; ECO netlist proved equal register by register | met |
-| hand-off views | GDS, abstract and timing model per revision | model within 0.6 ps of the block's own timing at SS and FF; abstract equal to the routed DEF | met (`runs/views.rst`) |
+| hand-off views | GDS, abstract and timing model per revision | model within 0.8 ps of the block's own timing at SS and FF; abstract equal to the routed DEF; scan chain order as listing and SCANDEF | met (`runs/views.rst`) |
 
 Known weaknesses, each with its record:
 
@@ -70,9 +86,15 @@ Known weaknesses, each with its record:
 - The run latency is measured on the RTL only. The sign-off's bench may not reach inside the
   design, and the gate-level and mutation runs are flat, so the select probe is bound only in
   `make check-latency`.
-- About 10,150 hold cells, 8,142 of them on scan-in pins, because the chains are stitched before the
-  clock tree (`runs/hold_padding.rst`). Restitching by leaf is not done, since the netlist and tree
-  are frozen for the ECO.
+- 2,570 hold cells remain in release 1.1. 195 pad scan links between leaves whose clocks part,
+  and 2,375 pad other pins. Those on flop D and SRAM pins rose from 2,008 in release 1.0, mostly
+  by buffers from the repair after global route, and were not traced to their paths
+  (`runs/scan_reorder.rst`).
+- The functional mode lost 7.3 ps of setup slack against release 1.0 in both revisions. The worst
+  path, lane 3's FP32 accumulation loop, carries 64.7 ps of hold cells on the accumulator's D pin,
+  which also ends short paths (`runs/scan_reorder.rst`). Both revisions keep positive slack.
+- The scan shift check proves that the chain order view matches the netlist's wiring. Both come
+  from the same database, so it does not show that the order is the one the rebuild meant.
 - The SRAMs have typical-only timing views, so figures that rest on them are estimates.
 
 The RTL is frozen at commit 18ba1ae (specification, section RTL freeze).
@@ -82,8 +104,8 @@ Hand-off views
 
 `make handoff` writes each revision's views into `build/flow/handoff/base` and
 `build/flow/handoff/eco`: GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
-models at SS and FF, the routed netlist, SPEF and the functional SDC, each folder with a
-README.rst. `make views-check` holds each model to the block's own timing within 5 ps and each
+models at SS and FF, the routed netlist, SPEF, the functional SDC and the scan chain order
+(`haboob_scan_chains.txt` and `haboob.scandef`), each folder with a README.rst. `make views-check` holds each model to the block's own timing within 5 ps and each
 abstract to its routed DEF and the bump sites. The chip team's rules are in
 `doc/integration.rst`.
 
@@ -115,8 +137,9 @@ DEF.
 
 Outside CI, `make signoff` rebuilds both revisions from synthesis to GDS and hand-off views, proves
 the ECO netlist equal to the frozen netlist, runs the whole sign-off of both configurations and
-then the own checks (`make checks` on both databases: scan flush through every chain, four-state
-reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
+then the own checks (`make checks` on both databases: scan flush through every chain and read-out
+of every flop, with the chains taken from the hand-off views, chain rules on the routed layout,
+four-state reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
 `make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
 `make release` applies the release bars to both configurations, `make model` runs the protocol
 models, and `make mutant-proof` and `make mutant-proof-lane` the equivalence searches of the
