@@ -46,23 +46,23 @@ cell report and exception table               17 s
 
 The lock check compared the limits with the specification's copy and passed in both runs.
 
-================================ ======================== ========================
-figure                           base, 937.5 MHz          ECO revision, 975 MHz
-================================ ======================== ========================
-setup slack, SS                  +70.1 ps (shift)         +36.0 ps (func)
-setup slack, func mode, SS       +77.1 ps                 +36.0 ps
-hold slack, FF                   +6.0 ps                  +6.0 ps
-IR drop VDD, VSS                 1.87%, 2.60%             1.93%, 2.67%
-power, workload at the period    182.5 mW                 187.6 mW
-placed cells, cell area          87,994, 12,847 um2       87,994, 12,847 um2
-cells touched by the ECO         n/a                      0 (limit 3,519)
-die, utilisation                 293.76 x 185.76 um, 53.5% same
-DRC markers, router markers      0, 0                     0, 0
-LVS                              clean                    clean
-lines, branches covered          99.7%, 98.4%             99.7%, 98.4%
-mutants caught, all and control  96.7%, 100%              96.7%, 100%
-sustained workload               784 pops per kcycle      784 pops per kcycle
-================================ ======================== ========================
+================================ ========================== ========================
+figure                           base, 937.5 MHz            ECO revision, 975 MHz
+================================ ========================== ========================
+setup slack, SS                  +70.1 ps (shift)           +36.0 ps (func)
+setup slack, func mode, SS       +77.1 ps                   +36.0 ps
+hold slack, FF                   +6.0 ps                    +6.0 ps
+IR drop VDD, VSS                 1.87%, 2.60%               1.93%, 2.67%
+power, workload at the period    182.5 mW                   187.6 mW
+placed cells, cell area          87,994, 12,847 um2         87,994, 12,847 um2
+cells touched by the ECO         n/a                        0 (limit 3,519)
+die, utilisation                 293.76 x 185.76 um, 53.5%  same
+DRC markers, router markers      0, 0                       0, 0
+LVS                              clean                      clean
+lines, branches covered          99.7%, 98.4%               99.7%, 98.4%
+mutants caught, all and control  96.7%, 100%                96.7%, 100%
+sustained workload               784 pops per kcycle        784 pops per kcycle
+================================ ========================== ========================
 
 Every figure of the base equals that of the earlier whole runs (commits 6d0d97d and e2fd53e), and
 the rebuilt layout is the same: the unit picture drawn in this run is byte for byte the committed
@@ -139,23 +139,23 @@ cell report and exception table               10 s
    PASS utilisation: 52.57% (27609 of 52516 um2), target 54% +- 2
    PASS slvt share: 3.97% (3176 of 80076 cells), limit 28%
 
-================================ ======================== ========================
-figure                           base, 937.5 MHz          ECO revision, 975 MHz
-================================ ======================== ========================
-setup slack, SS                  +69.8 ps (func)          +28.7 ps (func)
-setup slack, shift mode, SS      +86.1 ps                 +86.1 ps
-hold slack, FF                   +5.7 ps                  +5.7 ps
-IR drop VDD, VSS                 1.86%, 2.60%             1.92%, 2.67%
-power, workload at the period    182.4 mW                 187.4 mW
-placed cells, cell area          80,076, 12,339 um2       80,076, 12,339 um2
-cells touched by the ECO         n/a                      0 (limit 3,203)
-die, utilisation                 293.76 x 185.76 um, 52.6% same
-DRC markers, router markers      0, 0                     0, 0
-LVS                              clean                    clean
-lines, branches covered          99.7%, 98.4%             99.7%, 98.4%
-mutants caught, all and control  96.7%, 100%              96.7%, 100%
-sustained workload               784 pops per kcycle      784 pops per kcycle
-================================ ======================== ========================
+================================ ========================== ========================
+figure                           base, 937.5 MHz            ECO revision, 975 MHz
+================================ ========================== ========================
+setup slack, SS                  +69.8 ps (func)            +28.7 ps (func)
+setup slack, shift mode, SS      +86.1 ps                   +86.1 ps
+hold slack, FF                   +5.7 ps                    +5.7 ps
+IR drop VDD, VSS                 1.86%, 2.60%               1.92%, 2.67%
+power, workload at the period    182.4 mW                   187.4 mW
+placed cells, cell area          80,076, 12,339 um2         80,076, 12,339 um2
+cells touched by the ECO         n/a                        0 (limit 3,203)
+die, utilisation                 293.76 x 185.76 um, 52.6%  same
+DRC markers, router markers      0, 0                       0, 0
+LVS                              clean                      clean
+lines, branches covered          99.7%, 98.4%               99.7%, 98.4%
+mutants caught, all and control  96.7%, 100%                96.7%, 100%
+sustained workload               784 pops per kcycle        784 pops per kcycle
+================================ ========================== ========================
 
 The cell report of this run gives the figures of the record Scan chains rebuilt by clock-tree
 leaf: 2,570 hold cells, 195 of them on scan-in pins. The views check gives a largest difference
