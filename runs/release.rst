@@ -161,3 +161,12 @@ The cell report of this run gives the figures of the record Scan chains rebuilt 
 leaf: 2,570 hold cells, 195 of them on scan-in pins. The views check gives a largest difference
 of 0.78 ps (3.42 ps with the driving cell). A continuous-integration run (``.ci/run``) on a clean
 clone of the same commit, with an empty HOME, passed in 6.6 minutes.
+
+Run: ``make release`` at commit 78b4145, which differs from 7fdf180 only in documents and run
+records, on the same build folder, 8 threads. Both configurations passed the release bars, in
+18.0 and 18.8 minutes, with the figures above. Commit 78b4145 is release 1.1.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -139,3 +139,13 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells touched)
      - Release run of both revisions (Release 1.1)
+   * - release 1.1
+     - 78b4145
+     - signoff run --release on both configurations, build of 7fdf180
+     - +69.8 / +28.7 (sign-off)
+     - 0 / 0
+     - +5.7 (FF)
+     - 14 tracks left by global route
+     - 0 router, 0 deck
+     - 12,339 (ECO: 0 cells touched)
+     - Release run of both revisions (Release 1.1)

@@ -30,10 +30,12 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-Both revisions are **signed off** in release 1.1. One `make signoff` run from a clean checkout at
-commit 7fdf180 rebuilt both to GDS, and the `signoff` command gave SIGNOFF PASS for the base
-(`signoff/haboob.toml`, 937.5 MHz) and for the ECO revision (`signoff/haboob_eco.toml`, 975 MHz).
-The project's own checks passed on both databases (`runs/release.rst`, section Release 1.1). No
+Both revisions are **signed off**, and **release 1.1** is commit 78b4145. One `make signoff` run
+from a clean checkout at commit 7fdf180 rebuilt both to GDS, and the `signoff` command gave
+SIGNOFF PASS for the base (`signoff/haboob.toml`, 937.5 MHz) and for the ECO revision
+(`signoff/haboob_eco.toml`, 975 MHz). The project's own checks passed on both databases. At
+commit 78b4145, which changes only documents and records, `make release` ran `signoff run
+--release` on both configurations, and both passed (`runs/release.rst`, section Release 1.1). No
 item is open in `signoff/pending`.
 
 Release 1.1 builds the scan chains again by clock-tree leaf after the clock tree, which removes
