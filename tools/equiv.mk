@@ -63,3 +63,29 @@ equiv-eco: $(ECO_DIR)/7_eco.odb $(FLOW_RESULTS)/6_final.gds
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -n 2 run.log; echo "equivalence of the ECO netlist with the frozen netlist: exit $$status"; exit $$status
+
+# Each ECO round of the speed grade against the frozen netlist, in the same way.
+EQUIV_FAST_BUILD ?= $(FLOW_BUILD)/equiv_fast
+
+define equiv-fast-round
+.PHONY: equiv-fast-$(1)
+equiv-fast-$(1): $(FAST_DIR)/8_$(1)_round.odb $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(EQUIV_FAST_BUILD)_$(1)/in
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_FAST_BUILD)_$(1)/in/frozen.findings \
+	  -o $(EQUIV_FAST_BUILD)_$(1)/in/frozen.v $(FLOW_RESULTS)/6_final.v > $(EQUIV_FAST_BUILD)_$(1)/ref.log 2>&1 \
+	  || (tail -20 $(EQUIV_FAST_BUILD)_$(1)/ref.log; exit 1)
+	cp $(FAST_DIR)/8_$(1)_round.v $(EQUIV_FAST_BUILD)_$(1)/in/eco.v
+	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$$$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_eco_job.yaml > $(EQUIV_FAST_BUILD)_$(1)/job.yaml
+	cd $$$$(realpath $(EQUIV_FAST_BUILD)_$(1)) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	tail -n 2 run.log; echo "equivalence of ECO round $(1) of the speed grade with the frozen netlist: exit $$$$status"; \
+	exit $$$$status
+
+equiv-fast: equiv-fast-$(1)
+endef
+
+.PHONY: equiv-fast
+$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-fast-round,$(round))))
