@@ -338,4 +338,15 @@ proc reorder_scan_chains {core_chains} {
     }
     puts "scan: chain $chain reordered by clock tree leaf, $flops flops, [expr {$inverted ? "inverted" : "true"}]"
   }
+
+  # The order meant here, which the chain check compares with each routed layout.
+  set intent [open $::env(RESULTS_DIR)/4_cts_scan_intent.txt w]
+  puts $intent "# scan chains as built by clock-tree leaf: a chain line, then its flops from scan_in on"
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    puts $intent "chain $chain [llength [lindex $lists $chain]]"
+    foreach flop [lindex $lists $chain] {
+      puts $intent "  [string map {\\ ""} [$flop getName]]"
+    }
+  }
+  close $intent
 }

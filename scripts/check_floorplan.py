@@ -441,7 +441,40 @@ class Netlist:
         return None
 
 
-def check_scan(check, design, masters):
+def read_intent(path):
+    chains = {}
+    chain = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if words[0] == "chain":
+                chain = int(words[1])
+                chains[chain] = []
+            elif chain is not None and len(words) == 1:
+                chains[chain].append(words[0])
+            else:
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+    return chains
+
+
+def check_intent(check, intent, orders):
+    check.expect(sorted(intent) == sorted(orders),
+                 f"scan: chains {sorted(orders)} in the layout, {sorted(intent)} in the intended order")
+    for chain in sorted(set(intent) & set(orders)):
+        wanted, found = intent[chain], orders[chain]
+        position = next((index for index, (a, b) in enumerate(zip(wanted, found)) if a != b), None)
+        if position is None and len(wanted) != len(found):
+            position = min(len(wanted), len(found))
+        check.expect(position is None,
+                     f"scan: chain {chain} leaves the intended order at position {position} "
+                     f"({found[position] if position is not None and position < len(found) else 'end'} where "
+                     f"{wanted[position] if position is not None and position < len(wanted) else 'end'} is meant)")
+    print(f"scan: {len(orders)} chains compared with the intended order")
+
+
+def check_scan(check, design, masters, intent=None):
     netlist = Netlist(design, masters)
     components = design["components"]
     scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
@@ -465,6 +498,7 @@ def check_scan(check, design, masters):
     # exactly when its length is odd.
     seen = set()
     lengths = {}
+    orders = {}
     inverted = []
     for chain in range(CORE_CHAINS + 1):
         scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
@@ -491,6 +525,7 @@ def check_scan(check, design, masters):
             if not check.expect(net is not None, f"scan: {flop} output drives nothing"):
                 break
         lengths[chain] = len(flops)
+        orders[chain] = [unescape(flop) for flop in flops]
         check.expect(inversions % 2 == 0, f"scan: chain {chain} passes {inversions} inverters besides its flops")
         if (len(flops) + inversions) % 2:
             inverted.append(chain)
@@ -506,6 +541,8 @@ def check_scan(check, design, masters):
     core = [lengths.get(chain, 0) for chain in range(CORE_CHAINS)]
     if core and min(core) > 0:
         check.expect(max(core) - min(core) <= 1, f"scan: core chains from {min(core)} to {max(core)} flops")
+    if intent is not None:
+        check_intent(check, intent, orders)
     print(f"scan: {len(lengths)} chains, core chains {min(core) if core else 0} to {max(core) if core else 0} flops, "
           f"ring chain {lengths.get(CORE_CHAINS, 0)} flops, {len(synchronisers)} reset synchroniser flops, "
           f"chains {', '.join(map(str, inverted))} inverted")
@@ -518,6 +555,7 @@ def main():
     parser.add_argument("--lef", action="append", help="cell and macro LEFs (default: the platform's)")
     parser.add_argument("--utilisation", type=float, default=UTILISATION)
     parser.add_argument("--scan-only", action="store_true", help="only the chain rules, for a layout after the reorder")
+    parser.add_argument("--scan-order", help="intended chain order, written by the reorder after the clock tree")
     arguments = parser.parse_args()
 
     lefs = arguments.lef or [os.path.join(PLATFORM_LEF, name) for name in LEFS]
@@ -534,7 +572,7 @@ def main():
         check_keepouts(check, design, masters, macros)
         check_pins(check, design)
         check_special(check, design)
-    check_scan(check, design, masters)
+    check_scan(check, design, masters, read_intent(arguments.scan_order) if arguments.scan_order else None)
 
     for failure in check.failures:
         print(f"FAIL {failure}")

@@ -57,11 +57,14 @@ endif
 	  tests/scan/haboob_scan_tb.sv $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_MODELS),$(CHECK_DIR))
 
 # the chain rules of the floorplan check on the layout as delivered, since the chains are built
-# again after the clock tree
+# again after the clock tree, and the chains against the order that the rebuild meant
+SCAN_INTENT ?= $(FLOW_RESULTS)/4_cts_scan_intent.txt
 check-chains:
 	@test -f $(basename $(CHECK_DB)).def || { echo "FAIL chains: no $(basename $(CHECK_DB)).def"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	scripts/run_check.sh $(CHECK_DIR)/chains.log python3 scripts/check_floorplan.py --scan-only $(basename $(CHECK_DB)).def
+	@test -f $(SCAN_INTENT) || { echo "FAIL chains: no $(SCAN_INTENT)"; exit 1; }
+	scripts/run_check.sh $(CHECK_DIR)/chains.log python3 scripts/check_floorplan.py --scan-only \
+	  --scan-order $(SCAN_INTENT) $(basename $(CHECK_DB)).def
 
 # control outputs known after a minimum reset, on the RTL and on a netlist
 check-reset:
