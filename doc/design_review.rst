@@ -7,7 +7,9 @@ to DR-13 come from the first review of the plan. Rows DR-14 to DR-19 come from a
 the changed plan. Row DR-20 was found by the four-state reset simulation of the synthesized
 netlist, and rows DR-21 to DR-28 by reading the signed-off base. Rows from DR-29 on come from a
 review of the scan chain rebuild by clock-tree leaf (release 1.1) before its first layout run,
-worked on release 1.0's databases.
+worked on release 1.0's databases. Rows from DR-33 on come from a review of the plan for the
+1.05 GHz speed grade (specification, section Speed grade at 1.05 GHz) before its first ECO round,
+worked on release 1.1's routed base at 952.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +325,70 @@ These came from reading the signed-off base revision, its bench and its records.
        of the chain order gives it.
      - scan chain order view (``make handoff``), scan shift check
 
+
+Review of the speed grade
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-33
+     - Swapping the cells of failing paths does not fit the disturbance limit. At 952.4 ps, 7,734
+       LVT cells drive a pin with negative setup slack, and the worst paths of the 578 failing
+       endpoints alone hold 3,086 cells (17 to 30 a path). Swapping all 2,317 LVT cells among
+       them leaves -23.4 ps on 73 endpoints, and an emulated round spent 2,586 of the 3,203 cells
+       and still missed by 11.5 ps.
+     - high
+     - The repair's threshold swap chooses swaps by slack gained per cell (819 swaps, flops
+       included), and only what it leaves under the 2 ps target is swapped path by path (65
+       cells). Each step's count is reported.
+     - ECO round record of the speed grade (877 cells touched), whole sign-off of
+       ``signoff/haboob_fast.toml``
+   * - DR-34
+     - Paths that swaps cannot reach: after the emulated round the worst path,
+       u_ingress.read_ptr[0] to u_regs.counter[31], held 22 SLVT cells of 25, and sizing stopped
+       with setup unmet.
+     - medium
+     - The order of the steps was kept and the scan flops may take their SLVT twin, which closed
+       the counter and lane paths in the round. Sizing of the scan flops stays barred (DR-38).
+     - ECO round record, sign-off setup at SS in func
+   * - DR-35
+     - The 8 ps hold target rested on the offset of one endpoint. Over 29,200 endpoints the layout
+       tool reads hold 12.8 ps below to 9.3 ps above sign-off (u_reorder.term[433]/SI: 31.2 against
+       21.9 ps), so an endpoint repaired to 8 ps can fail sign-off.
+     - medium
+     - A margin of 10 ps was tried and padded 1,320 cells and cost 9.6 ps of setup, so it was not
+       taken. The round pads only endpoints that miss 8 ps (5 cells), and the endpoints that it
+       does not touch keep the hold that the base was signed off with. Sign-off times hold at FF
+       on every endpoint.
+     - ECO round record (hold step), sign-off hold at FF in both modes
+   * - DR-36
+     - Setup was judged against a flat 10.9 ps offset, but per endpoint the layout tool reads 0.9
+       to 35.4 ps below sign-off, never above it. The stop rule had no target.
+     - medium
+     - The round aims at 2 ps in the layout tool and reports whether it met that target. Any
+       endpoint at 0 ps or more there is positive at sign-off by the measured offsets.
+     - ECO round record, sign-off setup at SS
+   * - DR-37
+     - The IR estimate was misworded: 2.67% scaled by 1.077 is 2.9%, not 2.8%.
+     - low
+     - The specification now gives the estimate from the measured change between the base and the
+       975 MHz revision: about 197 mW and 2.8% on VSS.
+     - sign-off power and IR checks of ``signoff/haboob_fast.toml``
+   * - DR-38
+     - Sizing or swapping a clock gate or clock buffer fails the frozen clock tree check, and
+       u_ingress.g_queue[3].u_second_gate.u_icg/ENA still failed setup after the emulated round.
+       A scan flop sized to another footprint would be placed again and reroute its clock leaf.
+     - medium
+     - The round holds the 1,241 clock tree cells, and the scan flops may take only their SLVT
+       twin of the same size.
+     - sign-off frozen check (clock_tree), ECO round record
 
 Suspected items
 ---------------

@@ -24,7 +24,8 @@ Clocks and modes
      - period
      - use
    * - core_clk
-     - 1.0667 ns (937.5 MHz), 1.0256 ns (975 MHz) in the ECO revision
+     - 1.0667 ns (937.5 MHz), 1.0256 ns (975 MHz) in the ECO revision, 0.9524 ns (1.05 GHz) in
+       the speed grade
      - datapath, SRAMs, core registers
    * - ring_clk
      - 5.0 ns (200 MHz), asynchronous to core_clk
@@ -640,6 +641,79 @@ already be close to 975 MHz:
 
 Each ECO round reports its touched instances against the 4% limit and is proved equivalent to the
 frozen netlist.
+
+Speed grade at 1.05 GHz
+-----------------------
+
+A third revision runs core_clk at 952.4 ps (1.05 GHz), the next speed bin for small-message
+traffic. It is closed like the 975 MHz revision, by timing ECO rounds on the routed base, and
+nothing is rebuilt. Function, macros, pins, outline and clock tree stay as frozen, the base and
+the 975 MHz revision are not changed, and the limits of the specification apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 975 MHz revision
+     - 1.05 GHz grade
+   * - core_clk period
+     - 1,025.6 ps
+     - 952.4 ps
+   * - setup uncertainty (3%, floor 32 ps), hold uncertainty
+     - 32 ps, 10 ps
+     - 32 ps, 10 ps
+   * - internal budget after uncertainty
+     - 993.6 ps
+     - 920.4 ps
+   * - left at the in_* and in_ready, cr_* ports (35%)
+     - 327 ps
+     - 301 ps
+   * - left at the out_* ports (60%)
+     - 583 ps
+     - 539 ps
+   * - ring_clk, shift period
+     - 5 ns, 10 ns
+     - 5 ns, 10 ns
+
+The grade starts from the routed base and its extracted parasitics. At 952.4 ps the base misses
+setup at SS on 578 endpoints, worst -55.4 ps, by the layout tool's timing. No endpoint misses hold, and shift mode meets both
+checks. The failing endpoints by path class are given in the run record of the grade.
+
+A round applies these steps in order, each judged by the tool's timing at SS and FF before any
+wire is routed again:
+
+#. Hold cells whose output has less than 10 ps of setup slack at SS are removed. They sit on pins
+   that also end long paths, such as a lane's accumulator input. The short paths that they padded
+   are padded again by the last step, which delays only loads that have setup slack to spare, so
+   the padding moves to the short path's own branch.
+#. The repair swaps cells from LVT to SLVT, choosing them by setup slack gained per cell, and the
+   scan flop may take its SLVT twin of the same size. A swap keeps the footprint and the pins, so
+   no cell moves and no wire is routed again.
+#. Every LVT cell left on the worst path of an endpoint under the setup target is swapped, worst
+   endpoint first. The target is 2 ps in the layout tool, which read setup 0.9 to 35.4 ps below
+   sign-off on every endpoint at 975 MHz, so an endpoint at 0 ps or more there passes sign-off.
+#. Cells on the remaining failing paths are sized, with the scan flops kept at their size, since
+   another footprint would move a flop and reroute its clock leaf.
+#. Hold is repaired at FF in both modes with the kit's delay cells and buffers, at the endpoints
+   that miss 8 ps. Endpoints that the round does not touch keep the hold that the base was signed
+   off with.
+
+The clock tree's buffers and clock gates are held, so no step sizes or swaps them. Only new and
+resized cells of another footprint are placed, with every other cell locked, and only their nets,
+those of moved cells and those that the repair changed are routed again. A round that does not
+raise the worst setup slack, or leaves hold failing, stops before routing, and its database is not
+used.
+
+Across all rounds at most 4% of the base's standard cells (3,203 of 80,076) may be added,
+resized, moved or removed, counted against the base, and SLVT stays within 32% of cells. Each
+round's netlist is proved equivalent to the frozen netlist, register by register and with the
+scan ports, and the scan chains keep their order. The last round is signed off with its own
+configuration at 952.4 ps, with the workload run at that period for power and IR drop.
+
+Power rose from 182.4 to 187.4 mW and the VSS drop from 2.60% to 2.67% between the base and the
+975 MHz revision. Extrapolated, the grade takes about 197 mW and drops about 2.8% on VSS and 2.0%
+on VDD, inside the 3% limit by about 0.2 points. The leakage of the SLVT swaps adds well under
+0.1 mW at the typical corner of the power analysis.
 
 Size parameter
 --------------
