@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/picture.mk
 include flow/eco.mk
+include flow/fast.mk
 include flow/bumps.mk
 include models/model.mk
 include tools/equiv.mk
@@ -32,13 +33,14 @@ early: place
 
 ci: model-test bench check-latency place floorplan-check equiv early
 
-# The layout flow step by step, then the whole sign-off of the routed base and of the ECO revision,
-# then the own checks on both, whose scan shift takes its chains from the hand-off views. Each
+# The layout flow step by step, then the whole sign-off of the routed base, the ECO revision and
+# the speed grade, then the own checks on all three, whose scan shift takes its chains from the
+# hand-off views. Each
 # step's wall time and exit code go to $(SIGNOFF_TIMES).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps eco \
-	equiv-eco handoff
+	equiv-eco fast-endpoints fast equiv-fast handoff
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
@@ -50,18 +52,22 @@ signoff:
 	status=0; \
 	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
+	$(call timed,signoff_haboob_fast) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_fast.toml || status=1; \
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/base/haboob_scan_chains.txt || status=1; \
 	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt || status=1; \
+	$(call timed,checks_fast) $(MAKE) --no-print-directory checks CHECK_DB=$(FAST_DIR)/8_fast.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/fast/haboob_scan_chains.txt || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
-# the release bars on both revisions, after a passing 'make signoff'
+# the release bars on the three revisions, after a passing 'make signoff'
 release:
 	status=0; \
 	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob --release $(SIGNOFF_CONFIG) || status=1; \
 	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob_eco --release signoff/haboob_eco.toml || status=1; \
+	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob_fast --release signoff/haboob_fast.toml || status=1; \
 	exit $$status
