@@ -10,11 +10,13 @@ without a run named are from the release run recorded in the runs table.
 Clocks and resets
 -----------------
 
-core_clk runs at 937.5 MHz in the base revision and at 975 MHz in the ECO revision. ring_clk runs
+core_clk runs at 937.5 MHz in the base revision, at 975 MHz in the ECO revision and at 1.05 GHz
+in the speed grade. ring_clk runs
 at 200 MHz, asynchronous to core_clk. Both are driven from the chip with no division at the
 block's boundary, and both must run while their reset is asserted.
 
-The clock trees are the same in both revisions. Every port register is ungated, drives its pin
+The clock trees are the same in the three revisions. The speed grade's latencies differ by under
+0.1 ps, because some of its scan flops take the SLVT cell of the same size. Every port register is ungated, drives its pin
 directly and sits close to its tree's mean latency (core_clk port registers within 11.4 ps of the
 mean in the layout report), so the chip balances its own flops to the latencies below. They are
 the tree paths of the timing model, which equal the block's own timing on the routed database
@@ -177,17 +179,21 @@ not the placement. Each revision's views hold that order, written from its route
 ``haboob_scan_chains.txt`` and in ``haboob.scandef``. The listing gives each chain's ports, clock,
 edge, length and polarity, then its flops from scan_in onwards, each with the polarity of the bit
 that it stores against the bit shifted in. Pattern generation for the chip must take the chains
-from these files. The own checks shift every chain of both revisions from these files and read
-every flop against its listed position.
+from these files. The own checks shift every chain of the three revisions from these files and
+read every flop against its listed position, and hold each routed layout's chains to the order
+that the rebuild wrote.
 
 Hand-off views
 --------------
 
-Two revisions are delivered from the same frozen netlist, the base at 937.5 MHz and the ECO
-revision at 975 MHz. The outline, pins, macros and clock tree are frozen between them, so both
-have the same abstract. ``make handoff`` writes each revision's views into a folder of its own,
-``build/flow/handoff/base`` and ``build/flow/handoff/eco``, with a README.rst that repeats the
-notes below. Use the base folder for a chip at 937.5 MHz and the eco folder for 975 MHz.
+Three revisions are delivered from the same frozen netlist: the base at 937.5 MHz, the ECO
+revision at 975 MHz and the speed grade at 1.05 GHz. The outline, pins, macros and clock tree are
+frozen between them, so all three have the same abstract. ``make handoff`` writes each revision's
+views into a folder of its own, ``build/flow/handoff/base``, ``build/flow/handoff/eco`` and
+``build/flow/handoff/fast``, with a README.rst that repeats the notes below. Use the base folder for
+a chip that runs core_clk at 937.5 MHz, the eco folder for 975 MHz and the fast folder for
+1.05 GHz. A faster revision also meets the slower clocks, but its timing model is written at its
+own period only.
 
 .. list-table::
    :header-rows: 1
