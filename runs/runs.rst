@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that reached a stage or decided something. Timing is at SS with 5% derates and 3%
-setup uncertainty; WNS and TNS are given at 1.0667 ns and, after the slash, at 1.0256 ns. Before
+setup uncertainty; WNS and TNS are given at 1.0667 ns and, after the slash, at 1.0256 ns, and for
+the speed grade's runs at 0.9524 ns alone. Before
 the clock tree, clocks are ideal and wires are placement estimates. Areas are standard cells
 without macros (14,981 um2).
 
@@ -149,3 +150,33 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells touched)
      - Release run of both revisions (Release 1.1)
+   * - speed grade, base at 0.9524 ns
+     - cf6bdde
+     - routed base of release 1.1, timed only
+     - -55.4 (layout tool)
+     - -9,590.4
+     - +8.4 (FF, layout tool)
+     - n/a
+     - n/a
+     - 12,339
+     - Speed grade at 1.05 GHz (Failing endpoints before repair)
+   * - speed grade, exploratory rounds
+     - before cf6bdde
+     - ECO round to routing, five variants, not used
+     - -15.3 to +8.1 (layout tool)
+     - n/a
+     - +8.4 to +12.0 (FF, layout tool)
+     - n/a
+     - not read
+     - 532 to 2,209 cells touched
+     - Speed grade at 1.05 GHz (Exploratory rounds)
+   * - speed grade, round 1
+     - cf6bdde
+     - ECO round, whole sign-off of the grade
+     - +7.9 (sign-off)
+     - 0
+     - +5.7 (FF)
+     - n/a (22 nets routed again)
+     - 0 router, 0 deck
+     - 877 cells touched (1.10%)
+     - Speed grade at 1.05 GHz (Round 1, Sign-off)
