@@ -281,6 +281,16 @@ views from its rebuilt base and passed this check in 97 s. The largest differenc
 and supply figures as above. The scan chain order files of that release are checked by the scan
 shift check of ``make checks`` instead, which takes its chains from them.
 
+Release 1.2
+-----------
+
+``make views-check`` on the speed grade's views (``build/flow/handoff/fast``), written from the
+database of its first ECO round at 952.4 ps, gave a largest difference of 0.78 ps without a
+driving cell and 3.41 ps with it, and its abstract passed with the same pin and supply figures as
+the base's. The clock tree latencies of the grade's models differ from the base's by under 0.1 ps.
+The release 1.2 run repeats the check on all three revisions (runs/release.rst, section
+Release 1.2).
+
 Not checked
 -----------
 
