@@ -816,9 +816,10 @@ probe bound in and fails when a run fails, the probe is missing or no run was ti
 gate-level and mutation runs are flat and have no select module, so the latency is measured on
 the RTL alone.
 
-Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision and
-``signoff/haboob_eco.toml`` for the ECO revision. The ECO configuration includes the same locked
-limits, a [frozen] table against the base's routed database and its own period goal.
+Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision,
+``signoff/haboob_eco.toml`` for the ECO revision and ``signoff/haboob_fast.toml`` for the speed
+grade. The ECO and speed grade configurations include the same locked limits, a [frozen] table
+against the base's routed database and their own period goals.
 
 Each revision's hand-off views are checked against its routed database by ``make views-check``.
 The timing model must agree with the block's own timing within 5 ps at the SS and FF corners on
