@@ -170,3 +170,75 @@ records, on the same build folder, 8 threads. Both configurations passed the rel
 
    SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2
+-----------
+
+Run: ``make signoff`` at commit 4c285e2, from a fresh clone with an empty build folder and an
+empty HOME, 8 threads for the layout steps and for each sign-off run. This release adds the
+1.05 GHz speed grade as a third revision, closed by one timing ECO round on the routed base (record
+Speed grade at 1.05 GHz). The routed DEFs of the base and of the 975 MHz revision equal those of
+the release 1.1 run byte for byte, and the speed grade's equals that of its development run. All
+three configurations gave SIGNOFF PASS, both ECO netlists were proved equal to the frozen netlist,
+and every own check passed on the three databases, with the scan shift taking its chains from the
+hand-off views and the chain check holding each layout to the order that the rebuild wrote.
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis                                     25 s
+floorplan, macros, taps, grid                 13 s
+scan chains and global placement              15 s
+repair and legal placement                    8 s
+unit picture of the placed base               6 s
+clock tree, chain rebuild and repair          31 s
+global route and its repair                   18 s
+detailed route and fill                       12 s
+final report, parasitics, GDS merge           24 s
+routed picture                                7 s
+bump feed points                              2 s
+ECO round at 975 MHz, its GDS                 25 s
+ECO netlist against the frozen netlist        6 s
+speed grade, base endpoints by class          8 s
+speed grade, ECO round and its GDS            97 s
+speed grade round against the frozen netlist  6 s
+hand-off views of the three revisions         41 s
+whole sign-off, ``signoff/haboob.toml``       1,365 s (22.8 min)
+whole sign-off, ``signoff/haboob_eco.toml``   1,169 s (19.5 min)
+whole sign-off, ``signoff/haboob_fast.toml``  1,221 s (20.4 min)
+run latency, twelve bench runs with probe     6 s
+own checks on each of the three revisions     12 s each
+hand-off views against the routed block       150 s
+cell report and exception table               10 s
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   equivalence of the ECO netlist with the frozen netlist: exit 0
+   equivalence of ECO round 1 of the speed grade with the frozen netlist: exit 0
+   touched cells, all rounds: 7 added, 3 resized, 819 threshold swaps, 0 moved, 48 removed, 877 in all = 1.10% of 80076 base cells (limit 4%, 3203 cells)
+   PASS latency: worst 7 cycles from a run's last pop to its sum at egress, bound 8, over 9614 runs timed in 12 bench runs
+   PASS scan shift: 17 chains, 17081 flops, 2104 bits through each, every flop read in 1076 cycles
+   PASS chain rules
+   PASS slvt share: 4.96% (3972 of 80035 cells), limit 28%
+
+================================ =============== =============== ===============
+figure                           base, 937.5 MHz ECO, 975 MHz    grade, 1.05 GHz
+================================ =============== =============== ===============
+setup slack, SS, func            +69.8 ps        +28.7 ps        +7.9 ps
+hold slack, FF                   +5.7 ps         +5.7 ps         +5.7 ps
+IR drop VDD, VSS                 1.86%, 2.60%    1.92%, 2.67%    2.06%, 2.84%
+power, workload at the period    182.4 mW        187.4 mW        197.9 mW
+cells touched by the ECO         n/a             0               877 (1.10%)
+SLVT share                       3.97%           3.97%           4.96%
+placed cells                     80,076          80,076          80,035
+DRC markers, LVS                 0, clean        0, clean        0, clean
+================================ =============== =============== ===============
+
+The record check of the speed grade compared its figures with those that its development run
+wrote into ``runs/signoff.csv`` and passed. A continuous-integration run (``.ci/run``) on a clean
+clone of commit 0091a57, with an empty HOME, passed in 7.2 minutes; later commits change
+documents only.
