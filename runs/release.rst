@@ -242,3 +242,13 @@ The record check of the speed grade compared its figures with those that its dev
 wrote into ``runs/signoff.csv`` and passed. A continuous-integration run (``.ci/run``) on a clean
 clone of commit 0091a57, with an empty HOME, passed in 7.2 minutes; later commits change
 documents only.
+
+Run: ``make release`` at commit 167f57e, which differs from 4c285e2 only in documents and run
+records, on the same build folder, 8 threads. The three configurations passed the release bars,
+in 68.0 minutes for the three, with the figures above. Commit 167f57e is release 1.2.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -180,3 +180,23 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 877 cells touched (1.10%)
      - Speed grade at 1.05 GHz (Round 1, Sign-off)
+   * - release run 1.2
+     - 4c285e2
+     - make signoff from a clean clone, three whole sign-offs, own checks, views
+     - +69.8 / +28.7, grade +7.9 (sign-off)
+     - 0 / 0, grade 0
+     - +5.7 (FF)
+     - 14 tracks left by global route
+     - 0 router, 0 deck
+     - 12,339 (ECO: 0 cells, grade: 877 cells touched)
+     - Release run of both revisions (Release 1.2)
+   * - release 1.2
+     - 167f57e
+     - signoff run --release on the three configurations, build of 4c285e2
+     - +69.8 / +28.7, grade +7.9 (sign-off)
+     - 0 / 0, grade 0
+     - +5.7 (FF)
+     - 14 tracks left by global route
+     - 0 router, 0 deck
+     - 12,339 (ECO: 0 cells, grade: 877 cells touched)
+     - Release run of both revisions (Release 1.2)

@@ -30,12 +30,13 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-All three revisions are **signed off**. One `make signoff`
+All three revisions are **signed off**, and **release 1.2** is commit 167f57e. One `make signoff`
 run from a clean checkout at commit 4c285e2 rebuilt all three to GDS, and the `signoff` command
 gave SIGNOFF PASS for the base (`signoff/haboob.toml`, 937.5 MHz), the ECO revision
 (`signoff/haboob_eco.toml`, 975 MHz) and the speed grade (`signoff/haboob_fast.toml`, 1.05 GHz).
-The project's own checks passed on the three databases (`runs/release.rst`, section Release 1.2).
-No item is open in
+The project's own checks passed on the three databases. At commit 167f57e, which changes only
+documents and records, `make release` ran `signoff run --release` on the three configurations, and
+all three passed (`runs/release.rst`, section Release 1.2). No item is open in
 `signoff/pending`.
 
 Release 1.2 adds the speed grade, a third revision at a core_clk period of 952.4 ps for
