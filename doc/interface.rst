@@ -178,8 +178,9 @@ hold until a rising edge at which out_ready is high, except that a core reset dr
 the sixteen sums rounded as given in the Reference model, section Combine. Every pop of a run has
 the same index unless a protocol error let a smaller index join it. Runs leave in pop order, which
 is ascending index order for correct streams. After the last run of a collective one terminator
-is sent, out_last high with out_data zero. A collective with no active peer sends nothing, not
-even a terminator. Without bank conflicts or egress backpressure a run's element is presented
+is sent with out_last high. It carries the collective's summary (see Collective summary) in the
+revisions of release 1.3 and later, and out_data zero in the frozen base of release 1.2 and
+earlier. A collective with no active peer sends nothing, not even a terminator. Without bank conflicts or egress backpressure a run's element is presented
 with out_valid at most 8 cycles after the run's last pop (7 in this design).
 
 The order of pops and the end of each run follow the Reference model, section Select. A pop takes
@@ -187,6 +188,45 @@ the smallest head by (terminator, index, peer), and it ends its run unless the s
 other live heads, taken before the popped peer's replacement, has the same index and is not a
 terminator. A popped peer whose next key is a real index not above the popped one counts a
 protocol error, and its element is still merged by the same rule.
+
+Collective summary
+------------------
+
+The terminator of each collective tells the consumer how many runs the collective sent and whether
+a protocol error was counted in it, so that the stream can be checked without the ring's counters.
+The revisions haboob_summary, haboob_eco and haboob_fast send it. The frozen base haboob sends
+out_data zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - out_data bits
+     - field
+     - content
+   * - 31:0
+     - RUNS
+     - run elements that egress took for this collective, modulo 2^32
+   * - 32
+     - ERROR
+     - 1 when at least one protocol error was counted for this collective
+   * - 287:33
+     -
+     - zero
+
+A run element and a protocol error belong to the collective of the pop or insert that made them.
+Run elements pass egress in pop order and the end record follows the last pop of its collective,
+so RUNS counts the run elements written to the egress store after the previous terminator and
+before this one, and it equals the rise of CNT_RUNS over the same span. A collective whose peers
+all sent a terminator alone has RUNS zero. ERROR is 1 when CNT_PROTOCOL rose for a pop or a
+missing-head insert of this collective, and a protocol error found at a collective's first or last
+pop counts like any other.
+
+Both fields are fixed in the cycle in which the terminator is written to the egress store, six
+cycles after the select cycle of its end record. Egress backpressure therefore delays the
+terminator but never changes it, and run elements of the next collective that are written while
+the terminator waits are counted in the next summary. A core reset clears the store, the run count
+and the error flag, so the terminator of a collective that the reset interrupts is never sent, and
+the first summary after the reset counts only pops after it. A ring reset changes neither field.
 
 Credits
 -------

@@ -715,6 +715,94 @@ Power rose from 182.4 to 187.4 mW and the VSS drop from 2.60% to 2.67% between t
 on VDD, inside the 3% limit by about 0.2 points. The leakage of the SLVT swaps adds well under
 0.1 mW at the typical corner of the power analysis.
 
+Collective summary by functional ECO
+------------------------------------
+
+Release 1.3 adds the collective summary of the Haboob-SRE interface, section Collective summary,
+as a functional ECO on the routed base. The frozen RTL, bench and cases stay as they were at
+release 1.2, so that make still rebuilds the base from them. The change is a set of patches in
+``eco/summary``, which make applies to a copy in ``build/summary``, and whose cases are written by
+the patched reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core_clk
+     - built as
+     - summary
+   * - haboob
+     - 937.5 MHz
+     - frozen base, not delivered after release 1.3
+     - no
+   * - haboob_summary
+     - 937.5 MHz
+     - functional ECO on the base's routed database
+     - yes
+   * - haboob_eco
+     - 975 MHz
+     - timing ECO round on haboob_summary's routed database
+     - yes
+   * - haboob_fast
+     - 1.05 GHz
+     - timing ECO round on haboob_summary's routed database
+     - yes
+
+The RTL change stays inside haboob_egress. The select's protocol error pulse (cnt_protocol) is
+also routed to egress, where 38 new registers hold the summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - u_egress.error_delay
+     - 5
+     - protocol error pulse delayed to the cycle in which its pop's entry is written
+   * - u_egress.summary_runs
+     - 32
+     - run entries written since the last terminator
+   * - u_egress.summary_error
+     - 1
+     - a delayed protocol error pulse was seen since the last terminator
+
+All three are reset by the core reset and clocked by the ungated core clock. The entry written
+with the terminator takes ``{summary_error, summary_runs}`` in bits 32:0 in place of zero.
+
+A protocol error is found in the select cycle of a pop, or of the insert of a missing head, and
+its pulse follows one cycle later. An end record needs entry 0 to be a terminator, and the key
+inserted with an error is a real index below every terminator, so the end record comes two or more
+cycles after the error's select cycle. The end record and every pop reach the store six cycles
+after their select cycle. Delayed by five more cycles, an error of this collective therefore sets
+summary_error no later than the terminator's write, and an error of the next collective, found at
+least one cycle after the end record, sets it only after that write.
+
+The ECO is applied to the base's routed database in the layout tool's own commands:
+
+#. The patched copy is synthesized with the frozen script and constraints.
+#. Both netlists are simulated from the same random register contents and inputs, registers
+   matched by name. A register whose next state differs, or that only the patched netlist has, is
+   changed.
+#. The fan-in cone of each changed register is copied from the patched netlist, down to nets whose
+   simulated values equal those of a net of the base. Such a net is taken from the routed
+   database at its driver, which keeps its instance name through the layout.
+#. Cells of the base that the change leaves without loads are removed, with the hold and repair
+   buffers on their nets.
+#. New cells are placed in free sites next to their loads and drivers, with every base cell
+   locked, so that no base cell moves.
+#. New registers become scan flops. Each is stitched into the core_clk chain of its nearest flop,
+   directly behind that flop, and its clock pin joins the nearest leaf net of the ungated core
+   clock tree.
+#. Hold and setup are repaired on the new paths only, the changed nets are routed again, and the
+   free sites are filled.
+
+The ECO's netlist is proved equivalent to the patched netlist. At most 1% of the base's standard
+cells (801 of 80,076) may be added, resized, replaced or removed, and no base cell may move. The
+975 MHz and 1.05 GHz rounds then run on haboob_summary's routed database, are proved equivalent to
+the patched netlist, and count their cells together with the functional change against the 4%
+limit of the base (3,203 cells).
+
 Size parameter
 --------------
 
