@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/picture.mk
 include flow/eco.mk
 include flow/fast.mk
+include eco/eco.mk
 include flow/bumps.mk
 include models/model.mk
 include tools/equiv.mk
