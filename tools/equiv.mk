@@ -44,48 +44,57 @@ equiv: $(EQUIV_INPUTS)/haboob_checked.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/st
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -n 8 run.log; echo "equivalence exit $$status"; exit $$status
 
-# The ECO round's netlist against the frozen netlist of the routed base, register by register and
-# with the scan ports compared too. The frozen netlist is read as the word-level reference.
-EQUIV_ECO_BUILD ?= $(FLOW_BUILD)/equiv_eco
-EQUIV_ECO_INPUTS = $(EQUIV_ECO_BUILD)/in
-
-.PHONY: equiv-eco
-equiv-eco: $(ECO_DIR)/7_eco.odb $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(EQUIV_ECO_INPUTS)
-	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_ECO_INPUTS)/frozen.findings \
-	  -o $(EQUIV_ECO_INPUTS)/frozen.v $(FLOW_RESULTS)/6_final.v > $(EQUIV_ECO_BUILD)/ref.log 2>&1 \
-	  || (tail -20 $(EQUIV_ECO_BUILD)/ref.log; exit 1)
-	cp $(ECO_DIR)/7_eco.v $(EQUIV_ECO_INPUTS)/eco.v
-	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
-	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_eco_job.yaml > $(EQUIV_ECO_BUILD)/job.yaml
-	cd $$(realpath $(EQUIV_ECO_BUILD)) || exit 1; \
-	rm -f report.json eqcheck.log; \
-	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-	tail -n 2 run.log; echo "equivalence of the ECO netlist with the frozen netlist: exit $$status"; exit $$status
-
-# Each ECO round of the speed grade against the frozen netlist, in the same way.
-EQUIV_FAST_BUILD ?= $(FLOW_BUILD)/equiv_fast
-
-define equiv-fast-round
-.PHONY: equiv-fast-$(1)
-equiv-fast-$(1): $(FAST_DIR)/8_$(1)_round.odb $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(EQUIV_FAST_BUILD)_$(1)/in
-	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_FAST_BUILD)_$(1)/in/frozen.findings \
-	  -o $(EQUIV_FAST_BUILD)_$(1)/in/frozen.v $(FLOW_RESULTS)/6_final.v > $(EQUIV_FAST_BUILD)_$(1)/ref.log 2>&1 \
-	  || (tail -20 $(EQUIV_FAST_BUILD)_$(1)/ref.log; exit 1)
-	cp $(FAST_DIR)/8_$(1)_round.v $(EQUIV_FAST_BUILD)_$(1)/in/eco.v
+# A revision of release 1.3 against the patched netlist, register by register. The patched netlist
+# has no scan, so scan_en and scan_mode are held low and the scan outputs are compared on neither
+# side: $(1) name, $(2) database without extension.
+define equiv-patched
+.PHONY: equiv-$(1)
+equiv-$(1): $(2).odb $(SUMMARY_SYNTH)/haboob.v
+	@mkdir -p $(FLOW_BUILD)/equiv_$(1)/in
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(FLOW_BUILD)/equiv_$(1)/in/patched.findings -o $(FLOW_BUILD)/equiv_$(1)/in/patched.v \
+	  $(SUMMARY_SYNTH)/haboob.v > $(FLOW_BUILD)/equiv_$(1)/ref.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)/ref.log; exit 1)
+	EQUIV_DB=$(2).odb EQUIV_NETLIST=$(FLOW_BUILD)/equiv_$(1)/in/eco_scan.v EQUIV_CHECKED=$(FLOW_BUILD)/equiv_$(1)/in/eco.v \
+	  $(LAYOUT_TOOL) -no_init -exit tools/equiv_netlist.tcl > $(FLOW_BUILD)/equiv_$(1)/netlist.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)/netlist.log; exit 1)
 	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
 	sed -e "s|@LIBERTY@|$$$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_eco_job.yaml > $(EQUIV_FAST_BUILD)_$(1)/job.yaml
-	cd $$$$(realpath $(EQUIV_FAST_BUILD)_$(1)) || exit 1; \
+	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_patched_job.yaml > $(FLOW_BUILD)/equiv_$(1)/job.yaml
+	cd $$$$(realpath $(FLOW_BUILD)/equiv_$(1)) || exit 1; \
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
-	tail -n 2 run.log; echo "equivalence of ECO round $(1) of the speed grade with the frozen netlist: exit $$$$status"; \
-	exit $$$$status
-
-equiv-fast: equiv-fast-$(1)
+	tail -n 2 run.log; echo "equivalence of $(1) with the patched netlist: exit $$$$status"; exit $$$$status
 endef
 
+$(eval $(call equiv-patched,summary,$(SUMMARY_DIR)/7_summary))
+$(eval $(call equiv-patched,eco,$(ECO_DIR)/7_eco))
+$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-patched,fast_$(round),$(FAST_DIR)/8_$(round)_round)))
+
+# Each timing round also against the functional ECO's routed netlist, register by register and
+# with the scan ports compared, so that a round keeps the chains as they were: $(1) name,
+# $(2) database without extension.
+define equiv-routed
+.PHONY: equiv-$(1)-scan
+equiv-$(1)-scan: $(2).odb $(SUMMARY_DIR)/7_summary.gds
+	@mkdir -p $(FLOW_BUILD)/equiv_$(1)_scan/in
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --findings $(FLOW_BUILD)/equiv_$(1)_scan/in/frozen.findings -o $(FLOW_BUILD)/equiv_$(1)_scan/in/frozen.v \
+	  $(SUMMARY_DIR)/7_summary.v > $(FLOW_BUILD)/equiv_$(1)_scan/ref.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)_scan/ref.log; exit 1)
+	cp $(2).v $(FLOW_BUILD)/equiv_$(1)_scan/in/eco.v
+	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$$$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_eco_job.yaml > $(FLOW_BUILD)/equiv_$(1)_scan/job.yaml
+	cd $$$$(realpath $(FLOW_BUILD)/equiv_$(1)_scan) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	tail -n 2 run.log; echo "equivalence of $(1) with the functional ECO's routed netlist, scan included: exit $$$$status"; \
+	exit $$$$status
+endef
+
+$(eval $(call equiv-routed,eco,$(ECO_DIR)/7_eco))
+$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-routed,fast_$(round),$(FAST_DIR)/8_$(round)_round)))
+
 .PHONY: equiv-fast
-$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-fast-round,$(round))))
+equiv-fast: $(addprefix equiv-fast_,$(FAST_ROUNDS)) $(addsuffix -scan,$(addprefix equiv-fast_,$(FAST_ROUNDS)))
