@@ -4,9 +4,10 @@ SIGNOFF_CONFIG := signoff/haboob.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/picture.mk
+include eco/eco.mk
+include flow/summary.mk
 include flow/eco.mk
 include flow/fast.mk
-include eco/eco.mk
 include flow/bumps.mk
 include models/model.mk
 include tools/equiv.mk
@@ -34,14 +35,15 @@ early: place
 
 ci: model-test bench check-latency place floorplan-check equiv early
 
-# The layout flow step by step, then the whole sign-off of the routed base, the ECO revision and
-# the speed grade, then the own checks on all three, whose scan shift takes its chains from the
-# hand-off views. Each
-# step's wall time and exit code go to $(SIGNOFF_TIMES).
+# The layout flow step by step, the functional ECO on the routed base and the timing ECO rounds on
+# it, then the whole sign-off of the four levels and the own checks on each routed database, whose
+# scan shift takes its chains from the hand-off views. Each step's wall time and exit code go to
+# $(SIGNOFF_TIMES).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TIMES = build/signoff_times.txt
-SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps eco \
-	equiv-eco fast-endpoints fast equiv-fast handoff
+SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps \
+	summary-synth summary equiv-summary eco equiv-eco equiv-eco-scan fast-endpoints fast equiv-fast handoff
+SUMMARY_CHECKS = SCAN_INTENT=$(SUMMARY_DIR)/7_summary.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
@@ -52,23 +54,26 @@ signoff:
 	done
 	status=0; \
 	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	$(call timed,signoff_haboob_summary) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_summary.toml || status=1; \
 	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
 	$(call timed,signoff_haboob_fast) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_fast.toml || status=1; \
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/base/haboob_scan_chains.txt || status=1; \
+	$(call timed,checks_summary) $(MAKE) --no-print-directory checks CHECK_DB=$(SUMMARY_DIR)/7_summary.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/summary/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
 	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb \
-	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt || status=1; \
+	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
 	$(call timed,checks_fast) $(MAKE) --no-print-directory checks CHECK_DB=$(FAST_DIR)/8_fast.odb \
-	  SCAN_ORDER=$(HANDOFF_DIR)/fast/haboob_scan_chains.txt || status=1; \
+	  SCAN_ORDER=$(HANDOFF_DIR)/fast/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
-# the release bars on the three revisions, after a passing 'make signoff'
+# the release bars on the four levels, after a passing 'make signoff'
 release:
 	status=0; \
-	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob --release $(SIGNOFF_CONFIG) || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob_eco --release signoff/haboob_eco.toml || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) --out build/release/haboob_fast --release signoff/haboob_fast.toml || status=1; \
-	exit $$status
+	for config in $(SIGNOFF_CONFIG) signoff/haboob_summary.toml signoff/haboob_eco.toml signoff/haboob_fast.toml; do \
+	  name=$$(basename $$config .toml); \
+	  signoff run -j $(SIGNOFF_THREADS) --out build/release/$$name --release $$config || status=1; \
+	done; exit $$status

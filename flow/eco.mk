@@ -6,10 +6,12 @@ FLOW_CONSTRAINTS = constraints/haboob.sdc constraints/haboob_func.sdc constraint
 
 .PHONY: eco handoff
 
-# timing ECO at the raised clock, on the routed base
-$(ECO_DIR)/7_eco.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
+# timing ECO at the raised clock, on the routed functional ECO
+$(ECO_DIR)/7_eco.odb: $(SUMMARY_DIR)/7_summary.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
 	@mkdir -p $(@D)
-	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_BASE=$(abspath $(FLOW_RESULTS)) ECO_DIR=$(abspath $(@D)) \
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START_DB=$(abspath $(SUMMARY_DIR))/7_summary.odb \
+	  ECO_START_SPEF=$(abspath $(SUMMARY_DIR))/7_summary.spef \
+	  ECO_BASE_CELLS=$(abspath $(SUMMARY_DIR))/7_summary.base_cells.tsv ECO_DIR=$(abspath $(@D)) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=7_eco > /dev/null \
 	  || (tail -40 $(@D)/7_eco.log; exit 1)
 	@grep -E "^(touched|slvt|eco|the base)" $(@D)/7_eco_round.rpt
@@ -59,4 +61,5 @@ handoff: $(HANDOFF_DIR)/$(1)/haboob_slow.lib $(HANDOFF_DIR)/$(1)/README.rst $(HA
 endef
 
 $(eval $(call handoff-views,base,$(FLOW_RESULTS),6_final,$(BASE_PERIOD_PS)))
+$(eval $(call handoff-views,summary,$(SUMMARY_DIR),7_summary,$(BASE_PERIOD_PS)))
 $(eval $(call handoff-views,eco,$(ECO_DIR),7_eco,$(ECO_PERIOD_PS)))

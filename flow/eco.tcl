@@ -1,4 +1,6 @@
-set base $::env(ECO_BASE)
+set start_db $::env(ECO_START_DB)
+set start_spef $::env(ECO_START_SPEF)
+set base_cells $::env(ECO_BASE_CELLS)
 set out $::env(ECO_DIR)
 set period $::env(CORE_PERIOD_PS)
 
@@ -7,15 +9,15 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
-# routed base and its extracted parasitics
-# The kit has one set of extraction rules, so the base's one SPEF serves both corners.
-read_db $base/6_final.odb
+# routed start and its extracted parasitics
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+read_db $start_db
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc constraints/haboob_func.sdc
 foreach corner {slow fast} {
-  read_spef -corner $corner $base/6_final.spef
+  read_spef -corner $corner $start_spef
 }
 
 set block [ord::get_db_block]
@@ -55,15 +57,23 @@ proc failing {slacks kind} {
   return 0
 }
 
-# every standard cell of the base, with its master and place
+# every standard cell of the start, with its master and place
 set start {}
-set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical $master]} continue
-  incr cells
   dict set start [$inst getName] [list [$master getName] [$inst getLocation]]
 }
+
+# The limit counts every change since the frozen base, the functional change included.
+set base {}
+set file [open $base_cells]
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name master x y
+  dict set base $name [list $master [list $x $y]]
+}
+close $file
+set cells [dict size $base]
 set limit [expr {int(floor(0.04 * $cells))}]
 
 # The shift constraints are checked for hold only: their 10 ns period leaves setup far in hand.
@@ -199,10 +209,33 @@ dict for {name record} $start {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 set touched [expr {[llength $added] + [llength $resized] + [llength $moved] + $removed}]
-note [format "touched cells: %d added, %d resized, %d moved, %d removed, %d in all = %.2f%% of %d standard cells (limit 4%%, %d cells)" \
-  [llength $added] [llength $resized] [llength $moved] $removed $touched [expr {100.0 * $touched / $cells}] $cells $limit]
+note [format "touched cells, this round: %d added, %d resized, %d moved, %d removed, %d in all" \
+  [llength $added] [llength $resized] [llength $moved] $removed $touched]
+
+set added 0
+set resized 0
+set moved 0
+set removed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_physical $master]} continue
+  set name [$inst getName]
+  if {![dict exists $base $name]} {
+    incr added
+  } elseif {[lindex [dict get $base $name] 0] ne [$master getName]} {
+    incr resized
+  } elseif {[$inst getLocation] ne [lindex [dict get $base $name] 1]} {
+    incr moved
+  }
+}
+dict for {name record} $base {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+set touched [expr {$added + $resized + $moved + $removed}]
+note [format "touched cells, functional change and round against the base: %d added, %d resized, %d moved, %d removed, %d in all = %.2f%% of %d standard cells (limit 4%%, %d cells)" \
+  $added $resized $moved $removed $touched [expr {100.0 * $touched / $cells}] $cells $limit]
 if {$touched > $limit} {
-  note "eco: the round touches more cells than the limit allows"
+  note "eco: the changes touch more cells than the limit allows"
 }
 
 # threshold mix after the round

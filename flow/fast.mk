@@ -21,16 +21,16 @@ $(1): $(2).odb scripts/endpoint_classes.tcl $(FLOW_CONSTRAINTS)
 	@grep -E "endpoints" $(1)
 endef
 
-$(eval $(call fast-endpoints,$(FAST_DIR)/base_endpoints.rpt,$(FLOW_RESULTS)/6_final))
+$(eval $(call fast-endpoints,$(FAST_DIR)/base_endpoints.rpt,$(SUMMARY_DIR)/7_summary))
 $(eval $(call fast-endpoints,$(FAST_DIR)/8_fast_endpoints.rpt,$(FAST_DIR)/8_fast))
 
-# One ECO round on the database of the round before, the routed base for the first:
-# $(1) round, $(2) database of the round before without extension. The first round writes the
-# base's cell table, which every round counts its changes against.
+# One ECO round on the database of the round before, the routed functional ECO for the first:
+# $(1) round, $(2) database of the round before without extension. Every round counts its changes
+# against the frozen base's cell table, which the functional ECO writes.
 define fast-round
 $(FAST_DIR)/8_$(1)_round.odb: $(2).odb flow/fast_eco.tcl $(FLOW_CONSTRAINTS) | $(FAST_DIR)/base_endpoints.rpt
 	@mkdir -p $$(@D)
-	$(if $(filter 1,$(1)),rm -f $(FAST_DIR)/base_cells.tsv)
+	$(if $(filter 1,$(1)),cp $(SUMMARY_DIR)/7_summary.base_cells.tsv $(FAST_DIR)/base_cells.tsv)
 	ECO_START_DB=$(abspath $(2)).odb ECO_START_SPEF=$(abspath $(2)).spef \
 	  ECO_BASE_CELLS=$(abspath $(FAST_DIR))/base_cells.tsv ECO_OUT=$(abspath $(FAST_DIR))/8_$(1)_round \
 	  CORE_PERIOD_PS=$(FAST_PERIOD_PS) ECO_STEPS="$(FAST_STEPS_$(1))" \
@@ -40,7 +40,7 @@ $(FAST_DIR)/8_$(1)_round.odb: $(2).odb flow/fast_eco.tcl $(FLOW_CONSTRAINTS) | $
 	@grep -E "^(hold|path|touched|slvt|before routing|after routing)" $(FAST_DIR)/8_$(1)_round.rpt
 endef
 
-$(eval $(call fast-round,1,$(FLOW_RESULTS)/6_final))
+$(eval $(call fast-round,1,$(SUMMARY_DIR)/7_summary))
 $(foreach round,$(wordlist 2,$(words $(FAST_ROUNDS)),$(FAST_ROUNDS)),\
   $(eval $(call fast-round,$(round),$(FAST_DIR)/8_$(word $(round),0 $(FAST_ROUNDS))_round)))
 

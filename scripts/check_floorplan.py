@@ -474,7 +474,7 @@ def check_intent(check, intent, orders):
     print(f"scan: {len(orders)} chains compared with the intended order")
 
 
-def check_scan(check, design, masters, intent=None):
+def check_scan(check, design, masters, intent=None, spread=1):
     netlist = Netlist(design, masters)
     components = design["components"]
     scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
@@ -540,7 +540,8 @@ def check_scan(check, design, masters, intent=None):
     check.expect(seen == scan_flops, f"scan: {len(scan_flops - seen)} scan flops are in no chain")
     core = [lengths.get(chain, 0) for chain in range(CORE_CHAINS)]
     if core and min(core) > 0:
-        check.expect(max(core) - min(core) <= 1, f"scan: core chains from {min(core)} to {max(core)} flops")
+        check.expect(max(core) - min(core) <= spread,
+                     f"scan: core chains from {min(core)} to {max(core)} flops, more than {spread} apart")
     if intent is not None:
         check_intent(check, intent, orders)
     print(f"scan: {len(lengths)} chains, core chains {min(core) if core else 0} to {max(core) if core else 0} flops, "
@@ -556,6 +557,8 @@ def main():
     parser.add_argument("--utilisation", type=float, default=UTILISATION)
     parser.add_argument("--scan-only", action="store_true", help="only the chain rules, for a layout after the reorder")
     parser.add_argument("--scan-order", help="intended chain order, written by the reorder after the clock tree")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="most flops by which core chains may differ (a functional ECO adds flops to the nearest chain)")
     arguments = parser.parse_args()
 
     lefs = arguments.lef or [os.path.join(PLATFORM_LEF, name) for name in LEFS]
@@ -572,7 +575,8 @@ def main():
         check_keepouts(check, design, masters, macros)
         check_pins(check, design)
         check_special(check, design)
-    check_scan(check, design, masters, read_intent(arguments.scan_order) if arguments.scan_order else None)
+    check_scan(check, design, masters, read_intent(arguments.scan_order) if arguments.scan_order else None,
+               arguments.chain_spread)
 
     for failure in check.failures:
         print(f"FAIL {failure}")

@@ -59,12 +59,13 @@ endif
 # the chain rules of the floorplan check on the layout as delivered, since the chains are built
 # again after the clock tree, and the chains against the order that the rebuild meant
 SCAN_INTENT ?= $(FLOW_RESULTS)/4_cts_scan_intent.txt
+CHAIN_SPREAD ?= 1
 check-chains:
 	@test -f $(basename $(CHECK_DB)).def || { echo "FAIL chains: no $(basename $(CHECK_DB)).def"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(SCAN_INTENT) || { echo "FAIL chains: no $(SCAN_INTENT)"; exit 1; }
 	scripts/run_check.sh $(CHECK_DIR)/chains.log python3 scripts/check_floorplan.py --scan-only \
-	  --scan-order $(SCAN_INTENT) $(basename $(CHECK_DB)).def
+	  --scan-order $(SCAN_INTENT) --chain-spread $(CHAIN_SPREAD) $(basename $(CHECK_DB)).def
 
 # control outputs known after a minimum reset, on the RTL and on a netlist
 check-reset:

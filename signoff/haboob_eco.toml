@@ -1,18 +1,18 @@
 include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
 name = "haboob_eco"
-design = "design.json"
+design = "build/summary/design.json"
 patience = 3
 
-# the timing ECO round on the routed base, at the raised clock
+# the timing ECO round on the routed functional ECO, at the raised clock
 [files]
-synth = "build/flow/synth/haboob.v"
+synth = "build/summary/synth/haboob.v"
 def = "build/flow/eco/7_eco.def"
 gds = "build/flow/eco/7_eco.gds"
 
 [frozen]
-start = "build/flow/results/asap7/haboob/base/6_final.def"
+start = "build/flow/summary/7_summary.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the raised clock is closed by timing ECO on the routed base, which keeps function, macros, pins, outline and clock tree"
+reason = "the raised clock is closed by timing ECO on the routed functional ECO, which keeps function, macros, pins, outline and clock tree"
 
 [[mode]]
 name = "func"

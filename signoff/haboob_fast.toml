@@ -1,18 +1,18 @@
 include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
 name = "haboob_fast"
-design = "design.json"
+design = "build/summary/design.json"
 patience = 3
 
-# the speed grade, closed by timing ECO rounds on the routed base
+# the speed grade, closed by timing ECO rounds on the routed functional ECO
 [files]
-synth = "build/flow/synth/haboob.v"
+synth = "build/summary/synth/haboob.v"
 def = "build/flow/fast/8_fast.def"
 gds = "build/flow/fast/8_fast.gds"
 
 [frozen]
-start = "build/flow/results/asap7/haboob/base/6_final.def"
+start = "build/flow/summary/7_summary.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the speed grade is closed by timing ECO rounds on the routed base, which keep function, macros, pins, outline and clock tree"
+reason = "the speed grade is closed by timing ECO rounds on the routed functional ECO, which keep function, macros, pins, outline and clock tree"
 
 [[mode]]
 name = "func"
