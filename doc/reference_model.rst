@@ -67,6 +67,21 @@ protocol_errors    CNT_PROTOCOL        pops whose peer's next index does not inc
 The elements counter assumes that nothing is dropped. Stall, bank conflict and drop counters
 depend on timing and are left to the testbench.
 
+Collective summary
+------------------
+
+The revisions of release 1.3 are verified with the model as patched by the functional ECO of the
+Haboob-SRE specification, section Collective summary by functional ECO. The patched model ends
+each collective with a terminator that carries the summary of the Haboob-SRE interface, section
+Collective summary. Bits 31:0 hold the collective's runs counter modulo 2^32, and bit 32 is 1 when
+its protocol_errors counter is above zero. All other bits are zero, so a collective whose peers
+all sent a terminator alone still ends with an all-zero terminator. The type 4 record of a case
+file holds this word in bits 287:0. The model has no notion of resets, so the testbench accounts
+for a core reset itself. The patched generator adds to errors a step back at a collective's first
+pop and one at its second last pop (whose smaller key is then the last pop), with a collective of
+lone terminators after every collective. It adds to config nine short collectives of peer 11
+alone, which the testbench sends back to back.
+
 Case files
 ----------
 
