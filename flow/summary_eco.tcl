@@ -520,6 +520,12 @@ dict for {name record} $base {
     dict incr by_kind "removed [footprint [lindex $record 0]]"
   }
 }
+set file [open $out.added.tsv w]
+puts $file "cell\tmaster"
+dict for {name record} $now {
+  if {![dict exists $base $name]} { puts $file [join [list $name [lindex $record 0]] \t] }
+}
+close $file
 set touched [expr {$added_count + $resized + $swapped + $moved_count + $removed_count}]
 note [format "touched cells: %d added, %d resized, %d threshold swaps, %d moved, %d removed, %d in all = %.2f%% of %d base cells (limit %d)" \
   $added_count $resized $swapped $moved_count $removed_count $touched [expr {100.0 * $touched / [dict size $base]}] \
