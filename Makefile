@@ -15,7 +15,7 @@ include tools/mutant_proof.mk
 include scripts/checks.mk
 include flow/views.mk
 
-.PHONY: ci bench model-test floorplan-check early
+.PHONY: ci bench bench-summary model-test floorplan-check early
 
 # reference model self-checks
 model-test:
@@ -25,6 +25,10 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# the patched copy's bench, which checks every terminator's summary
+bench-summary: summary-copy
+	signoff run signoff/haboob_summary.toml --only lock,design,bench
+
 # floorplan and scan targets on the placed design
 floorplan-check: place
 	python3 scripts/check_floorplan.py --config flow/config.mk $(FLOW_RESULTS)/3_3_place_gp.def
@@ -33,7 +37,7 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test bench check-latency place floorplan-check equiv early
+ci: model-test bench bench-summary check-latency place floorplan-check equiv early
 
 # The layout flow step by step, the functional ECO on the routed base and the timing ECO rounds on
 # it, then the whole sign-off of the four levels and the own checks on each routed database, whose
