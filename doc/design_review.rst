@@ -423,3 +423,100 @@ These were raised without a failing case and stay listed until a test or run set
      - Accepted, no fix. The derived limit is 192 pops for the fill alone and about 240 with the
        boundary cycles. The requirement is measured on long collectives.
      - bench run test=workload (start-up cost)
+
+Review of the collective summary
+--------------------------------
+
+The interface's summary, the RTL patch and the plan of the functional ECO were reviewed before
+the first ECO database was signed off. The cycle-by-cycle cases (a protocol error at a
+collective's first and last pop and at a missing-head insert, a collective with no run, two
+one-peer collectives at the shortest spacing, a core reset in mid-collective and in the cycle of
+the terminator's write, the egress store full at the terminator) showed no fault in the RTL: an
+error found in select cycle s sets summary_error at the edge that ends cycle s+6, the terminator
+of an end record in cycle t reads it in cycle t+6, and errors of a collective come at t-2 or
+earlier while those of the next come at t+1 or later. The faults below are in the plan and its
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-39
+     - The chain check requires core chains within one flop of each other and equal to the order
+       meant at the clock tree, so every patched revision fails it once 38 flops join the
+       nearest chains. Each flop added also flips its chain's polarity.
+     - high
+     - The ECO writes its own intended order (the base's with each new flop in place), the check
+       of the patched revisions takes it with a spread of 40 flops, and the chain listing and
+       SCANDEF are written from each database, so their polarities are the new ones. The
+       specification's rule (the nearest chain) was kept rather than spreading the flops evenly.
+     - ``make checks`` on the three patched databases with SCAN_INTENT and CHAIN_SPREAD; the
+       check failed on the ECO database with a spread of 20 (chains 1,019 to 1,051) and against
+       the base's intended order (chain 12 at position 269)
+   * - DR-40
+     - The nearest scan flop usually sits on another leaf than the nearest ungated leaf, which
+       gives about 74 scan links between leaves. In the base such links have a median hold skew
+       of 7.1 ps at FF and up to 24.2 ps. The first ECO database had error_delay[4] ahead of
+       u_select.rec_valid with 31 ps of skew and 0.5 ps of hold.
+     - medium
+     - The leaf is chosen first, and the new flop goes ahead of the nearest flop on that same
+       leaf.
+     - functional ECO record (new flops, leaves and chains), sign-off hold at FF in shift
+   * - DR-41
+     - Simulation signatures can match wrongly. Constant nets of the patched counter equal tie
+       nets of the base, so reuse would stop RUNS counting from bit 17 up.
+     - medium
+     - Nets that take one value in more than 98% of 16,384 patterns are never reused. Every
+       reuse rests on simulation alone, and the whole database is proved equal to the patched
+       netlist.
+     - ``make equiv-summary``; the equivalence failed on a database with the cone of
+       out_data[5] left out
+   * - DR-42
+     - Cells of the synthesized netlist are renamed or removed by the layout (847, such as the
+       out_data load enable, now remap11028), and 47 reused nets have 2 to 22 equal copies in the
+       routed base.
+     - medium
+     - Only nets whose synthesized driver still exists under its name in the routed netlist are
+       reused, registers and ports first. Simulated are the two synthesized netlists, with the
+       scan inputs absent. Extra loads on base nets are timed in the ECO's own reports and at
+       sign-off.
+     - functional ECO record, sign-off setup at SS
+   * - DR-43
+     - 801 cells are 1.0003% of 80,076, over the 1% limit.
+     - low
+     - The ECO's limit is 800 cells.
+     - functional ECO record (598 cells)
+   * - DR-44
+     - The 975 MHz and 1.05 GHz configurations still started from the base and the frozen
+       bench, so they would sign off revisions without the summary. Proved only against the
+       patched netlist, which has no scan, a round would no longer show that it keeps the chains.
+     - high
+     - Both rounds start from haboob_summary's routed database, and their configurations take the
+       patched netlist and bench. Each round is proved equal to the patched netlist and also,
+       with the scan ports, to haboob_summary's routed netlist.
+     - ``make equiv-eco equiv-eco-scan equiv-fast``, whole sign-off of both configurations
+   * - DR-45
+     - Three statements of the documents disagree with the change: the case files' terminator
+       record carries zero, the change stays inside haboob_egress (the top's wiring changes too),
+       and every pop reaches the store (only run ends and end records do).
+     - low
+     - Corrected in the Reference model and the specification.
+     - reading of the documents
+   * - DR-46
+     - The requirements freeze function for the timing rounds, and the plan did not say on what
+       basis the function changes.
+     - low
+     - The summary is a change of function asked for after release 1.2. It is its own revision
+       (haboob_summary) with its own sign-off, and the timing rounds keep its function frozen.
+     - frozen and equivalence checks of haboob_eco and haboob_fast against haboob_summary
+
+Raised and not shown: the new sinks on the leaves of the out_data port registers could move their
+latency by about 2.7 ps (the clocks check of the sign-off times the port registers against the
+mean), new loads on base nets slow paths that the repair of the new paths does not see (the
+sign-off's setup at SS covers them), and the patched synthesis reports 31 four-state warnings
+against 9 in the frozen one, which were not traced.

@@ -94,7 +94,8 @@ bits       contents
 =========  ===========================================================================
 295:292    record type
 291:288    peer (types 1 and 2, zero otherwise)
-287:0      element for types 1 and 3, configuration for type 5, zero otherwise
+287:0      element for types 1 and 3, configuration for type 5, the summary for type 4 in
+           the patched copy, zero otherwise
 =========  ===========================================================================
 
 An element has its index in bits 31:0 and BF16 value i in bits 32+16i+15 down to 32+16i.

@@ -748,8 +748,8 @@ the patched reference model.
      - timing ECO round on haboob_summary's routed database
      - yes
 
-The RTL change stays inside haboob_egress. The select's protocol error pulse (cnt_protocol) is
-also routed to egress, where 38 new registers hold the summary:
+The RTL change is in haboob_egress, and the top routes the select's protocol error pulse
+(cnt_protocol) to it. There 38 new registers hold the summary:
 
 .. list-table::
    :header-rows: 1
@@ -773,8 +773,8 @@ with the terminator takes ``{summary_error, summary_runs}`` in bits 32:0 in plac
 A protocol error is found in the select cycle of a pop, or of the insert of a missing head, and
 its pulse follows one cycle later. An end record needs entry 0 to be a terminator, and the key
 inserted with an error is a real index below every terminator, so the end record comes two or more
-cycles after the error's select cycle. The end record and every pop reach the store six cycles
-after their select cycle. Delayed by five more cycles, an error of this collective therefore sets
+cycles after the error's select cycle. The end record and every pop that ends a run reach the
+store six cycles after their select cycle. Delayed by five more cycles, an error of this collective therefore sets
 summary_error no later than the terminator's write, and an error of the next collective, found at
 least one cycle after the end record, sets it only after that write.
 
@@ -791,17 +791,23 @@ The ECO is applied to the base's routed database in the layout tool's own comman
    buffers on their nets.
 #. New cells are placed in free sites next to their loads and drivers, with every base cell
    locked, so that no base cell moves.
-#. New registers become scan flops. Each is stitched into the core_clk chain of its nearest flop,
-   directly behind that flop, and its clock pin joins the nearest leaf net of the ungated core
-   clock tree.
-#. Hold and setup are repaired on the new paths only, the changed nets are routed again, and the
-   free sites are filled.
+#. New registers become scan flops. The clock pin of each joins the nearest leaf net of the
+   ungated core clock tree, and the flop is stitched into its chain just ahead of the nearest
+   flop on that leaf, so that the new scan link has no skew between leaves.
+#. Setup is repaired on the new paths at the 975 MHz period and hold at FF with a 15 ps target,
+   with every base cell and every net that no new cell touches held. The changed nets are routed
+   again and the free sites are filled.
 
 The ECO's netlist is proved equivalent to the patched netlist. At most 1% of the base's standard
-cells (801 of 80,076) may be added, resized, replaced or removed, and no base cell may move. The
-975 MHz and 1.05 GHz rounds then run on haboob_summary's routed database, are proved equivalent to
-the patched netlist, and count their cells together with the functional change against the 4%
-limit of the base (3,203 cells).
+cells (800 of 80,076) may be added, resized, replaced or removed, and no base cell may move. The
+sixteen core_clk chains must stay within 40 flops of each other, and the chain listing and
+SCANDEF of each patched revision are written from its own database.
+
+The summary is a change of function asked for after release 1.2, so it is a revision of its own
+with its own sign-off. The 975 MHz and 1.05 GHz rounds run on haboob_summary's routed database and
+keep its function frozen. Each is proved equivalent to the patched netlist, and also to
+haboob_summary's routed netlist with the scan ports compared, and counts its cells together with
+the functional change against the 4% limit of the base (3,203 cells).
 
 Size parameter
 --------------
