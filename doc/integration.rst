@@ -10,12 +10,13 @@ without a run named are from the release run recorded in the runs table.
 Clocks and resets
 -----------------
 
-core_clk runs at 937.5 MHz in the base revision, at 975 MHz in the ECO revision and at 1.05 GHz
-in the speed grade. ring_clk runs
+core_clk runs at 937.5 MHz in the base and in haboob_summary, at 975 MHz in the ECO revision and at
+1.05 GHz in the speed grade. ring_clk runs
 at 200 MHz, asynchronous to core_clk. Both are driven from the chip with no division at the
 block's boundary, and both must run while their reset is asserted.
 
-The clock trees are the same in the three revisions. The speed grade's latencies differ by under
+The clock trees are the same in every revision, apart from the 38 sinks that the functional ECO
+added to leaves of the ungated core clock. The speed grade's latencies differ by under
 0.1 ps, because some of its scan flops take the SLVT cell of the same size. Every port register is ungated, drives its pin
 directly and sits close to its tree's mean latency (core_clk port registers within 11.4 ps of the
 mean in the layout report), so the chip balances its own flops to the latencies below. They are
@@ -150,30 +151,34 @@ scan_en also drives the test enable of every clock gate. In the functional mode 
 scan_en must be held low. Scan ports have 50% of the clock in both modes. All flops shift on the
 rising edge.
 
-===== =========== ============ ======== ===== ==============
-chain scan input  scan output  clock    flops at scan_out
-===== =========== ============ ======== ===== ==============
-0     scan_in[0]  scan_out[0]  core_clk 1,019 inverted
-1     scan_in[1]  scan_out[1]  core_clk 1,020 true
-2     scan_in[2]  scan_out[2]  core_clk 1,019 inverted
-3     scan_in[3]  scan_out[3]  core_clk 1,020 true
-4     scan_in[4]  scan_out[4]  core_clk 1,020 true
-5     scan_in[5]  scan_out[5]  core_clk 1,019 inverted
-6     scan_in[6]  scan_out[6]  core_clk 1,020 true
-7     scan_in[7]  scan_out[7]  core_clk 1,020 true
-8     scan_in[8]  scan_out[8]  core_clk 1,019 inverted
-9     scan_in[9]  scan_out[9]  core_clk 1,020 true
-10    scan_in[10] scan_out[10] core_clk 1,019 inverted
-11    scan_in[11] scan_out[11] core_clk 1,020 true
-12    scan_in[12] scan_out[12] core_clk 1,020 true
-13    scan_in[13] scan_out[13] core_clk 1,019 inverted
-14    scan_in[14] scan_out[14] core_clk 1,020 true
-15    scan_in[15] scan_out[15] core_clk 1,020 true
-16    scan_in[16] scan_out[16] ring_clk   767 inverted
-===== =========== ============ ======== ===== ==============
+===== =========== ============ ======== ===== ========= ===== ==============
+chain scan input  scan output  clock    base  base at   1.3   1.3 at
+                                        flops scan_out  flops scan_out
+===== =========== ============ ======== ===== ========= ===== ==============
+0     scan_in[0]  scan_out[0]  core_clk 1,019 inverted  1,019 inverted
+1     scan_in[1]  scan_out[1]  core_clk 1,020 true      1,020 true
+2     scan_in[2]  scan_out[2]  core_clk 1,019 inverted  1,019 inverted
+3     scan_in[3]  scan_out[3]  core_clk 1,020 true      1,020 true
+4     scan_in[4]  scan_out[4]  core_clk 1,020 true      1,020 true
+5     scan_in[5]  scan_out[5]  core_clk 1,019 inverted  1,019 inverted
+6     scan_in[6]  scan_out[6]  core_clk 1,020 true      1,020 true
+7     scan_in[7]  scan_out[7]  core_clk 1,020 true      1,020 true
+8     scan_in[8]  scan_out[8]  core_clk 1,019 inverted  1,024 true
+9     scan_in[9]  scan_out[9]  core_clk 1,020 true      1,051 inverted
+10    scan_in[10] scan_out[10] core_clk 1,019 inverted  1,019 inverted
+11    scan_in[11] scan_out[11] core_clk 1,020 true      1,020 true
+12    scan_in[12] scan_out[12] core_clk 1,020 true      1,021 inverted
+13    scan_in[13] scan_out[13] core_clk 1,019 inverted  1,019 inverted
+14    scan_in[14] scan_out[14] core_clk 1,020 true      1,021 inverted
+15    scan_in[15] scan_out[15] core_clk 1,020 true      1,020 true
+16    scan_in[16] scan_out[16] ring_clk   767 inverted    767 inverted
+===== =========== ============ ======== ===== ========= ===== ==============
 
-The kit's scan flop has only an inverted output, so a chain inverts from scan_in to scan_out
-exactly when its length is odd. The chains are built by clock-tree leaf after the clock tree
+The columns marked 1.3 hold for the three revisions of release 1.3 (haboob_summary, haboob_eco and
+haboob_fast), whose functional ECO put each of its 38 new flops into the chain of the nearest flop
+on its clock leaf (Haboob-SRE specification, section Collective summary by functional ECO), and
+the others for the frozen base. The kit's scan flop has only an inverted output, so a chain
+inverts from scan_in to scan_out exactly when its length is odd. The chains are built by clock-tree leaf after the clock tree
 (Haboob-SRE specification, section Scan), so the order of flops along a chain follows the tree and
 not the placement. Each revision's views hold that order, written from its routed database, in
 ``haboob_scan_chains.txt`` and in ``haboob.scandef``. The listing gives each chain's ports, clock,
@@ -186,14 +191,17 @@ that the rebuild wrote.
 Hand-off views
 --------------
 
-Three revisions are delivered from the same frozen netlist: the base at 937.5 MHz, the ECO
-revision at 975 MHz and the speed grade at 1.05 GHz. The outline, pins, macros and clock tree are
-frozen between them, so all three have the same abstract. ``make handoff`` writes each revision's
-views into a folder of its own, ``build/flow/handoff/base``, ``build/flow/handoff/eco`` and
-``build/flow/handoff/fast``, with a README.rst that repeats the notes below. Use the base folder for
-a chip that runs core_clk at 937.5 MHz, the eco folder for 975 MHz and the fast folder for
+Release 1.3 delivers three revisions, all of which send the collective summary in each terminator
+(Haboob-SRE interface, section Collective summary): haboob_summary at 937.5 MHz, the functional
+ECO on the routed base, and the timing ECO rounds on it at 975 MHz (haboob_eco) and 1.05 GHz
+(haboob_fast). The outline, pins, macros and clock tree are frozen between them, so all three have
+the same abstract, and their scan chains are the same. ``make handoff`` writes each revision's
+views into a folder of its own, ``build/flow/handoff/summary``, ``build/flow/handoff/eco`` and
+``build/flow/handoff/fast``, with a README.rst that repeats the notes below. Use the summary folder
+for a chip that runs core_clk at 937.5 MHz, the eco folder for 975 MHz and the fast folder for
 1.05 GHz. A faster revision also meets the slower clocks, but its timing model is written at its
-own period only.
+own period only. The frozen base (``build/flow/handoff/base``), whose terminators carry zero, is
+still built and signed off as the start of the ECOs, and is not delivered after release 1.2.
 
 .. list-table::
    :header-rows: 1
