@@ -22,6 +22,7 @@ $(SUMMARY_DIR)/7_summary.odb: $(SUMMARY_DIR)/patch.tcl flow/summary_eco.tcl flow
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/summary_eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=7_summary \
 	  > /dev/null || (tail -40 $(@D)/7_summary.log; exit 1)
 	@grep -E "^(patch|dead|core_clk|hold|touched|slvt|before routing|after routing)" $(@D)/7_summary.rpt
+	python3 scripts/skew_summary.py $(@D)/7_summary.skew.rpt | tee $(@D)/7_summary.skew.txt
 
 # The stream-out technology file names its LEFs relative to the DEF's folder, so the revision
 # gets one of its own.
