@@ -184,9 +184,10 @@ not the placement. Each revision's views hold that order, written from its route
 ``haboob_scan_chains.txt`` and in ``haboob.scandef``. The listing gives each chain's ports, clock,
 edge, length and polarity, then its flops from scan_in onwards, each with the polarity of the bit
 that it stores against the bit shifted in. Pattern generation for the chip must take the chains
-from these files. The own checks shift every chain of the three revisions from these files and
+from these files. The own checks shift every chain of every revision from these files and
 read every flop against its listed position, and hold each routed layout's chains to the order
-that the rebuild wrote.
+that the rebuild wrote, with the functional ECO's flops in place for the revisions of release
+1.3.
 
 Hand-off views
 --------------

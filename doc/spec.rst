@@ -911,9 +911,12 @@ gate-level and mutation runs are flat and have no select module, so the latency 
 the RTL alone.
 
 Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision,
+``signoff/haboob_summary.toml`` for the functional ECO of the collective summary,
 ``signoff/haboob_eco.toml`` for the ECO revision and ``signoff/haboob_fast.toml`` for the speed
-grade. The ECO and speed grade configurations include the same locked limits, a [frozen] table
-against the base's routed database and their own period goals.
+grade. All four include the same locked limits. The last three take the patched copy's design,
+bench and netlist, haboob_summary has a [frozen] table against the base's routed database that
+names its new registers, and the two timing revisions have one against haboob_summary's routed
+database and their own period goals.
 
 Each revision's hand-off views are checked against its routed database by ``make views-check``.
 The timing model must agree with the block's own timing within 5 ps at the SS and FF corners on
