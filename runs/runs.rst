@@ -200,3 +200,33 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells, grade: 877 cells touched)
      - Release run of both revisions (Release 1.2)
+   * - functional ECO, first two databases (no setup repair, then repair; nearest flop of any leaf)
+     - working tree before d364fbb
+     - ECO routed, layout tool timing
+     - n/a / -64.2, then -7.2 (layout tool)
+     - n/a / -542.5, then -7.2
+     - +1.1, then +0.5 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (528, then 589 cells touched)
+     - Collective summary by functional ECO (scan links between leaves, DR-40)
+   * - functional ECO, first sign-off
+     - working tree before d364fbb
+     - signoff run on haboob_summary
+     - +56.1 (sign-off)
+     - 0
+     - +4.6 (FF)
+     - n/a
+     - 0 deck
+     - 12,375
+     - Collective summary by functional ECO (failed only gatesim and mutants, bench in change)
+   * - functional ECO and rounds, recorded
+     - e982278 scripts on the release 1.2 base
+     - signoff run --record on haboob_summary, haboob_eco, haboob_fast
+     - +56.1 / +21.6, grade +8.7 (sign-off)
+     - 0 / 0, grade 0
+     - +4.6, +4.6, grade +5.8 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,375 (598, 599 and 1,450 cells touched against the base)
+     - Collective summary by functional ECO
