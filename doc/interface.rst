@@ -226,7 +226,10 @@ cycles after the select cycle of its end record. Egress backpressure therefore d
 terminator but never changes it, and run elements of the next collective that are written while
 the terminator waits are counted in the next summary. A core reset clears the store, the run count
 and the error flag, so the terminator of a collective that the reset interrupts is never sent, and
-the first summary after the reset counts only pops after it. A ring reset changes neither field.
+the first summary after the reset counts only pops after it. The port hold that precedes the reset
+by one cycle drops out_valid, so a terminator on out_data then is not taken either. With
+out_ready high, a terminator written to the store no later than one core_clk edge after the first
+edge that samples core_rst_n low is still sent, and one written later is lost with the store. A ring reset changes neither field.
 
 Credits
 -------

@@ -123,8 +123,10 @@ Known weaknesses, each with its record:
   to the patched netlist (`doc/design_review.rst`, DR-41).
 - The new count path is repaired only in the layout tool at the 975 MHz period, so it is the worst
   setup path of haboob_summary and the ECO revision (+56.1 and +21.6 ps), and the speed grade's
-  round spends part of its cells on it. Hold at FF fell from +5.7 to +4.6 ps on a path that the
-  change does not touch.
+  round spends part of its cells on it.
+- Hold at FF fell from +5.7 to +4.6 ps in haboob_summary and the ECO revision, on
+  u_ingress.g_queue[2].first_data[50] into value bank 2, whose cells the change does not touch.
+  The new sinks load leaves of the shared clock tree, which is the likely cause; it was not traced.
 - The patched bench's run latency was not measured: the probe is bound only into the frozen
   bench's runs.
 - The SRAMs have typical-only timing views, so figures that rest on them are estimates.
