@@ -252,3 +252,75 @@ in 68.0 minutes for the three, with the figures above. Commit 167f57e is release
    SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3
+-----------
+
+Run: ``make signoff`` at commit e982278, from a fresh clone with an empty build folder and an
+empty HOME, 8 threads for the layout steps and for each sign-off run. This release adds the
+collective summary by a functional ECO on the routed base (record Collective summary by
+functional ECO) and runs the 975 MHz and 1.05 GHz rounds on it. The base's routed DEF equals that
+of release 1.2 byte for byte, and the DEFs of haboob_summary, haboob_eco and haboob_fast equal
+those of their recorded runs. All four configurations gave SIGNOFF PASS, the three ECO databases
+were proved equal to the patched netlist, and every own check passed on the four databases.
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis, layout flow to GDS, pictures       230 s
+synthesis of the patched copy                 29 s
+functional ECO and its GDS                    70 s
+equivalence with the patched netlist          14 s
+ECO round at 975 MHz, two equivalence checks  54 s
+speed grade round, endpoints, equivalence     125 s
+hand-off views of the four levels             57 s
+whole sign-off, ``signoff/haboob.toml``       1,441 s (24.0 min)
+whole sign-off, ``haboob_summary.toml``       1,531 s (25.5 min)
+whole sign-off, ``haboob_eco.toml``           1,435 s (23.9 min)
+whole sign-off, ``haboob_fast.toml``          1,325 s (22.1 min)
+own checks on each of the four levels         13 to 16 s each
+hand-off views against the routed block       252 s
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   equivalence of summary with the patched netlist: exit 0
+   equivalence of eco with the functional ECO's routed netlist, scan included: exit 0
+   equivalence of fast_1 with the patched netlist: exit 0
+   PASS scan shift: 17 chains, 17119 flops, 2166 bits through each, every flop read in 1107 cycles
+
+================================ ========= ============== ============ ===========
+figure                           base      haboob_summary ECO, 975 MHz 1.05 GHz
+================================ ========= ============== ============ ===========
+setup slack, SS, func            +69.8 ps  +56.1 ps       +21.6 ps     +8.7 ps
+hold slack, FF                   +5.7 ps   +4.6 ps        +4.6 ps      +5.8 ps
+IR drop VDD, VSS                 1.86%,    1.86%, 2.60%   1.92%, 2.68% 2.06%, 2.84%
+                                 2.60%
+power, workload at the period    182.4 mW  182.5 mW       187.5 mW     198.0 mW
+cells touched against the base   n/a       598            599          1,450
+SLVT share                       3.97%     4.01%          4.02%        5.00%
+core_clk skew, layout report     55.9 ps   88.7 ps        88.7 ps      88.7 ps
+DRC markers, LVS                 0, clean  0, clean       0, clean     0, clean
+================================ ========= ============== ============ ===========
+
+The record checks of the four configurations passed against ``runs/signoff.csv``. The layout
+report's core_clk skew rose from 55.9 to 88.7 ps with the 38 new sinks; the sign-off's clocks
+check, which holds the port registers to the mean latency, passed, and the cause was not traced
+further. A continuous-integration run (``.ci/run``) on a clean clone of commit e982278, with an
+empty HOME, passed in 9.2 minutes, the patched copy's bench included.
+
+Run: ``make release SIGNOFF_THREADS=6`` at commit e982278, on the same build folder, started
+once the build steps of ``make signoff`` had ended and run beside its sign-off runs. The four
+configurations passed the release bars, in 120.6 minutes for the four. Commit e982278 is release
+1.3.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -230,3 +230,13 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,375 (598, 599 and 1,450 cells touched against the base)
      - Collective summary by functional ECO
+   * - release 1.3, make signoff and make release
+     - e982278
+     - signoff run and signoff run --release on the four configurations
+     - +69.8, summary +56.1 / +21.6, grade +8.7 (sign-off)
+     - 0 / 0, grade 0
+     - +5.7, +4.6, +4.6, grade +5.8 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,375 (598, 599 and 1,450 cells touched against the base)
+     - Release 1.3

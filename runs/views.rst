@@ -303,3 +303,11 @@ Not checked
 * The abstract holds no antenna data on its pins, and its M9 obstruction overlaps the M9 supply
   pins. Whether the chip's router accepts both was not tried.
 * The GDS, netlist, SPEF and SDC views.
+
+Release 1.3
+-----------
+
+``make views-check`` in the release 1.3 run (commit e982278) checked the views of the base,
+haboob_summary, the ECO revision and the speed grade: largest difference 0.78 ps without a driving
+cell and 3.48 ps with the constraints' driving cell, against the 5 ps tolerance, and every abstract
+passed against its routed DEF and the bump sites.

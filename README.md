@@ -32,13 +32,13 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-All four levels are **signed off**, and **release 1.3** is commit @REL@. One `make signoff`
-run from a clean checkout at commit @SIG@ rebuilt all four to GDS, and the `signoff` command
+All four levels are **signed off**, and **release 1.3** is commit e982278. One `make signoff`
+run from a clean checkout at commit e982278 rebuilt all four to GDS, and the `signoff` command
 gave SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summary
 (`signoff/haboob_summary.toml`, 937.5 MHz), the ECO revision (`signoff/haboob_eco.toml`,
 975 MHz) and the speed grade (`signoff/haboob_fast.toml`, 1.05 GHz). The project's own checks
 passed on the four databases. `make release` ran `signoff run --release` on the four
-configurations at commit @SIG@, and all four passed (`runs/release.rst`, section Release 1.3).
+configurations at commit e982278, on the same build beside the sign-off runs, and all four passed (`runs/release.rst`, section Release 1.3).
 No item is open in `signoff/pending`.
 
 Release 1.3 adds the collective summary of the terminator (`doc/interface.rst`, section Collective
@@ -72,7 +72,7 @@ DEF.
 Targets and results
 -------------------
 
-Figures come from the release 1.3 run of commit @SIG@ (`runs/release.rst`, section Release 1.3),
+Figures come from the release 1.3 run of commit e982278 (`runs/release.rst`, section Release 1.3),
 unless the row names another run.
 
 | target | requirement | measured | status |
@@ -94,7 +94,7 @@ unless the row names another run.
 | scan | full scan, clock gating | 17,081 flops on 17 chains in the base, 17,119 in the patched revisions; flush through every chain and read-out of every flop against the chain order view pass; chain rules and the intended order hold on the four routed databases | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | frozen bench 99.7% and 98.4%, 96.7% and 100%; patched bench 99.7% and 98.4%, 29 of 30 and 20 of 20 | met, one survivor listed below |
 | equivalence | netlists equal to the RTL; ECO rounds equal to their start | equiv and rtl pass on the four levels; the functional ECO and each round proved equal to the patched netlist register by register | met |
-| hand-off views | GDS, abstract and timing model per delivered revision | models within 5 ps of the block's own timing at SS and FF; abstracts equal to the routed DEFs; scan chain order as listing and SCANDEF | met (`runs/views.rst`) |
+| hand-off views | GDS, abstract and timing model per delivered revision | models within 0.78 ps of the block's own timing at SS and FF (3.48 ps with the driving cell); abstracts equal to the routed DEFs; scan chain order as listing and SCANDEF | met (`runs/views.rst`) |
 
 Known weaknesses, each with its record:
 
@@ -127,6 +127,8 @@ Known weaknesses, each with its record:
 - Hold at FF fell from +5.7 to +4.6 ps in haboob_summary and the ECO revision, on
   u_ingress.g_queue[2].first_data[50] into value bank 2, whose cells the change does not touch.
   The new sinks load leaves of the shared clock tree, which is the likely cause; it was not traced.
+- The layout report's core_clk skew rose from 55.9 to 88.7 ps with the 38 new sinks. The
+  sign-off's clocks check passed, and the cause was not traced (`runs/release.rst`, Release 1.3).
 - The patched bench's run latency was not measured: the probe is bound only into the frozen
   bench's runs.
 - The SRAMs have typical-only timing views, so figures that rest on them are estimates.
