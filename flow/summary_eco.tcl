@@ -278,12 +278,19 @@ dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
 
-# Each new flop takes the nearest leaf net of the ungated core clock.
+# Each new flop takes the nearest leaf net of the ungated core clock. Some nets named as leaves
+# drive only clock gates and the next buffer level, and their edge comes about 35 ps ahead of every
+# register's, so a leaf must already clock a flop.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
   set driver [driver_of $net]
   if {$driver eq ""} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} { incr flops }
+  }
+  if {$flops == 0} continue
   lappend leaves [list $net {*}[[$driver getInst] getLocation]]
 }
 proc nearest_leaf {inst} {
@@ -437,7 +444,8 @@ report_slacks "before routing"
 set free {}
 set free_names {}
 foreach inst [$block getInsts] {
-  if {![dict exists $base [$inst getName]] && ![is_physical [$inst getMaster]]} {
+  set master [$inst getMaster]
+  if {![dict exists $base [$inst getName]] && ![$master isBlock] && ![is_physical $master]} {
     lappend free $inst
     dict set free_names [$inst getName] 1
   }
