@@ -52,3 +52,35 @@ mutant-proof-lane:
 	cd $$(realpath $(MUTANT_BUILD)) || exit 1; \
 	$(EQUIV_TOOL) --config lane_job.yaml > lane_run.log 2>&1; status=$$?; \
 	tail -n 2 lane_run.log; echo "lane mutant against the lane: exit $$status (0 equivalent, 1 not, 2 no answer)"; exit $$status
+
+# The surviving mutant of the macro clock gates: the test enable of peer 2's key queue read gate
+# tied high in the doubly patched copy, against that copy, scan_en and scan_mode held low.
+MUTANT_MACRO = $(FLOW_BUILD)/mutant_proof_macro
+MUTANT_MACRO_RTL = $(MUTANT_MACRO)/rtl
+
+.PHONY: mutant-proof-macro
+mutant-proof-macro: power-copy
+	@mkdir -p $(MUTANT_MACRO_RTL) $(MUTANT_MACRO)/in
+	cp $(POWER_RTL) $(MUTANT_MACRO_RTL)/
+	sed -i -e 's/^  import haboob_pkg::\*;$$/  import haboob_pkg::*;\n#(parameter bit READ_SE_STUCK = 1'"'"'b0)/' \
+	  -e '/u_read_gate (/,/);/s/\.scan_en(scan_en)/.scan_en(READ_SE_STUCK ? 1'"'"'b1 : scan_en)/' \
+	  $(MUTANT_MACRO_RTL)/haboob_key_queue.sv
+	sed -i 's/haboob_key_queue u_key_queue (/haboob_key_queue #(.READ_SE_STUCK(PEER == 2)) u_key_queue (/' \
+	  $(MUTANT_MACRO_RTL)/haboob_head_staging.sv
+	@grep -q "READ_SE_STUCK ? 1'b1" $(MUTANT_MACRO_RTL)/haboob_key_queue.sv \
+	  && grep -q "READ_SE_STUCK(PEER == 2)" $(MUTANT_MACRO_RTL)/haboob_head_staging.sv \
+	  || { echo "mutant-proof-macro: the mutation was not applied"; exit 1; }
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(MUTANT_MACRO)/synth $(FLOW_SYNTH_SDC) $(addprefix $(MUTANT_MACRO_RTL)/,$(notdir $(FLOW_RTL))) \
+	  > $(MUTANT_MACRO)/synth.log 2>&1 || (tail -20 $(MUTANT_MACRO)/synth.log; exit 1)
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(MUTANT_MACRO)/in/ref.findings \
+	  -o $(MUTANT_MACRO)/in/ref.v $(POWER_RTL) > $(MUTANT_MACRO)/ref.log 2>&1 || (tail -20 $(MUTANT_MACRO)/ref.log; exit 1)
+	cp $(MUTANT_MACRO)/synth/haboob.v $(MUTANT_MACRO)/in/mutant.v
+	rm -rf $(MUTANT_MACRO)/in/stages && cp -r $(MUTANT_MACRO)/synth/stages $(MUTANT_MACRO)/in/stages
+	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(MUTANT_WALL_S)|" tools/mutant_proof_job.yaml > $(MUTANT_MACRO)/job.yaml
+	cd $$(realpath $(MUTANT_MACRO)) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 3 run.log; echo "macro gate mutant against the doubly patched RTL: exit $$status (0 equivalent, 1 not, 2 no answer)"; \
+	exit $$status
