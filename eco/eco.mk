@@ -22,3 +22,27 @@ $(SUMMARY_SYNTH)/haboob.v: $(FLOW_STAMPS)/summary_synth.hash
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
 summary-synth: $(SUMMARY_SYNTH)/haboob.v
+
+# Power change: the patched copy with the patches of eco/summary and then those of eco/power
+POWER_COPY = build/power
+POWER_PATCHES = $(SUMMARY_PATCHES) $(sort $(wildcard eco/power/*.patch))
+POWER_RTL = $(addprefix $(POWER_COPY)/,$(FLOW_RTL))
+POWER_SYNTH = $(POWER_COPY)/synth
+
+.PHONY: power-copy power-synth
+
+$(POWER_RTL) $(POWER_COPY)/design.json &: $(POWER_PATCHES) eco/make_copy.py design.json \
+  $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
+	python3 eco/make_copy.py $(POWER_COPY) $(POWER_PATCHES)
+
+power-copy: $(POWER_COPY)/design.json
+
+# synthesis of the doubly patched copy with the frozen script and constraints
+$(eval $(call flow-stamp,power_synth,$(POWER_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc),,$(POWER_RTL) $(SYNTH_VERSION)))
+$(POWER_SYNTH)/haboob.v: $(FLOW_STAMPS)/power_synth.hash
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(@D) $(FLOW_SYNTH_SDC) $(POWER_RTL) > $(@D)/synth.log 2>&1 \
+	  || (tail -40 $(@D)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+power-synth: $(POWER_SYNTH)/haboob.v

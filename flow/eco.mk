@@ -6,11 +6,12 @@ FLOW_CONSTRAINTS = constraints/haboob.sdc constraints/haboob_func.sdc constraint
 
 .PHONY: eco handoff
 
-# timing ECO at the raised clock, on the routed functional ECO
-$(ECO_DIR)/7_eco.odb: $(SUMMARY_DIR)/7_summary.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
+# Timing ECO at the raised clock, on the routed power revision. It counts its cells, with those of
+# the summary and the gates, against the base's cell table.
+$(ECO_DIR)/7_eco.odb: $(POWER_DIR)/7_power.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
 	@mkdir -p $(@D)
-	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START_DB=$(abspath $(SUMMARY_DIR))/7_summary.odb \
-	  ECO_START_SPEF=$(abspath $(SUMMARY_DIR))/7_summary.spef \
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START_DB=$(abspath $(POWER_DIR))/7_power.odb \
+	  ECO_START_SPEF=$(abspath $(POWER_DIR))/7_power.spef \
 	  ECO_BASE_CELLS=$(abspath $(SUMMARY_DIR))/7_summary.base_cells.tsv ECO_DIR=$(abspath $(@D)) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=7_eco > /dev/null \
 	  || (tail -40 $(@D)/7_eco.log; exit 1)
@@ -62,4 +63,5 @@ endef
 
 $(eval $(call handoff-views,base,$(FLOW_RESULTS),6_final,$(BASE_PERIOD_PS)))
 $(eval $(call handoff-views,summary,$(SUMMARY_DIR),7_summary,$(BASE_PERIOD_PS)))
+$(eval $(call handoff-views,power,$(POWER_DIR),7_power,$(BASE_PERIOD_PS)))
 $(eval $(call handoff-views,eco,$(ECO_DIR),7_eco,$(ECO_PERIOD_PS)))

@@ -21,10 +21,10 @@ $(1): $(2).odb scripts/endpoint_classes.tcl $(FLOW_CONSTRAINTS)
 	@grep -E "endpoints" $(1)
 endef
 
-$(eval $(call fast-endpoints,$(FAST_DIR)/base_endpoints.rpt,$(SUMMARY_DIR)/7_summary))
+$(eval $(call fast-endpoints,$(FAST_DIR)/base_endpoints.rpt,$(POWER_DIR)/7_power))
 $(eval $(call fast-endpoints,$(FAST_DIR)/8_fast_endpoints.rpt,$(FAST_DIR)/8_fast))
 
-# One ECO round on the database of the round before, the routed functional ECO for the first:
+# One ECO round on the database of the round before, the routed power revision for the first:
 # $(1) round, $(2) database of the round before without extension. Every round counts its changes
 # against the frozen base's cell table, which the functional ECO writes.
 define fast-round
@@ -40,7 +40,7 @@ $(FAST_DIR)/8_$(1)_round.odb: $(2).odb flow/fast_eco.tcl $(FLOW_CONSTRAINTS) | $
 	@grep -E "^(hold|path|touched|slvt|before routing|after routing)" $(FAST_DIR)/8_$(1)_round.rpt
 endef
 
-$(eval $(call fast-round,1,$(SUMMARY_DIR)/7_summary))
+$(eval $(call fast-round,1,$(POWER_DIR)/7_power))
 $(foreach round,$(wordlist 2,$(words $(FAST_ROUNDS)),$(FAST_ROUNDS)),\
   $(eval $(call fast-round,$(round),$(FAST_DIR)/8_$(word $(round),0 $(FAST_ROUNDS))_round)))
 

@@ -4,7 +4,10 @@ collects the run latency that the bench measures (Haboob-SRE specification, sect
 Verification). The sign-off bench may not reach inside the design, so it runs without the probe;
 this check is where the latency is measured.
 
-    scripts/bench_latency.py --out DIR -- SIMULATOR COMMAND...
+    scripts/bench_latency.py --out DIR [--design build/power/design.json] -- SIMULATOR COMMAND...
+
+A patched copy's design.json names its files under the copy's folder, and the probe and macro
+models are then taken from the copy too.
 
 Passes when every run ends with BENCH PASS and no BENCH FAIL, every run reports the probe as
 present, and at least one run timed a run. Prints the worst latency seen."""
@@ -23,20 +26,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--bound", type=int, default=8)
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("sim", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     sim = args.sim[1:] if args.sim and args.sim[0] == "--" else args.sim
     if not sim:
         print("FAIL latency: no simulator command given")
         return 1
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
+    folder = Path(args.design).parent.as_posix()
+    prefix = "" if folder == "." else folder + "/"
+    probe = prefix + PROBE
     bench = design["bench"]
-    files = design["files"] + MODELS
+    files = design["files"] + [prefix + model for model in MODELS]
     bench_files = list(bench["files"])
-    if PROBE in bench_files:
-        print(f"FAIL latency: {PROBE} is in the sign-off bench, which may not reach inside the design")
+    if probe in bench_files:
+        print(f"FAIL latency: {probe} is in the sign-off bench, which may not reach inside the design")
         return 1
-    bench_files.insert(bench_files.index("tb/haboob_tb.sv"), PROBE)
+    bench_files.insert(bench_files.index(prefix + "tb/haboob_tb.sv"), probe)
     period = design["clocks"][0]["period_ns"]
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -47,7 +54,7 @@ def main():
     for entry in bench["plusargs"]:
         name = entry.replace("+", "").replace(" ", ",")
         log = out / f"run.{name}.log"
-        command = sim + ["--top", bench["top"], "+incdir+tb", "+incdir+rtl"] + files + bench_files \
+        command = sim + ["--top", bench["top"], f"+incdir+{prefix}tb", f"+incdir+{prefix}rtl"] + files + bench_files \
             + entry.split() + [f"+period_ns={period}"]
         try:
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -87,7 +94,7 @@ def main():
         print(f"FAIL latency: {failure}")
     if failures:
         return 1
-    print(f"PASS latency: worst {worst} cycles from a run's last pop to its sum at egress, "
+    print(f"PASS latency ({args.design}): worst {worst} cycles from a run's last pop to its sum at egress, "
           f"bound {args.bound}, over {timed} runs timed in {len(bench['plusargs'])} bench runs")
     return 0
 

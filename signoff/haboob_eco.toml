@@ -1,18 +1,18 @@
 include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
 name = "haboob_eco"
-design = "build/summary/design.json"
+design = "build/power/design.json"
 patience = 3
 
-# the timing ECO round on the routed functional ECO, at the raised clock
+# the timing ECO round on the routed power revision, at the raised clock
 [files]
-synth = "build/summary/synth/haboob.v"
+synth = "build/power/synth/haboob.v"
 def = "build/flow/eco/7_eco.def"
 gds = "build/flow/eco/7_eco.gds"
 
 [frozen]
-start = "build/flow/summary/7_summary.def"
+start = "build/flow/power/7_power.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the raised clock is closed by timing ECO on the routed functional ECO, which keeps function, macros, pins, outline and clock tree"
+reason = "the raised clock is closed by timing ECO on the routed power revision, which keeps function, macros, pins, outline and clock tree"
 
 [[mode]]
 name = "func"
