@@ -18,48 +18,64 @@ haboob,wire_length_um,808927
 haboob_eco,bench_pops_per_kcycle,784
 haboob_eco,bench_pops_per_kcycle_collective,790
 haboob_eco,bench_startup_cycles,46
-haboob_eco,cell_area_um2,12375.3
+haboob_eco,cell_area_um2,12395
 haboob_eco,core_area_um2,52516
 haboob_eco,die_area_um2,54568.9
 haboob_eco,excepted_endpoints,10714
 haboob_eco,exceptions,10
-haboob_eco,hold_slack_ns,0.004607
+haboob_eco,hold_slack_ns,0.006422
 haboob_eco,max_delays_ns,1
 haboob_eco,period_ns,1.0256
-haboob_eco,power_mw,187.533
-haboob_eco,setup_slack_ns,0.021621
-haboob_eco,synth_cells,69642
-haboob_eco,timed_endpoints,73018
-haboob_eco,wire_length_um,817823
+haboob_eco,power_mw,93.2148
+haboob_eco,setup_slack_ns,0.019302
+haboob_eco,synth_cells,69575
+haboob_eco,timed_endpoints,71242
+haboob_eco,wire_length_um,819064
 haboob_fast,bench_pops_per_kcycle,784
 haboob_fast,bench_pops_per_kcycle_collective,790
 haboob_fast,bench_startup_cycles,46
-haboob_fast,cell_area_um2,12373.2
+haboob_fast,cell_area_um2,12392.9
 haboob_fast,core_area_um2,52516
 haboob_fast,die_area_um2,54568.9
 haboob_fast,excepted_endpoints,10714
 haboob_fast,exceptions,10
-haboob_fast,hold_slack_ns,0.005804
+haboob_fast,hold_slack_ns,0.006409
 haboob_fast,max_delays_ns,1
 haboob_fast,period_ns,0.9524
-haboob_fast,power_mw,198
-haboob_fast,setup_slack_ns,0.008655
-haboob_fast,synth_cells,69642
-haboob_fast,timed_endpoints,73018
-haboob_fast,wire_length_um,817937
+haboob_fast,power_mw,96.2869
+haboob_fast,setup_slack_ns,0.009974
+haboob_fast,synth_cells,69575
+haboob_fast,timed_endpoints,71242
+haboob_fast,wire_length_um,819242
+haboob_power,bench_pops_per_kcycle,784
+haboob_power,bench_pops_per_kcycle_collective,790
+haboob_power,bench_startup_cycles,46
+haboob_power,cell_area_um2,12395
+haboob_power,core_area_um2,52516
+haboob_power,die_area_um2,54568.9
+haboob_power,excepted_endpoints,10714
+haboob_power,exceptions,10
+haboob_power,hold_slack_ns,0.006422
+haboob_power,max_delays_ns,1
+haboob_power,period_ns,1.06667
+haboob_power,power_mw,91.7448
+haboob_power,setup_slack_ns,0.045525
+haboob_power,synth_cells,69575
+haboob_power,timed_endpoints,71242
+haboob_power,wire_length_um,819062
 haboob_summary,bench_pops_per_kcycle,784
 haboob_summary,bench_pops_per_kcycle_collective,790
 haboob_summary,bench_startup_cycles,46
-haboob_summary,cell_area_um2,12375.3
+haboob_summary,cell_area_um2,12374.7
 haboob_summary,core_area_um2,52516
 haboob_summary,die_area_um2,54568.9
 haboob_summary,excepted_endpoints,10714
 haboob_summary,exceptions,10
-haboob_summary,hold_slack_ns,0.004607
+haboob_summary,hold_slack_ns,0.005679
 haboob_summary,max_delays_ns,1
 haboob_summary,period_ns,1.06667
-haboob_summary,power_mw,182.494
-haboob_summary,setup_slack_ns,0.056147
+haboob_summary,power_mw,182.504
+haboob_summary,setup_slack_ns,0.045525
 haboob_summary,synth_cells,69642
 haboob_summary,timed_endpoints,73018
-haboob_summary,wire_length_um,817823
+haboob_summary,wire_length_um,818583
