@@ -520,3 +520,124 @@ latency by about 2.7 ps (the clocks check of the sign-off times the port registe
 mean), new loads on base nets slow paths that the repair of the new paths does not see (the
 sign-off's setup at SS covers them), and the patched synthesis reports 31 four-state warnings
 against 9 in the frozen one, which were not traced.
+
+Review of the macro clock gating
+--------------------------------
+
+The specification's plan of the macro clock gates, the RTL patch and the first layout runs of the
+change were reviewed before the revision was signed off. The cases below showed no fault in the
+RTL, because each macro acts only at an edge where its enable is high and the gate passes exactly
+those edges. A read and a write of one key queue in the same cycle at different addresses both
+pulse their clocks, and the read returns the old word. The same address cannot meet in one cycle:
+a slot's key is written at the edge after its accept and becomes readable at that edge, so its
+earliest fetch is one edge later. No fetch comes in the first cycle after a core reset, because
+the reset clears the map of readable slots. The clock runs through reset, so every gate's latch
+holds 0 at release. A value bank read while a write waits forces ce, the read wins the edge, and
+the write goes at the next edge. In shift the gates pass the clock while every macro enable is low
+through its ``!scan_en`` term, and in capture the gates follow the enables. The power arithmetic of
+the specification holds against the Liberty. The faults below were in the layout change, its
+script and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-47
+     - Every macro clock pin had a BUFx12f leaf buffer of its own. The first layout runs tapped
+       each gate two or three levels higher in the tree, which left 40 leaf buffers and six
+       buffers above them driving nothing and still switching. The frozen check of the clock tree
+       failed with 48 removed or changed tree cells.
+     - high
+     - Each gate takes the place of its pin's leaf buffer: the buffer is removed and the gate
+       placed where it stood, on the buffer's input net and its leaf net. The ECO fails if a
+       macro pin does not sit alone on a leaf buffer. The 40 removed buffers are named in the
+       frozen table with the reason.
+     - ``signoff run --only frozen`` on haboob_power failed with 40 removed leaf buffers before
+       they were named, and passes in the whole sign-off
+   * - DR-48
+     - Taps on shared tree nets loaded them with up to 19 fF (clknet_5_9_0_core_clk 1.6 to
+       20.9 fF), and 6,372 other clock pins moved by more than 2 ps at SS, up to 28.8 ps. Hold at
+       FF fell on a path that the change does not touch, and an egress port register moved 21 ps
+       off the mean latency.
+     - medium
+     - Partly fixed by the placement of DR-47, which adds no tap. The ICGx8DC clock pin takes
+       5.7 fF where the buffer took 2.3 fF, and six of the twelve parent nets also feed other
+       leaves, so 1,944 other sinks still arrive more than 2 ps later at SS, at most 29 ps
+       (leaf 341, egress port registers among them). The ECO reports every other clock sink's
+       arrival before and after. Not done: an ICGx5, whose clock pin matches the buffer's, on
+       the six shared parents, which would keep the other sinks and make those macros about
+       24 ps later.
+     - the other clock sinks line and ``7_power.sinks.tsv`` of the ECO record, the clocks check
+       of the sign-off (port skew 21.5 ps, at most 53.3 ps)
+   * - DR-49
+     - The tap choice predicted the macros' arrival from estimated parasitics and missed the
+       extracted arrival by up to 20 ps at SS and 13 ps at FF. The first run wrote its database
+       with hold at -3.5 ps at FF into a key queue's raddr_in, and the script did not check its
+       result.
+     - medium
+     - No prediction is needed once the gate replaces the leaf buffer. After the first route the
+       extracted hold of every macro input is read, and the nets under 10 ps are opened to hold
+       repair with every other net held. The ECO fails on any negative setup or hold slack after
+       extraction, in either mode and at either corner.
+     - after-extraction lines of the ECO record, hold at FF of the sign-off in both modes
+   * - DR-50
+     - At 1.05 GHz a key queue's read gate enable missed setup by 16.7 ps, where the same path
+       into the macro's ren_in had +47.2 ps. The gate checks its enable about 60 ps earlier than
+       the macro does: the gate's own delay and the ICG's setup (56 ps at SS).
+     - medium
+     - The specification states the cost. The gate now sits at the leaf level, which gives back
+       the delay of the buffers above, and the 1.05 GHz round repairs the enable paths with the
+       other endpoints.
+     - endpoint classes and sign-off slack of haboob_fast
+   * - DR-51
+     - The specification and the RTL wrapper name ICGx2, whose slew into the 25 fF pin is about
+       100 ps at TT and 120 ps at SS, against the clock slew that the sign-off allows. The
+       database, the synthesized netlist and the specification named different cells.
+     - low
+     - The RTL keeps the project's clock-gate wrapper. The layout sizes the 40 macro gates to
+       ICGx8DC, whose delay matches the replaced buffer's, and the specification says so.
+       Equivalence takes the size change as the same function.
+     - clocks check of the sign-off on haboob_power, ``make equiv-power``
+   * - DR-52
+     - The read and write clocks of queues 8 and 9 came from different nets, 46 to 50 ps apart
+       at SS, while the specification said that both pulse at the same edge as before.
+     - low
+     - With the gates in the leaf buffers' places, 13 queues keep one parent net for both
+       clocks, and queues 3, 9 and 12 keep the separate parents that they had before, within
+       2.1 ps. No same-address read and write can meet, so the order does not matter. The
+       specification was corrected.
+     - macro arrival table of the ECO record
+   * - DR-53
+     - Equivalence holds scan_en at 0, so the test-enable wiring of the gates is never proved,
+       and an enable that is high whenever the right one is also passes. The two macros of a
+       bank share one ce net, so taking the partner's net cannot fail either.
+     - low
+     - The ECO traces every SE to the scan_en port through repeaters and fails on an odd number
+       of inversions, and it connects ENA to the net of the macro's own enable pin. The failing
+       demonstration of the equivalence takes another bank's ce.
+     - ``make equiv-power`` and its failing demonstration in the record, the power figure of the
+       sign-off
+   * - DR-54
+     - The power ECO timed at the flow's 975 MHz period, so its report lines were not at
+       haboob_power's 937.5 MHz.
+     - low
+     - The ECO runs with the base period.
+     - the ECO record
+   * - DR-55
+     - The mutation run of haboob_power leaves one survivor: the test enable of peer 2's key queue
+       read gate stuck at 1. The macro clock then runs in every cycle, and the macro ignores an
+       edge with ren_in low, so no port can show it.
+     - low
+     - No port can show it, so no test can catch it. An equivalence search with scan held off
+       ended NOT-EQUIVALENT (exit 1) at that key queue's rclk, where the gate's enable is
+       compared: the proof sees the macro pins and not the macro's own enable. The mutant stays
+       listed as a survivor.
+     - ``make mutant-proof-macro`` (outside CI), mutation run of the sign-off
+
+Raised and not shown: the scan_en paths to the gates' test enables are untimed in both modes by
+case analysis, as for every other clock gate.

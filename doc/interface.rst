@@ -7,6 +7,11 @@ the configuration and the counters. Every output comes straight from a flop with
 flop and pin, and every port register is ungated. The transport inputs land in flops with no
 logic before them.
 
+Release 1.4 gates the macro clocks inside the block (Haboob-SRE specification, section Macro clock
+gating). Nothing at the ports changes with it: the ports, their budgets, the transfer rules, the
+collective summary and every cycle count below are those of release 1.3, and only the block's
+power differs.
+
 Ports
 -----
 
@@ -194,8 +199,8 @@ Collective summary
 
 The terminator of each collective tells the consumer how many runs the collective sent and whether
 a protocol error was counted in it, so that the stream can be checked without the ring's counters.
-The revisions haboob_summary, haboob_eco and haboob_fast send it. The frozen base haboob sends
-out_data zero.
+The revisions haboob_summary, haboob_power, haboob_eco and haboob_fast send it. The frozen base
+haboob sends out_data zero.
 
 .. list-table::
    :header-rows: 1

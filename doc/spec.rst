@@ -792,7 +792,8 @@ The ECO is applied to the base's routed database in the layout tool's own comman
 #. New cells are placed in free sites next to their loads and drivers, with every base cell
    locked, so that no base cell moves.
 #. New registers become scan flops. The clock pin of each joins the nearest leaf net of the
-   ungated core clock tree, and the flop is stitched into its chain just ahead of the nearest
+   ungated core clock tree that already clocks a flop (some nets named as leaves drive only clock
+   gates and the next buffer level, and clock about 37 ps early), and the flop is stitched into its chain just ahead of the nearest
    flop on that leaf, so that the new scan link has no skew between leaves.
 #. Setup is repaired on the new paths at the 975 MHz period and hold at FF with a 15 ps target,
    with every base cell and every net that no new cell touches held. The changed nets are routed
@@ -808,6 +809,135 @@ with its own sign-off. The 975 MHz and 1.05 GHz rounds run on haboob_summary's r
 keep its function frozen. Each is proved equivalent to the patched netlist, and also to
 haboob_summary's routed netlist with the scan ports compared, and counts its cells together with
 the functional change against the 4% limit of the base (3,203 cells).
+
+Macro clock gating
+------------------
+
+Release 1.4 gates the clock of each macro with the enable that its wrapper already has. The
+macros' Liberty charges 1.345 pJ on every rising and falling edge of each clock pin, whatever the
+enable, so the 40 ungated macro clock pins took about 101 mW of release 1.3's 182.5 mW. The change
+is made on haboob_summary's routed database, as the summary was made on the base, and the frozen
+RTL, bench, cases and the summary's patches stay as they were at release 1.3. The RTL change is a
+patch in ``eco/power``, which make applies after those of ``eco/summary`` to a copy in
+``build/power``. The summary's patched bench runs unchanged on that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core_clk
+     - built as
+     - delivered
+   * - haboob
+     - 937.5 MHz
+     - frozen base
+     - no
+   * - haboob_summary
+     - 937.5 MHz
+     - functional ECO on the base's routed database (release 1.3)
+     - no
+   * - haboob_power
+     - 937.5 MHz
+     - macro clock gates on haboob_summary's routed database
+     - yes
+   * - haboob_eco
+     - 975 MHz
+     - timing ECO round on haboob_power's routed database
+     - yes
+   * - haboob_fast
+     - 1.05 GHz
+     - timing ECO round on haboob_power's routed database
+     - yes
+
+Gates
+~~~~~
+
+Each macro clock pin gets one haboob_clock_gate inside its wrapper, enabled by the signal that
+already drives the macro's own enable pin. There are 40 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - gate instance
+     - drives
+     - enable
+   * - haboob_key_queue (16)
+     - u_read_gate
+     - rclk of u_regfile
+     - ren, also on ren_in
+   * - haboob_key_queue (16)
+     - u_write_gate
+     - wclk of u_regfile
+     - wen, also on wen_in
+   * - haboob_value_ram (8)
+     - u_gate
+     - clk of u_ram
+     - ce, also on ce_in
+
+A macro acts only at a rising clock edge at which its enable is high, and holds its read data and
+contents at every other edge. The gate passes exactly the edges at which the enable is high, so the
+macro sees the same active edges as before and its outputs do not change. A key queue read and
+write in the same cycle pulse both clocks in that cycle, and the read of another address returns
+its word as before.
+
+As on every clock gate, the test enable is scan_en. In shift the gates pass the clock, and the
+macros stay idle because the wrappers' enables already include ``!scan_en``. In capture scan_en
+is low, so a macro clock pulses only where its enable is high, as in function. The macros are not
+in the scan chains and their contents are not tested by scan.
+
+Place in the tree
+~~~~~~~~~~~~~~~~~
+
+The tree builder gave every macro clock pin a BUFx12f leaf buffer of its own, within the
+registers' latency range, and the hold of the macro inputs (50 ps in their Liberty) was repaired
+against that arrival. Each gate takes the place of its pin's leaf buffer: the buffer is removed,
+and the gate is placed where it stood, with its clock on the buffer's input net and its output on
+the leaf net. No tap is added to the tree, and the tree's other cells stay as they were.
+
+The RTL wrapper holds ICGx2, which would take about 90 ps into the 25 fF macro pin at SS and give
+the pin over 100 ps of slew. The layout sizes each macro gate to ICGx8DC, which drives the pin in
+about 38 ps at SS, against 36 ps for the BUFx12f that it replaces. Its clock pin takes 5.7 fF
+where the buffer took 2.3 fF, so a parent net that fed seven macro buffers gains 24 fF, and with
+the gates' routed wires the macro clocks arrive 8 to 28 ps later at SS and 2 to 7 ps later at FF.
+Six of the twelve parent nets also feed other leaves, whose sinks arrive later by the same cause:
+1,944 other clock sinks by more than 2 ps at SS, at most 29 ps (leaf 341 under
+clknet_6_27__f_core_clk, whose 23 sinks include egress port registers). The port registers stay
+within the sign-off's bound on their offset from the mean latency.
+The macro input nets whose hold at FF falls under 10 ps after the first route get hold cells, with
+every other net held. The two gates of a key queue sit on one parent
+net wherever their two leaf buffers did (13 of the 16 queues). On queues 3, 9 and 12 the two
+buffers had different parents, and the two clocks stay as far apart as they were. No read and
+write of one address can meet in one cycle (see the Haboob-SRE interface), so the order of the
+two clocks within a cycle does not matter.
+
+The enable is latched while the clock is low and must settle before the rising edge at the gate,
+which comes about 40 ps ahead of the edge at the macro. With the ICG's own setup (about 56 ps at
+SS) the enable path loses about 60 ps against the macro's enable pin. That leaves ample margin at
+937.5 MHz, and the 975 MHz and 1.05 GHz rounds repair the enable paths with the rest.
+
+Power
+~~~~~
+
+At 937.5 MHz one ungated macro clock pin takes 2.69 pJ a cycle, 2.52 mW. Each key queue has two
+pins and each value macro one, so the 40 pins take 16 x 5.04 + 8 x 2.52 = 100.9 mW. In the
+workload a key queue is read in about one cycle in twenty and written as often, and a value bank is
+accessed in about two cycles in five. With the gates the pins then take about
+32 x 2.52 x 0.05 + 8 x 2.52 x 0.4 = 12.1 mW, which saves about 89 mW, and the block should draw
+about 94 mW where it drew 182.5 mW. The gates' own clock power is under 0.1 mW. The saving scales
+with the clock, to about 92 mW at 975 MHz and 99 mW at 1.05 GHz. The supply current falls in
+proportion, and with it the static IR drop, whose largest share is at the key queues.
+
+Limits
+~~~~~~
+
+At most 1% of haboob_summary's standard cells (800) may be added, resized, replaced or removed,
+and none may move. The clock tree may change only at the new gates and the macro clock pins that
+they drive, and each macro's clock arrival at SS and FF is reported before and after. The change's
+netlist is proved equivalent to the doubly patched netlist. The 975 MHz and 1.05 GHz rounds run on
+haboob_power's routed database, each proved equivalent to the doubly patched netlist and, with the
+scan ports compared, to haboob_power's routed netlist, and count their cells together with the
+summary and the gates against the 4% limit of the base (3,203 cells).
 
 Size parameter
 --------------
@@ -906,17 +1036,20 @@ edge after a beat that waited (it queued behind that one). Each bench run prints
 runs timed and waited, and ``FIGURE run_latency_cycles N``, the worst timed. The sign-off's bench
 may not reach inside the design, so it runs without the probe and prints that the latency was not
 measured; ``make check-latency`` runs all twelve bench runs on the RTL in the simulator with the
-probe bound in and fails when a run fails, the probe is missing or no run was timed. The
+probe bound in and fails when a run fails, the probe is missing or no run was timed, first on the
+frozen RTL and then on the doubly patched copy that the delivered revisions are built from. The
 gate-level and mutation runs are flat and have no select module, so the latency is measured on
 the RTL alone.
 
 Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision,
 ``signoff/haboob_summary.toml`` for the functional ECO of the collective summary,
-``signoff/haboob_eco.toml`` for the ECO revision and ``signoff/haboob_fast.toml`` for the speed
-grade. All four include the same locked limits. The last three take the patched copy's design,
-bench and netlist, haboob_summary has a [frozen] table against the base's routed database that
-names its new registers, and the two timing revisions have one against haboob_summary's routed
-database and their own period goals.
+``signoff/haboob_power.toml`` for the macro clock gating, ``signoff/haboob_eco.toml`` for the ECO
+revision and ``signoff/haboob_fast.toml`` for the speed grade. All five include the same locked
+limits. haboob_summary takes the patched copy's design, bench and netlist, and the last three
+those of the doubly patched copy. haboob_summary has a [frozen] table against the base's routed
+database that names its new registers, haboob_power one against haboob_summary's that names the
+gates, the macros and the removed leaf buffers, and the two timing revisions have one against
+haboob_power's routed database and their own period goals.
 
 Each revision's hand-off views are checked against its routed database by ``make views-check``.
 The timing model must agree with the block's own timing within 5 ps at the SS and FF corners on
