@@ -10,13 +10,16 @@ without a run named are from the release run recorded in the runs table.
 Clocks and resets
 -----------------
 
-core_clk runs at 937.5 MHz in the base and in haboob_summary, at 975 MHz in the ECO revision and at
-1.05 GHz in the speed grade. ring_clk runs
+core_clk runs at 937.5 MHz in the base, haboob_summary and haboob_power, at 975 MHz in the ECO
+revision and at 1.05 GHz in the speed grade. ring_clk runs
 at 200 MHz, asynchronous to core_clk. Both are driven from the chip with no division at the
 block's boundary, and both must run while their reset is asserted.
 
 The clock trees are the same in every revision, apart from the 38 sinks that the functional ECO
-added to leaves of the ungated core clock. The speed grade's latencies differ by under
+added to leaves of the ungated core clock and, from haboob_power on, the 40 macro clock gates that
+stand in place of the macros' own leaf buffers. The gates make the macro clocks 8 to 28 ps later at
+SS and delay the other sinks of six parent nets by up to 29 ps (Haboob-SRE specification, section
+Macro clock gating). The speed grade's latencies differ by under
 0.1 ps, because some of its scan flops take the SLVT cell of the same size. Every port register is ungated, drives its pin
 directly and sits close to its tree's mean latency (core_clk port registers within 11.4 ps of the
 mean in the layout report), so the chip balances its own flops to the latencies below. They are
@@ -118,8 +121,10 @@ The block's M9 straps pass over these sites, and its IR analysis feeds each rail
 
 The block's static drop is at most 3% per rail from the bump down. The sign-off analysis feeds
 each rail at the points of the M9 straps under its bumps (648 points for VDD and 405 for VSS,
-generated into ``signoff/haboob_bumps.toml`` by ``make bumps``) and gives 1.87% on VDD and 2.60%
-on VSS for the base, 1.93% and 2.67% for the ECO revision, at the power of the workload. That share
+generated into ``signoff/haboob_bumps.toml`` by ``make bumps``) and gives 1.86% on VDD and 2.60%
+on VSS for the base and haboob_summary, and with the macro clocks gated 0.98% and 1.78% for
+haboob_power, 1.02% and 1.84% for the ECO revision and 1.09% and 1.95% for the speed grade, at the
+power of the workload (sign-off runs of release 1.4). That share
 is the block's own. The drop in the package and the chip's grid above the bumps adds to it and is
 the chip's part of its IR budget.
 
@@ -152,7 +157,7 @@ scan_en must be held low. Scan ports have 50% of the clock in both modes. All fl
 rising edge.
 
 ===== =========== ============ ======== ===== ========= ===== ==============
-chain scan input  scan output  clock    base  base at   1.3   1.3 at
+chain scan input  scan output  clock    base  base at   1.4   1.4 at
                                         flops scan_out  flops scan_out
 ===== =========== ============ ======== ===== ========= ===== ==============
 0     scan_in[0]  scan_out[0]  core_clk 1,019 inverted  1,019 inverted
@@ -164,20 +169,22 @@ chain scan input  scan output  clock    base  base at   1.3   1.3 at
 6     scan_in[6]  scan_out[6]  core_clk 1,020 true      1,020 true
 7     scan_in[7]  scan_out[7]  core_clk 1,020 true      1,020 true
 8     scan_in[8]  scan_out[8]  core_clk 1,019 inverted  1,024 true
-9     scan_in[9]  scan_out[9]  core_clk 1,020 true      1,051 inverted
+9     scan_in[9]  scan_out[9]  core_clk 1,020 true      1,052 true
 10    scan_in[10] scan_out[10] core_clk 1,019 inverted  1,019 inverted
 11    scan_in[11] scan_out[11] core_clk 1,020 true      1,020 true
 12    scan_in[12] scan_out[12] core_clk 1,020 true      1,021 inverted
 13    scan_in[13] scan_out[13] core_clk 1,019 inverted  1,019 inverted
-14    scan_in[14] scan_out[14] core_clk 1,020 true      1,021 inverted
+14    scan_in[14] scan_out[14] core_clk 1,020 true      1,020 true
 15    scan_in[15] scan_out[15] core_clk 1,020 true      1,020 true
 16    scan_in[16] scan_out[16] ring_clk   767 inverted    767 inverted
 ===== =========== ============ ======== ===== ========= ===== ==============
 
-The columns marked 1.3 hold for the three revisions of release 1.3 (haboob_summary, haboob_eco and
-haboob_fast), whose functional ECO put each of its 38 new flops into the chain of the nearest flop
-on its clock leaf (Haboob-SRE specification, section Collective summary by functional ECO), and
-the others for the frozen base. The kit's scan flop has only an inverted output, so a chain
+The columns marked 1.4 hold for the four patched revisions of release 1.4 (haboob_summary,
+haboob_power, haboob_eco and haboob_fast), whose functional ECO put each of its 38 new flops into
+the chain of the nearest flop on its clock leaf (Haboob-SRE specification, section Collective
+summary by functional ECO), and the others for the frozen base. The clock gates of haboob_power
+change no chain. In release 1.3 chain 9 held 1,051 flops and chain 14 held 1,021, both inverted;
+the leaf choice of release 1.4 moved one flop between them. The kit's scan flop has only an inverted output, so a chain
 inverts from scan_in to scan_out exactly when its length is odd. The chains are built by clock-tree leaf after the clock tree
 (Haboob-SRE specification, section Scan), so the order of flops along a chain follows the tree and
 not the placement. Each revision's views hold that order, written from its routed database, in
@@ -186,23 +193,47 @@ edge, length and polarity, then its flops from scan_in onwards, each with the po
 that it stores against the bit shifted in. Pattern generation for the chip must take the chains
 from these files. The own checks shift every chain of every revision from these files and
 read every flop against its listed position, and hold each routed layout's chains to the order
-that the rebuild wrote, with the functional ECO's flops in place for the revisions of release
-1.3.
+that the rebuild wrote, with the functional ECO's flops in place for the patched revisions.
 
 Hand-off views
 --------------
 
-Release 1.3 delivers three revisions, all of which send the collective summary in each terminator
-(Haboob-SRE interface, section Collective summary): haboob_summary at 937.5 MHz, the functional
-ECO on the routed base, and the timing ECO rounds on it at 975 MHz (haboob_eco) and 1.05 GHz
-(haboob_fast). The outline, pins, macros and clock tree are frozen between them, so all three have
-the same abstract, and their scan chains are the same. ``make handoff`` writes each revision's
-views into a folder of its own, ``build/flow/handoff/summary``, ``build/flow/handoff/eco`` and
-``build/flow/handoff/fast``, with a README.rst that repeats the notes below. Use the summary folder
+Release 1.4 delivers three revisions, all of which send the collective summary in each terminator
+(Haboob-SRE interface, section Collective summary) and gate their macro clocks: haboob_power at
+937.5 MHz, the clock gates on haboob_summary's routed database, and the timing ECO rounds on it at
+975 MHz (haboob_eco) and 1.05 GHz (haboob_fast). The outline, pins, macros and clock tree are
+frozen between them, so all three have the same abstract, and their scan chains are the same.
+Their ports behave as those of release 1.3. ``make handoff`` writes each revision's views into a
+folder of its own, ``build/flow/handoff/power``, ``build/flow/handoff/eco`` and
+``build/flow/handoff/fast``, with a README.rst that repeats the notes below. Use the power folder
 for a chip that runs core_clk at 937.5 MHz, the eco folder for 975 MHz and the fast folder for
 1.05 GHz. A faster revision also meets the slower clocks, but its timing model is written at its
-own period only. The frozen base (``build/flow/handoff/base``), whose terminators carry zero, is
-still built and signed off as the start of the ECOs, and is not delivered after release 1.2.
+own period only. The frozen base and haboob_summary (``build/flow/handoff/base`` and
+``build/flow/handoff/summary``) are still built and signed off as the starts of the ECOs, and are
+not delivered.
+
+The power on the sign-off's workload at the typical corner, with the macros' own Liberty power and
+the 1.5 mW per key queue and 3 mW per value macro of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - core_clk
+     - power
+     - of which macros
+   * - haboob_power
+     - 937.5 MHz
+     - 91.7 mW
+     - 62.1 mW
+   * - haboob_eco
+     - 975 MHz
+     - 93.2 mW
+     - 62.4 mW
+   * - haboob_fast
+     - 1.05 GHz
+     - 96.3 mW
+     - 63.2 mW
 
 .. list-table::
    :header-rows: 1

@@ -240,3 +240,53 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,375 (598, 599 and 1,450 cells touched against the base)
      - Release 1.3
+   * - summary leaf choice corrected
+     - 4fe0167
+     - functional ECO on the base
+     - -15.8 at 1.0256 ns (layout tool)
+     - n/a / -15.8
+     - +8.4 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (588 cells touched, skew 55.9 ps)
+     - Collective summary by functional ECO, section Leaf choice and macro nets
+   * - macro gates 1, ICGx2 beside the macro, tap by estimate
+     - working tree before bf5902e
+     - power ECO on release 1.3's haboob_summary
+     - -6.0 at 1.0256 ns (layout tool)
+     - n/a
+     - -3.5 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (macro clocks +10 to +46 ps at SS)
+     - Macro clock gating, section Attempts
+   * - macro gates 2, ICGx5, tap at both corners
+     - working tree before bf5902e
+     - power ECO on release 1.3's haboob_summary
+     - -6.0 at 1.0256 ns (layout tool)
+     - n/a
+     - +4.0 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (macro clocks -29 to +23 ps at SS)
+     - Macro clock gating, section Attempts
+   * - macro gates 3, taps moved after a first route
+     - working tree before bf5902e
+     - power ECO on the corrected haboob_summary
+     - -15.8 at 1.0256 ns (layout tool)
+     - n/a
+     - -11.6 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (macro clocks up to 57 ps later at SS)
+     - Macro clock gating, section Attempts
+   * - macro gates 4, in place of the leaf buffers, recorded
+     - bf5902e
+     - signoff run --record on haboob_power, haboob_eco, haboob_fast, haboob_summary
+     - +45.5 / +19.3, grade +10.0 (sign-off)
+     - 0 / 0, grade 0
+     - +6.4, +6.4, grade +6.4 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,395 (128 against haboob_summary; 716 and 2,111 against the base)
+     - Macro clock gating

@@ -206,3 +206,98 @@ What was not done: the new paths were repaired in the layout tool at the 975 MHz
 the speed grade's round spends part of its cells on the count path; the reuse of base nets rests on
 simulation and is proved only as a whole by the equivalence; the run latency is still measured on
 the frozen RTL's bench with its probe, not on the patched copy.
+
+Leaf choice and macro nets, release 1.4
+---------------------------------------
+
+Release 1.3's layout report gave core_clk a skew of 88.7 ps on haboob_summary against 55.9 ps on
+the base, and hold at FF fell from +5.7 to +4.6 ps on a path that the change does not touch. Both
+were traced on the release 1.3 databases in the layout tool, with the SPEF of each at both
+corners (late arrival at SS, early at FF, both in ps).
+
+The skew came from two new flops, u_egress.summary_runs[4] and [6], on
+clknet_leaf_26_core_clk. That net is named as a leaf but clocks no register: it drives clock gates
+and the next buffer level, and its edge comes about 37 ps ahead of every register's. The two flops
+set the new minimum, and without them the skew is 55.9 ps again. 50 of the 414 ungated nets named
+as leaves are of this kind, and the leaf choice took any of them. The load on leaf 318 (18 new
+flops) was real, but its sinks stayed inside the base's range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf
+     - new flops
+     - sinks
+     - load fF
+     - driver slew SS
+     - mean arrival SS
+     - mean arrival FF
+   * - 26
+     - 2
+     - 0 to 2
+     - 11.0 to 13.0
+     - 18.4 to 20.2
+     - 211.0 to 212.1
+     - 110.9 to 111.3
+   * - 316
+     - 9
+     - 16 to 25
+     - 9.6 to 15.0
+     - 25.4 to 36.3
+     - 280.9 to 286.1
+     - 147.0 to 149.2
+   * - 318
+     - 18
+     - 18 to 36
+     - 10.5 to 22.8
+     - 27.2 to 52.0
+     - 281.5 to 292.8
+     - 147.1 to 151.7
+
+The hold path was no clock effect: both clock ends moved by 0.02 ps, and the data path became
+1.1 ps faster because its nets had been routed again. The ECO took every instance outside the
+base's logic cells as new, and that list leaves the macros out, so all 4,922 nets on macro pins
+were ripped up and routed again. The report's "nets routed again: 5605" was those and the 683
+nets of new cells.
+
+Two changes to ``flow/summary_eco.tcl`` fix these at their cause: a leaf must already clock a
+flop, and macros are no new cells. The rebuilt haboob_summary (``make summary``, layout report of
+``make checks`` on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - release 1.3
+     - release 1.4
+   * - core_clk skew, layout report
+     - 55.9 ps
+     - 88.7 ps
+     - 55.9 ps
+   * - hold at FF, layout tool
+     - 8.4 ps
+     - 7.3 ps
+     - 8.4 ps
+   * - nets routed again
+     - n/a
+     - 5,605
+     - 670
+   * - flops on leaf 318
+     - n/a
+     - 18
+     - 20
+   * - touched cells
+     - n/a
+     - 598
+     - 588
+   * - core chains
+     - 1,019 to 1,020
+     - 1,019 to 1,051
+     - 1,019 to 1,052
+
+Leaf 318 took the two flops that had gone to leaf 26, as the next nearest. Its base sinks arrive
+about 1 ps later than in release 1.3 and stay inside the range, so no load budget a leaf was
+needed. The count path from summary_runs[0] to summary_runs[31] now reads -15.8 ps at the
+975 MHz period in the layout tool (-6.0 ps in release 1.3), which the 975 MHz round repairs. The
+sign-off figures of the rebuilt revision are in the release 1.4 record.
