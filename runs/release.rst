@@ -324,3 +324,79 @@ configurations passed the release bars, in 120.6 minutes for the four. Commit e9
    SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4
+-----------
+
+Run: ``make signoff`` at commit 9e99d16, from a fresh clone with an empty build folder and an
+empty HOME, 8 threads for the layout steps and for each sign-off run. This release gates the
+macro clocks by a change on haboob_summary's routed database (record Macro clock gating), with
+the summary's leaf choice corrected (record Collective summary by functional ECO, section Leaf
+choice and macro nets), and runs the 975 MHz and 1.05 GHz rounds on the gated database. The five
+routed DEFs equal byte for byte those of the build from which the figures were recorded. All five
+configurations gave SIGNOFF PASS, the four ECO databases were proved equal to their patched
+netlists, and every own check passed on the five databases. Wall times as
+``build/signoff_times.txt`` logged them:
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis, layout flow to GDS, pictures       172 s
+summary: synthesis, ECO, equivalence          126 s
+power: synthesis, ECO, equivalence            101 s
+ECO round at 975 MHz, two equivalence checks  52 s
+speed grade round, endpoints, equivalence     125 s
+hand-off views of the five levels             80 s
+whole sign-off, ``signoff/haboob.toml``       1,563 s (26.1 min)
+whole sign-off, ``haboob_summary.toml``       1,730 s (28.8 min)
+whole sign-off, ``haboob_power.toml``         1,634 s (27.2 min)
+whole sign-off, ``haboob_eco.toml``           1,505 s (25.1 min)
+whole sign-off, ``haboob_fast.toml``          1,611 s (26.9 min)
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   equivalence of power with the patched netlist: exit 0
+   equivalence of eco with the power revision's routed netlist, scan included: exit 0
+   equivalence of fast_1 with the power revision's routed netlist, scan included: exit 0
+
+========================== ========= ============== ============ ============ ============
+figure                     base      haboob_summary haboob_power ECO, 975 MHz 1.05 GHz
+========================== ========= ============== ============ ============ ============
+setup slack, SS, func      +69.8 ps  +45.5 ps       +45.5 ps     +19.3 ps     +10.0 ps
+hold slack, FF             +5.7 ps   +5.7 ps        +6.4 ps      +6.4 ps      +6.4 ps
+IR drop VDD                1.86%     1.86%          0.98%        1.02%        1.09%
+IR drop VSS                2.60%     2.60%          1.78%        1.84%        1.95%
+power, workload            182.4 mW  182.5 mW       91.7 mW      93.2 mW      96.3 mW
+cells touched              n/a       588            128          716          2,111
+SLVT share                 3.97%     4.01%          4.01%        4.01%        5.66%
+core_clk skew, layout      55.9 ps   55.9 ps        70.5 ps       70.5 ps       70.5 ps  
+DRC markers, LVS           0, clean  0, clean       0, clean     0, clean     0, clean
+========================== ========= ============== ============ ============ ============
+
+The layout report's core_clk skew is back at the base's 55.9 ps in haboob_summary. In the gated
+revisions it is 70.5 ps, and the port registers lie within 34.8 ps of the mean latency on its
+estimated parasitics (11.3 ps before), because the gates' clock pins load parent nets that also
+feed the egress port registers' leaf; the sign-off's clocks check, on extracted parasitics, gives
+21.5 ps of port skew against 53.3 ps. Cells touched count haboob_summary against the base, haboob_power against haboob_summary, and the
+rounds together with the summary and the gates against the base. The record checks of the five
+configurations passed against ``runs/signoff.csv``. A continuous-integration run (``.ci/run``) on a
+clean clone of commit 9e99d16, with an empty HOME, passed in 10.3 minutes, the doubly patched
+copy's bench and latency run included.
+
+Run: ``make release SIGNOFF_THREADS=6`` at commit 9e99d16, on the same build folder, started
+once the build steps of ``make signoff`` had ended and run beside its sign-off runs. The five configurations passed the release bars.
+Commit 9e99d16 is release 1.4.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults

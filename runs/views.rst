@@ -311,3 +311,12 @@ Release 1.3
 haboob_summary, the ECO revision and the speed grade: largest difference 0.78 ps without a driving
 cell and 3.48 ps with the constraints' driving cell, against the 5 ps tolerance, and every abstract
 passed against its routed DEF and the bump sites.
+
+Release 1.4
+-----------
+
+``make views-check`` in the release 1.4 run (commit 9e99d16) checked the views of the base,
+haboob_summary, haboob_power, the ECO revision and the speed grade: largest difference 0.78 ps
+without a driving cell and 3.47 ps with the constraints' driving cell, against the 5 ps tolerance,
+and every abstract passed against its routed DEF and the bump sites. The delivered revisions'
+views are in ``build/flow/handoff/power``, ``eco`` and ``fast``.

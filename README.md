@@ -8,7 +8,8 @@ one flat ASAP7 block of 293.76 x 185.76 um with 16 key-queue register files and 
 built for 937.5 MHz at SS (0.63 V, 100 C) and then for 975 MHz and a 1.05 GHz speed grade by
 timing ECO on the routed database. From release 1.3 each collective's terminator carries its
 summary, the number of runs that it sent and whether a protocol error was counted in it, added by
-a functional ECO on the routed base.
+a functional ECO on the routed base. From release 1.4 each SRAM clock is gated by its own enable,
+which halves the block's power, by a second change on that routed database.
 
 ![placed base, cells coloured by unit](runs/haboob_units.png)
 
@@ -32,115 +33,114 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-All four levels are **signed off**, and **release 1.3** is commit e982278. One `make signoff`
-run from a clean checkout at commit e982278 rebuilt all four to GDS, and the `signoff` command
+All five levels are **signed off**, and **release 1.4** is commit 9e99d16. One `make signoff`
+run from a clean checkout at commit 9e99d16 rebuilt all five to GDS, and the `signoff` command
 gave SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summary
-(`signoff/haboob_summary.toml`, 937.5 MHz), the ECO revision (`signoff/haboob_eco.toml`,
-975 MHz) and the speed grade (`signoff/haboob_fast.toml`, 1.05 GHz). The project's own checks
-passed on the four databases. `make release` ran `signoff run --release` on the four
-configurations at commit e982278, on the same build beside the sign-off runs, and all four passed (`runs/release.rst`, section Release 1.3).
-No item is open in `signoff/pending`.
+(`signoff/haboob_summary.toml`, 937.5 MHz), haboob_power (`signoff/haboob_power.toml`,
+937.5 MHz), the ECO revision (`signoff/haboob_eco.toml`, 975 MHz) and the speed grade
+(`signoff/haboob_fast.toml`, 1.05 GHz). The project's own checks passed on the five databases.
+`make release` ran `signoff run --release` on the five configurations at the same commit
+(`runs/release.rst`, section Release 1.4). No item is open in `signoff/pending`.
 
-Release 1.3 adds the collective summary of the terminator (`doc/interface.rst`, section Collective
-summary): the run count in out_data[31:0] and a protocol error flag in bit 32. `rtl/`, `tb/` and
-`tests/cases/` stay as they were at release 1.2, and the base is rebuilt from them unchanged. The
-change is a set of patches in `eco/summary`, which make applies to a copy in `build/summary`, and
-a script on the base's routed database that copies the changed cones from the patched netlist
-by register name, removes what the change leaves dead, places the new cells with every base cell
-locked, puts each of the 38 new scan flops on its nearest clock leaf and chain, and routes the
-changed nets (`runs/summary_eco.rst`). The 975 MHz and 1.05 GHz rounds now run on that database.
-The three revisions that send the summary are the delivered ones; the frozen base is the start of
-the ECOs and is not delivered after release 1.2.
+Release 1.4 gates the clock of each of the 24 SRAMs (40 clock pins) with the enable that its
+wrapper already computes (`doc/spec.rst`, section Macro clock gating). The macros' Liberty
+charges every clock edge whatever the enable, so the ungated pins took about 101 mW. Nothing
+changes at the ports. `rtl/`, `tb/`, `tests/cases/` and `eco/summary/` stay as they were at
+release 1.3. The RTL change is a patch in `eco/power`, applied after the summary's patches to a
+copy in `build/power`, and a script on haboob_summary's routed database puts each clock gate in
+place of its macro pin's own leaf buffer (`runs/power_eco.rst`). The 975 MHz and 1.05 GHz rounds
+now run on that database, and those three revisions are the delivered ones. haboob_summary, the
+functional ECO of release 1.3 with its leaf choice corrected, and the frozen base are the starts
+of the ECOs and are not delivered.
 
-| figure | base, 937.5 MHz | haboob_summary, 937.5 MHz | ECO, 975 MHz | speed grade, 1.05 GHz |
-|---|---|---|---|---|
-| terminator summary | no | yes | yes | yes |
-| setup slack at SS, functional mode | +69.8 ps | +56.1 ps | +21.6 ps | +8.7 ps |
-| hold slack at FF, both modes | +5.7 ps | +4.6 ps | +4.6 ps | +5.8 ps |
-| cells touched against the base (limit 800, and 3,203 with the rounds) | n/a | 598 | 599 | 1,450 |
-| SLVT share | 3.97% | 4.01% | 4.02% | 5.00% |
-| power at the workload | 182.4 mW | 182.5 mW | 187.5 mW | 198.0 mW |
-| IR drop VDD, VSS | 1.86%, 2.60% | 1.86%, 2.60% | 1.92%, 2.68% | 2.06%, 2.84% |
+| figure | base, 937.5 MHz | haboob_summary, 937.5 MHz | haboob_power, 937.5 MHz | ECO, 975 MHz | speed grade, 1.05 GHz |
+|---|---|---|---|---|---|
+| terminator summary | no | yes | yes | yes | yes |
+| macro clocks gated | no | no | yes | yes | yes |
+| power at the workload, TT | 182.4 mW | 182.5 mW | 91.7 mW | 93.2 mW | 96.3 mW |
+| setup slack at SS, functional mode | +69.8 ps | +45.5 ps | +45.5 ps | +19.3 ps | +10.0 ps |
+| hold slack at FF, both modes | +5.7 ps | +5.7 ps | +6.4 ps | +6.4 ps | +6.4 ps |
+| cells touched (limit 800 against the start, 3,203 against the base with the rounds) | n/a | 588 | 128 | 716 | 2,111 |
+| SLVT share | 3.97% | 4.01% | 4.01% | 4.01% | 5.66% |
+| IR drop VDD, VSS | 1.86%, 2.60% | 1.86%, 2.60% | 0.98%, 1.78% | 1.02%, 1.84% | 1.09%, 1.95% |
 
-**Release 1.2** is commit 167f57e, **release 1.1** is commit 78b4145 and **release 1.0** is commit
-31a650d. All three still build from their commits. Release 1.2 added the speed grade by one timing
-ECO round on the routed base (`runs/fast_grade.rst`), release 1.1 built the scan chains again by
-clock-tree leaf after the clock tree (`runs/scan_reorder.rst`), and release 1.0 stitched them by
-location before it. The base of release 1.3 equals that of releases 1.1 and 1.2, routed DEF for
-DEF.
+**Release 1.3** is commit e982278, **release 1.2** is commit 167f57e, **release 1.1** is commit
+78b4145 and **release 1.0** is commit 31a650d. Each was built and signed off from its commit. Release
+1.3 added the collective summary by a functional ECO on the routed base (`runs/summary_eco.rst`),
+release 1.2 added the speed grade by one timing ECO round (`runs/fast_grade.rst`), release 1.1
+built the scan chains again by clock-tree leaf after the clock tree (`runs/scan_reorder.rst`),
+and release 1.0 stitched them by location before it. The base is built by the scripts of releases
+1.1 to 1.3.
 
 Targets and results
 -------------------
 
-Figures come from the release 1.3 run of commit e982278 (`runs/release.rst`, section Release 1.3),
+Figures come from the release 1.4 run of commit 9e99d16 (`runs/release.rst`, section Release 1.4),
 unless the row names another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +69.8 ps, hold +5.7 ps at FF | met |
-| collective summary | functional ECO on the routed base, at most 800 cells (1%) touched, no base cell moved, new flops on core_clk chains within 40 flops of each other | haboob_summary: setup +56.1 ps, hold +4.6 ps; 598 cells touched (439 added, 159 removed, 0 moved); chains 1,019 to 1,051 flops; netlist proved equal to the patched netlist | met |
-| core clock, ECO | 975 MHz (1.0256 ns), at most 4% of instances touched | setup +21.6 ps, hold +4.6 ps; the round touches 1 cell, 599 of 80,076 with the functional change (limit 3,203); proved equal to the patched netlist and, scan included, to haboob_summary | met |
-| core clock, speed grade | 1.05 GHz (952.4 ps), by timing ECO, at most 4% of instances touched | setup +8.7 ps, hold +5.8 ps; one round touches 863 cells, 1,450 of 80,076 (1.81%) with the functional change; proved equal as the ECO revision | met |
+| collective summary | functional ECO on the routed base, at most 800 cells (1%) touched, no base cell moved, new flops on core_clk chains within 40 flops of each other | haboob_summary: setup +45.5 ps, hold +5.7 ps; 588 cells touched (429 added, 159 removed, 0 moved); chains 1,019 to 1,052 flops; netlist proved equal to the patched netlist | met |
+| macro clock gating | power at most 109.5 mW at 937.5 MHz, at most 800 cells touched against haboob_summary and none moved, clock tree changed only at the gates and macro pins | haboob_power: 91.7 mW (182.5 before); 128 cells touched (40 gates, 40 leaf buffers removed, 48 hold cells, 0 moved); frozen check passes with the gates, macros and removed buffers named; setup +45.5 ps, hold +6.4 ps; netlist proved equal to the doubly patched netlist | met |
+| core clock, ECO | 975 MHz (1.0256 ns), power at most 112.5 mW, at most 4% of instances touched | setup +19.3 ps, hold +6.4 ps, 93.2 mW; 716 of 80,076 cells touched with the summary and the gates (limit 3,203); proved equal to the doubly patched netlist and, scan included, to haboob_power | met |
+| core clock, speed grade | 1.05 GHz (952.4 ps) by timing ECO, power at most 118.8 mW, at most 4% touched | setup +10.0 ps, hold +6.4 ps, 96.3 mW; 2,111 of 80,076 (2.64%); proved equal as the ECO revision | met |
 | ring clock | 200 MHz, asynchronous | every ring_clk path inside the block's worst slacks above (all positive, both modes, SS, TT and FF); crossings check passes | met |
-| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass on the four levels | met |
+| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass on the five levels | met |
 | sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 784 over the whole stream, boundaries included; 790 within collectives (test=workload), frozen and patched bench | met |
 | distinct keys | one pop per cycle | 1000 pops per kcycle within collectives (test=distinct) | met |
-| latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 9,614 runs timed in all twelve runs of the frozen bench (`make check-latency`) | met on the frozen RTL |
-| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (69,642 patched), 80,076 placed in the base; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
+| latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 9,614 runs timed in the frozen bench's twelve runs and over 10,687 in the doubly patched copy's (`make check-latency`) | met on the RTL |
+| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (69,575 in the doubly patched netlist), 80,076 placed in the base; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
 | outline | 1.6:1 at 54% | die 293.76 x 185.76 um, core 289.44 x 181.44 um, 52.6% | met |
-| static IR drop | 3% per rail, fed at the bumps | worst: speed grade 2.06% VDD, 2.84% VSS | met |
-| DRC and LVS | clean | 0 markers, LVS clean on the four levels | met |
-| SLVT share | at most 32%, base 28% | 3.97% in the base, 4.01% and 4.02% in haboob_summary and the ECO revision, 5.00% in the speed grade | met |
-| scan | full scan, clock gating | 17,081 flops on 17 chains in the base, 17,119 in the patched revisions; flush through every chain and read-out of every flop against the chain order view pass; chain rules and the intended order hold on the four routed databases | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | frozen bench 99.7% and 98.4%, 96.7% and 100%; patched bench 99.7% and 98.4%, 29 of 30 and 20 of 20 | met, one survivor listed below |
-| equivalence | netlists equal to the RTL; ECO rounds equal to their start | equiv and rtl pass on the four levels; the functional ECO and each round proved equal to the patched netlist register by register | met |
-| hand-off views | GDS, abstract and timing model per delivered revision | models within 0.78 ps of the block's own timing at SS and FF (3.48 ps with the driving cell); abstracts equal to the routed DEFs; scan chain order as listing and SCANDEF | met (`runs/views.rst`) |
+| static IR drop | 3% per rail, fed at the bumps | worst: base and haboob_summary 1.86% VDD, 2.60% VSS; speed grade 1.09% and 1.95% | met |
+| DRC and LVS | clean | 0 markers, LVS clean on the five levels | met |
+| SLVT share | at most 32%, base 28% | 3.97% in the base, 4.01% in haboob_summary, haboob_power and the ECO revision, 5.66% in the speed grade | met |
+| scan | full scan, clock gating | 17,081 flops on 17 chains in the base, 17,119 in the patched revisions; flush through every chain and read-out of every flop against the chain order view pass; chain rules and the intended order hold on the five routed databases | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | frozen bench 99.7% and 98.4%, 29 of 30 and 20 of 20; patched and doubly patched bench 99.7% and 98.4%, 29 of 30 and 20 of 20 | met, survivors listed below |
+| equivalence | netlists equal to the RTL; ECO rounds equal to their start | equiv and rtl pass on the five levels; each patched revision and round proved equal to its patched netlist register by register | met |
+| hand-off views | GDS, abstract and timing model per delivered revision | models within 0.78 ps of the block's own timing at SS and FF (3.47 ps with the driving cell); abstracts equal to the routed DEFs; scan chain order as listing and SCANDEF (`runs/views.rst`) | met |
 
 Known weaknesses, each with its record:
 
-- One mutant survives the bench: the test enable of lane 5's accumulator clock gate tied high. Three
-  sequential equivalence searches (the whole block twice, one lane in a wrapper once) found no
-  output that differs but ended without a proof, so it is listed as unproved (`doc/design_review.rst`,
-  DR-23).
-- The run latency is measured on the RTL only. The sign-off's bench may not reach inside the
-  design, and the gate-level and mutation runs are flat, so the select probe is bound only in
-  `make check-latency`.
-- 2,570 hold cells remain in the base and the ECO revision. 195 pad scan links between leaves whose clocks part,
-  and 2,375 pad other pins. Those on flop D and SRAM pins rose from 2,008 in release 1.0, mostly
-  by buffers from the repair after global route, and were not traced to their paths
-  (`runs/scan_reorder.rst`).
-- The base and the ECO revision lost 7.3 ps of setup slack against release 1.0 in the functional
-  mode. The worst path, lane 3's FP32 accumulation loop, carries 64.7 ps of hold cells on the
-  accumulator's D pin, which also ends short paths (`runs/scan_reorder.rst`). Both keep positive
-  slack, and the speed grade takes those hold cells off (`runs/fast_grade.rst`).
-- The speed grade keeps little margin: +7.9 ps of setup at SS, and 2.84% of VSS drop against the
-  3% limit. Its round aims at the layout tool's timing, which read setup 0.9 to 35.4 ps below
-  sign-off and hold 12.8 ps below to 9.3 ps above it per endpoint (`doc/design_review.rst`,
-  DR-35 and DR-36), so only sign-off shows its hold. The chaining of several rounds in
+- A mutant survives the frozen bench: the test enable of lane 5's accumulator clock gate tied high.
+  Three sequential equivalence searches found no output that differs but ended without a proof, so
+  it is listed as unproved (`doc/design_review.rst`, DR-23).
+- In the doubly patched copy the survivor is the test enable of peer 2's key queue read gate tied
+  high. The macro clock then runs every cycle and the macro ignores it, so no port can show it; an
+  equivalence search ends NOT-EQUIVALENT at the macro's clock pin, which it compares as an enable
+  (DR-55).
+- The macro clocks of haboob_power arrive 8 to 28 ps later at SS than before, and 1,944 other clock
+  sinks under the six parent nets that the gates share with other leaves arrive up to 29 ps later,
+  because the ICGx8DC clock pin takes 5.7 fF where the removed buffer took 2.3 fF. The sign-off's
+  clocks check passes (port skew 21.5 ps, at most 53.3 ps), and the smaller gate on those parents
+  that would keep them was not tried (`runs/power_eco.rst`, DR-48).
+- The layout report, on estimated parasitics, reads 70.5 ps of core_clk skew in the gated revisions
+  (55.9 ps before) and the port registers within 34.8 ps of the mean latency (11.3 ps before),
+  for the same cause (`runs/release.rst`, Release 1.4).
+- The run latency is measured on the RTL only (frozen and doubly patched). The sign-off's bench
+  may not reach inside the design, and the gate-level and mutation runs are flat.
+- 2,570 hold cells remain in the base (release 1.1 run). 195 pad scan links between leaves whose clocks part, and
+  2,375 pad other pins, which were not traced to their paths (`runs/scan_reorder.rst`).
+- The speed grade keeps little setup margin: +10.0 ps at SS. Its round aims at the layout tool's
+  timing, which read setup 0.9 to 35.4 ps below sign-off per endpoint in release 1.2
+  (`doc/design_review.rst`, DR-35 and DR-36), and the chaining of several rounds in
   `flow/fast.mk` has run with one round only.
 - The functional ECO reuses nets of the base where random simulation finds them equal to the
   patched netlist's. Each reuse rests on simulation alone, and the whole database is proved equal
-  to the patched netlist (`doc/design_review.rst`, DR-41).
+  to the patched netlist (DR-41).
 - The new count path is repaired only in the layout tool at the 975 MHz period, so it is the worst
-  setup path of haboob_summary and the ECO revision (+56.1 and +21.6 ps), and the speed grade's
-  round spends part of its cells on it.
-- Hold at FF fell from +5.7 to +4.6 ps in haboob_summary and the ECO revision, on
-  u_ingress.g_queue[2].first_data[50] into value bank 2, whose cells the change does not touch.
-  The new sinks load leaves of the shared clock tree, which is the likely cause; it was not traced.
-- The layout report's core_clk skew rose from 55.9 to 88.7 ps with the 38 new sinks. The
-  sign-off's clocks check passed, and the cause was not traced (`runs/release.rst`, Release 1.3).
-- The patched bench's run latency was not measured: the probe is bound only into the frozen
-  bench's runs.
-- The SRAMs have typical-only timing views, so figures that rest on them are estimates.
+  setup path of haboob_summary, haboob_power and the ECO revision (+45.5, +45.5 and +19.3 ps).
+- The SRAMs have typical-only timing views and their power is what Liberty and the specification
+  state, so figures that rest on them, power and IR drop among them, are estimates.
 
 The RTL is frozen at commit 18ba1ae (specification, section RTL freeze).
 
 Hand-off views
 --------------
 
-`make handoff` writes each revision's views into `build/flow/handoff/summary`,
-`build/flow/handoff/eco` and `build/flow/handoff/fast` (and the frozen base's into
-`build/flow/handoff/base`): GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
+`make handoff` writes each delivered revision's views into `build/flow/handoff/power`,
+`build/flow/handoff/eco` and `build/flow/handoff/fast` (and those of the frozen base and
+haboob_summary into `build/flow/handoff/base` and `build/flow/handoff/summary`): GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
 models at SS and FF, the routed netlist, SPEF, the functional SDC and the scan chain order
 (`haboob_scan_chains.txt` and `haboob.scandef`), each folder with a README.rst. `make views-check` holds each model to the block's own timing within 5 ps and each
 abstract to its routed DEF and the bump sites. The chip team's rules are in
@@ -158,7 +158,8 @@ Documents
 | `doc/protocol_model.rst` | the Murphi check of the slot, terminator and credit protocol |
 | `doc/reference_model.rst` | the Python reference model and the bench's case files |
 | `runs/runs.rst` | table of layout runs and a record of each run that decided something |
-| `runs/summary_eco.rst` | the functional ECO of the collective summary and the rounds on it |
+| `runs/summary_eco.rst` | the functional ECO of the collective summary, its leaf trace and the rounds on it |
+| `runs/power_eco.rst` | the macro clock gating and the rounds on it |
 
 Test
 ----
@@ -168,21 +169,22 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make ci
 
 It runs the reference model's self-checks, the sign-off command on the sources (lock, design,
-bench, coverage and mutants) and on the patched copy (lock, design and bench), the run-latency measurement on the RTL, synthesis and the layout
+bench, coverage and mutants) and on the patched and doubly patched copies (lock, design and bench),
+the run-latency measurement on the frozen RTL and on the doubly patched copy, synthesis and the layout
 flow through global placement, the floorplan and scan check on the placed design, the equivalence
 check of the placed netlist against the RTL, and the sign-off command's early run on the placed
 DEF.
 
-Outside CI, `make signoff` rebuilds the base from synthesis to GDS, the functional ECO and the two
-timing rounds on it, and the hand-off views, proves each ECO database equal to the patched
-netlist, runs the whole sign-off of the four configurations and then the own checks (`make checks`
-on the four databases: scan flush through every chain and read-out
+Outside CI, `make signoff` rebuilds the base from synthesis to GDS, the functional ECO, the macro
+clock gating on it and the two timing rounds on that, and the hand-off views, proves each ECO
+database equal to its patched netlist, runs the whole sign-off of the five configurations and then
+the own checks (`make checks` on the five databases: scan flush through every chain and read-out
 of every flop, with the chains taken from the hand-off views, chain rules and the rebuild's order on the routed layout,
 four-state reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
 `make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
-`make release` applies the release bars to the four configurations, `make model` runs the protocol
-models, and `make mutant-proof` and `make mutant-proof-lane` the equivalence searches of the
-surviving mutant.
+`make release` applies the release bars to the five configurations, `make model` runs the protocol
+models, and `make mutant-proof`, `make mutant-proof-lane` and `make mutant-proof-macro` the
+equivalence searches of the surviving mutants.
 
 Tools
 -----
