@@ -634,7 +634,7 @@ script and the documents.
        edge with ren_in low, so no port can show it.
      - low
      - No port can show it, so no test can catch it. An equivalence search with scan held off
-       ended NOT-EQUIVALENT (exit 1) at that key queue's rclk, where the gate's enable is
+       found the designs different (exit 1) at that key queue's rclk, where the gate's enable is
        compared: the proof sees the macro pins and not the macro's own enable. The mutant stays
        listed as a survivor.
      - ``make mutant-proof-macro`` (outside CI), mutation run of the sign-off

@@ -115,13 +115,8 @@ Equivalence
 ``make equiv-power`` proved the database's netlist equal to the doubly patched netlist, register
 by register, with scan_en and scan_mode held low (exit 0). A copy of the database with the
 enable of u_value_read.g_bank[0].u_low's gate taken from bank 1's ce net failed the same check
-(not committed):
-
-.. code-block:: text
-
-   Found difference for PO: u_value_read.g_bank[0].u_low.u_gate.u_icg:data (index 0)
-   Found difference for PO: u_value_read.g_bank[0].u_low.u_gate.u_icg:input (index 1)
-   Verdict: NOT-EQUIVALENT (exit 1)
+with exit 1, naming that gate's data and enable inputs as the points that differ (not
+committed).
 
 The two macros of a bank share one ce net, so the partner's net could not show a fault (DR-53).
 ``make equiv-eco``, ``equiv-eco-scan`` and ``equiv-fast`` proved both rounds equal to the doubly

@@ -107,7 +107,7 @@ Known weaknesses, each with its record:
   it is listed as unproved (`doc/design_review.rst`, DR-23).
 - In the doubly patched copy the survivor is the test enable of peer 2's key queue read gate tied
   high. The macro clock then runs every cycle and the macro ignores it, so no port can show it; an
-  equivalence search ends NOT-EQUIVALENT at the macro's clock pin, which it compares as an enable
+  equivalence search finds the designs different at the macro's clock pin, which it compares as an enable
   (DR-55).
 - The macro clocks of haboob_power arrive 8 to 28 ps later at SS than before, and 1,944 other clock
   sinks under the six parent nets that the gates share with other leaves arrive up to 29 ps later,
