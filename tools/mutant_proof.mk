@@ -84,3 +84,47 @@ mutant-proof-macro: power-copy
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	tail -n 3 run.log; echo "macro gate mutant against the doubly patched RTL: exit $$status (0 equivalent, 1 not, 2 no answer)"; \
 	exit $$status
+
+# The same mutant in one key queue alone, with the macro's behavioural model from the bench in place
+# of its box, so that the proof sees the macro's own read enable. Registers are free and compared
+# after the power-up ticks (mode: settled), scan_en held low. The bad input keeps the mutant and
+# gives both designs a model that reads at every edge of rclk, whatever ren_in: the search must then
+# find the designs different (exit 1), which shows that the proof rests on the macro holding rd_out.
+MUTANT_QUEUE = $(FLOW_BUILD)/mutant_proof_queue
+MUTANT_QUEUE_SOURCES = rtl/haboob_pkg.sv rtl/haboob_clock_gate.sv
+MUTANT_QUEUE_LIBS = $(filter-out %/fakeregfile_64x64.lib %/fakeram_256x128.lib,$(EQUIV_LIBS))
+
+# $(1) run name, $(2) macro model, $(3) exit status that passes, $(4) what that status shows
+define mutant-queue-run
+	@mkdir -p $(MUTANT_QUEUE)/$(1)/in
+	$(SYNTH_TOOL) ref --top haboob_key_queue $(addprefix --lib ,$(MUTANT_QUEUE_LIBS)) \
+	  --findings $(MUTANT_QUEUE)/$(1)/in/ref.findings -o $(MUTANT_QUEUE)/$(1)/in/ref.v \
+	  $(MUTANT_QUEUE_SOURCES) $(POWER_COPY)/rtl/haboob_key_queue.sv $(2) \
+	  > $(MUTANT_QUEUE)/$(1)/ref.log 2>&1 || (tail -20 $(MUTANT_QUEUE)/$(1)/ref.log; exit 1)
+	$(SYNTH_TOOL) --top haboob_key_queue $(addprefix --lib ,$(MUTANT_QUEUE_LIBS)) --same-polarity \
+	  --threads $(EQUIV_THREADS) -o $(MUTANT_QUEUE)/$(1)/in/mutant.v \
+	  $(MUTANT_QUEUE_SOURCES) $(MUTANT_QUEUE)/haboob_key_queue.sv $(2) \
+	  > $(MUTANT_QUEUE)/$(1)/synth.log 2>&1 || (tail -20 $(MUTANT_QUEUE)/$(1)/synth.log; exit 1)
+	libs=$$(printf "'%s', " $(MUTANT_QUEUE_LIBS)); \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(MUTANT_WALL_S)|" tools/mutant_proof_queue_job.yaml > $(MUTANT_QUEUE)/$(1)/job.yaml
+	cd $$(realpath $(MUTANT_QUEUE)/$(1)) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -E "Verdict|Found difference" run.log | tail -n 2; \
+	echo "$(1): exit $$status (0 equivalent, 1 not, 2 no answer); passes on $(3), $(4)"; \
+	test $$status -eq $(3)
+endef
+
+.PHONY: mutant-proof-queue
+mutant-proof-queue: power-copy
+	@mkdir -p $(MUTANT_QUEUE)
+	sed -e '/u_read_gate (/,/);/s/\.scan_en(scan_en)/.scan_en(1'"'"'b1)/' \
+	  $(POWER_COPY)/rtl/haboob_key_queue.sv > $(MUTANT_QUEUE)/haboob_key_queue.sv
+	@grep -A4 "u_read_gate (" $(MUTANT_QUEUE)/haboob_key_queue.sv | grep -q "scan_en(1'b1)" \
+	  || { echo "mutant-proof-queue: the mutation was not applied"; exit 1; }
+	sed -e '/posedge rclk/,/end/s/if (ren_in)/if (1)/' tb/models/fakeregfile_64x64.v > $(MUTANT_QUEUE)/fakeregfile_64x64_bad.v
+	@grep -q "if (1)" $(MUTANT_QUEUE)/fakeregfile_64x64_bad.v \
+	  || { echo "mutant-proof-queue: the bad model was not made"; exit 1; }
+	$(call mutant-queue-run,model,tb/models/fakeregfile_64x64.v,0,the mutant is equal to the key queue)
+	$(call mutant-queue-run,bad_model,$(MUTANT_QUEUE)/fakeregfile_64x64_bad.v,1,the search sees a macro that reads without ren_in)
