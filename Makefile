@@ -42,7 +42,7 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test bench bench-summary bench-power check-latency place floorplan-check equiv early
+ci: model-test bench bench-summary bench-power mutant-proof-queue check-latency place floorplan-check equiv early
 
 # The layout flow step by step, the functional ECO on the routed base and the timing ECO rounds on
 # it, then the whole sign-off of the five levels and the own checks on each routed database, whose

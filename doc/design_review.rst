@@ -243,7 +243,11 @@ These came from reading the signed-off base revision, its bench and its records.
        after the reset (19 minutes), and one lane in a wrapper that gives it the select's
        guarantees (8.5 minutes). Without the wrapper the lane alone is not equivalent: elements
        during a reset and a run continued in the next cycle, which the select never gives, make
-       the outputs differ. The mutant stays listed as a survivor.
+       the outputs differ. A fourth search, on the same lane wrapper with registers free
+       (``mode: settled`` in place of ``mode: reset`` in the lane's job file, run once outside
+       make and not kept as a target), ended without an answer after 4 minutes: no relation
+       between the registers was found, since the mutant's accumulator holds other values than
+       the RTL's between runs. The mutant stays listed as a survivor.
      - ``make mutant-proof`` and ``make mutant-proof-lane`` (outside CI), mutation run of the
        sign-off
    * - DR-24
@@ -633,11 +637,19 @@ script and the documents.
        read gate stuck at 1. The macro clock then runs in every cycle, and the macro ignores an
        edge with ren_in low, so no port can show it.
      - low
-     - No port can show it, so no test can catch it. An equivalence search with scan held off
-       found the designs different (exit 1) at that key queue's rclk, where the gate's enable is
-       compared: the proof sees the macro pins and not the macro's own enable. The mutant stays
-       listed as a survivor.
-     - ``make mutant-proof-macro`` (outside CI), mutation run of the sign-off
+     - No port can show it, so no test can catch it. An equivalence search of the whole block
+       with scan held off found the designs different (exit 1) at that key queue's rclk, where
+       the gate's enable is compared: with the macros as boxes the proof sees the macro pins and
+       not the macro's own enable. A second search takes one key queue alone with the bench's
+       behavioural model of the macro in place of its box, registers free and scan_en held low:
+       it proves the mutant equal to the key queue (exit 0). The same search with a model that
+       reads at every rclk edge whatever ren_in holds finds the designs different (exit 1), so
+       the proof rests on the macro holding its read data while ren_in is low, as the macro's
+       model does. The proof covers the key queue with that model, not the macro's layout or
+       its Liberty, and holds with scan_en low only. The mutant stays listed as a survivor of
+       the bench, proved equal in function.
+     - ``make mutant-proof-macro`` (outside CI), ``make mutant-proof-queue`` (in CI), mutation run
+       of the sign-off
 
 Raised and not shown: the scan_en paths to the gates' test enables are untimed in both modes by
 case analysis, as for every other clock gate.

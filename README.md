@@ -103,12 +103,14 @@ unless the row names another run.
 Known weaknesses, each with its record:
 
 - A mutant survives the frozen bench: the test enable of lane 5's accumulator clock gate tied high.
-  Three sequential equivalence searches found no output that differs but ended without a proof, so
+  Four sequential equivalence searches found no output that differs but ended without a proof, so
   it is listed as unproved (`doc/design_review.rst`, DR-23).
 - In the doubly patched copy the survivor is the test enable of peer 2's key queue read gate tied
-  high. The macro clock then runs every cycle and the macro ignores it, so no port can show it; an
-  equivalence search finds the designs different at the macro's clock pin, which it compares as an enable
-  (DR-55).
+  high. The macro clock then runs every cycle and the macro ignores it, so no port can show it. An
+  equivalence search of the whole block, with the macros as boxes, finds the designs different at
+  the macro's clock pin, which it compares as an enable; one key queue with the bench's model of the
+  macro is proved equal to its mutant with scan_en low, and not equal once the model reads without
+  its enable (`make mutant-proof-queue`, DR-55).
 - The macro clocks of haboob_power arrive 8 to 28 ps later at SS than before, and 1,944 other clock
   sinks under the six parent nets that the gates share with other leaves arrive up to 29 ps later,
   because the ICGx8DC clock pin takes 5.7 fF where the removed buffer took 2.3 fF. The sign-off's
@@ -170,7 +172,7 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 
 It runs the reference model's self-checks, the sign-off command on the sources (lock, design,
 bench, coverage and mutants) and on the patched and doubly patched copies (lock, design and bench),
-the run-latency measurement on the frozen RTL and on the doubly patched copy, synthesis and the layout
+the equivalence search of the macro gate mutant in one key queue with its failing demonstration, the run-latency measurement on the frozen RTL and on the doubly patched copy, synthesis and the layout
 flow through global placement, the floorplan and scan check on the placed design, the equivalence
 check of the placed netlist against the RTL, and the sign-off command's early run on the placed
 DEF.
@@ -183,8 +185,8 @@ of every flop, with the chains taken from the hand-off views, chain rules and th
 four-state reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
 `make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
 `make release` applies the release bars to the five configurations, `make model` runs the protocol
-models, and `make mutant-proof`, `make mutant-proof-lane` and `make mutant-proof-macro` the
-equivalence searches of the surviving mutants.
+models, and `make mutant-proof`, `make mutant-proof-lane`, `make mutant-proof-macro` and
+`make mutant-proof-queue` the equivalence searches of the surviving mutants; CI runs the last.
 
 Tools
 -----
@@ -196,4 +198,6 @@ Tools
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenSTA (`sta`) for the timing
   model checks, OpenROAD and KLayout for pictures and the GDS merge;
 - the ASAP7 kit in `$PDK_ROOT`;
-- Verilator 5, Python 3 with numpy and pytest, and rumur (Debian package) for `make model`.
+- Verilator 5, Python 3 with numpy and pytest, and rumur (Debian package) for `make model`. `.ci/run`
+  installs the distribution's Python packages and puts that Python first on PATH, since another
+  `python3` earlier on PATH may lack pytest.
