@@ -385,13 +385,16 @@ estimated parasitics (11.3 ps before), because the gates' clock pins load parent
 feed the egress port registers' leaf; the sign-off's clocks check, on extracted parasitics, gives
 21.5 ps of port skew against 53.3 ps. Cells touched count haboob_summary against the base, haboob_power against haboob_summary, and the
 rounds together with the summary and the gates against the base. The record checks of the five
-configurations passed against ``runs/signoff.csv``. A continuous-integration run (``.ci/run``) on a
-clean clone of commit 9e99d16, with an empty HOME, passed in 10.3 minutes, the doubly patched
-copy's bench and latency run included.
+configurations passed against ``runs/signoff.csv``. A run of ``.ci/run`` on a clean clone of
+commit 9e99d16, with an empty HOME, passed in 10.3 minutes, the doubly patched copy's bench and
+latency run included; that run's PATH gave the distribution's ``python3``. The project's CI,
+whose PATH gives a ``python3`` without pytest first, failed on the same commit after 3 seconds in
+the reference model's self-checks (``No module named pytest``), so commit 9e99d16 did not land.
 
 Run: ``make release SIGNOFF_THREADS=6`` at commit 9e99d16, on the same build folder, started
-once the build steps of ``make signoff`` had ended and run beside its sign-off runs. The five configurations passed the release bars.
-Commit 9e99d16 is release 1.4.
+once the build steps of ``make signoff`` had ended and run beside its sign-off runs. The five
+configurations passed the release bars. The hand-off README that this build copied still had
+release 1.3's text, which later commits corrected.
 
 .. code-block:: text
 
@@ -400,3 +403,70 @@ Commit 9e99d16 is release 1.4.
    SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4 at commit fcf1865
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit fcf1865 differs from 9e99d16 in ``.ci/run``, which now puts the distribution's ``python3``
+first on PATH, in the equivalence search ``make mutant-proof-queue`` (design review, DR-55), which
+CI now runs, in the hand-off README and in documents. No input of the layout or of synthesis
+changed.
+
+Run: ``make signoff`` at commit fcf1865, from a fresh clone with an empty build folder and an
+empty HOME, the distribution's ``python3`` first on PATH, 8 threads for the layout steps and for
+each sign-off run; 134.8 minutes in all. The five routed DEFs equal byte for byte those of the
+9e99d16 build. All five configurations gave SIGNOFF PASS, the record checks passed against
+``runs/signoff.csv`` (figures unchanged), the four ECO databases were proved equal to their
+patched netlists, every own check passed on the five databases, and each hand-off folder got the
+release 1.4 README.
+
+The clone lay where the sign-off's lock had nothing to compare for its first two runs, so the
+lock check is not applicable in the runs of ``signoff/haboob.toml`` and
+``signoff/haboob_summary.toml`` and in the release run of ``signoff/haboob.toml``. The lock was
+found before the next runs: the other runs compared it and passed, and ``signoff run --only lock``
+on the two configurations, each with its own ``--out``, passed at the same commit.
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis, layout flow to GDS, pictures       166 s
+summary: synthesis, ECO, equivalence          118 s
+power: synthesis, ECO, equivalence            101 s
+ECO round at 975 MHz, two equivalence checks  49 s
+speed grade round, endpoints, equivalence     111 s
+hand-off views of the five levels             68 s
+whole sign-off, ``signoff/haboob.toml``       1,523 s (25.4 min)
+whole sign-off, ``haboob_summary.toml``       1,561 s (26.0 min)
+whole sign-off, ``haboob_power.toml``         1,415 s (23.6 min)
+whole sign-off, ``haboob_eco.toml``           1,426 s (23.8 min)
+whole sign-off, ``haboob_fast.toml``          1,246 s (20.8 min)
+own checks on each of the five levels         10 to 12 s each
+hand-off views against the routed block       225 s
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed (haboob, --only lock)
+   PASS  lock         2 of 2 items passed (haboob_summary, --only lock)
+   equivalence of summary with the patched netlist: exit 0
+   equivalence of power with the patched netlist: exit 0
+   PASS scan shift: 17 chains, 17119 flops, 2168 bits through each, every flop read in 1108 cycles
+
+Run: ``make release SIGNOFF_THREADS=6`` at commit fcf1865, on the same build folder, started once
+the build steps of ``make signoff`` had ended and run beside its sign-off runs.
+The five configurations passed the release bars, in 147.6 minutes for the five. Commit fcf1865 is
+release 1.4.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+

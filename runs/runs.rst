@@ -290,3 +290,13 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,395 (128 against haboob_summary; 716 and 2,111 against the base)
      - Macro clock gating
+   * - release 1.4, make signoff and make release
+     - fcf1865
+     - signoff run and signoff run --release on the five configurations
+     - +69.8, summary +45.5, power +45.5 / +19.3, grade +10.0 (sign-off)
+     - 0 / 0, grade 0
+     - +5.7, +5.7, +6.4, +6.4, grade +6.4 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,395 (588 summary; 128 against haboob_summary; 716 and 2,111 against the base)
+     - Release 1.4, section Release 1.4 at commit fcf1865

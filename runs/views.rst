@@ -320,3 +320,5 @@ haboob_summary, haboob_power, the ECO revision and the speed grade: largest diff
 without a driving cell and 3.47 ps with the constraints' driving cell, against the 5 ps tolerance,
 and every abstract passed against its routed DEF and the bump sites. The delivered revisions'
 views are in ``build/flow/handoff/power``, ``eco`` and ``fast``.
+The release 1.4 run of commit fcf1865 passed ``make views-check`` on the same routed DEFs, with the
+same largest differences, 0.78 ps and 3.47 ps.

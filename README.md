@@ -33,14 +33,18 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-All five levels are **signed off**, and **release 1.4** is commit 9e99d16. One `make signoff`
-run from a clean checkout at commit 9e99d16 rebuilt all five to GDS, and the `signoff` command
+All five levels are **signed off**, and **release 1.4** is commit fcf1865. One `make signoff`
+run from a clean checkout at commit fcf1865 rebuilt all five to GDS, and the `signoff` command
 gave SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summary
 (`signoff/haboob_summary.toml`, 937.5 MHz), haboob_power (`signoff/haboob_power.toml`,
 937.5 MHz), the ECO revision (`signoff/haboob_eco.toml`, 975 MHz) and the speed grade
 (`signoff/haboob_fast.toml`, 1.05 GHz). The project's own checks passed on the five databases.
 `make release` ran `signoff run --release` on the five configurations at the same commit
-(`runs/release.rst`, section Release 1.4). No item is open in `signoff/pending`.
+(`runs/release.rst`, section Release 1.4 at commit fcf1865). In that run the sign-off's lock check
+had nothing to compare in the base's and haboob_summary's sign-off runs and in the base's release
+run, because of where the clone lay; the other runs compared it and passed, and
+`signoff run --only lock` passed on those two configurations at the same commit. No item is open
+in `signoff/pending`.
 
 Release 1.4 gates the clock of each of the 24 SRAMs (40 clock pins) with the enable that its
 wrapper already computes (`doc/spec.rst`, section Macro clock gating). The macros' Liberty
@@ -75,8 +79,9 @@ and release 1.0 stitched them by location before it. The base is built by the sc
 Targets and results
 -------------------
 
-Figures come from the release 1.4 run of commit 9e99d16 (`runs/release.rst`, section Release 1.4),
-unless the row names another run.
+Figures come from the release 1.4 run of commit fcf1865 (`runs/release.rst`, section Release 1.4
+at commit fcf1865), which equal those of its first run at commit 9e99d16, unless the row names
+another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
