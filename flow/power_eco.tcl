@@ -116,6 +116,12 @@ proc clock_sinks {} {
   return $sinks
 }
 set sinks_before [clock_sinks]
+set file [open $out.summary_sinks.tsv w]
+puts $file "sink\tslow_ps\tfast_ps"
+foreach {name arrivals} $sinks_before {
+  puts $file [join [list $name {*}$arrivals] \t]
+}
+close $file
 
 # macro clock arrival before the change
 set before {}
@@ -142,11 +148,12 @@ remove_fillers
 global_route -start_incremental
 
 # Every macro clock pin has a leaf buffer of its own. Its gate takes that buffer's place, input
-# net and leaf net, so the tree above it keeps its loads. ICGx8DC drives the 25 fF pin in about the
-# buffer's delay (38 ps against 36 ps at SS), where the synthesized ICGx2 takes about 90 ps. Its
-# enable is the net of the macro's own enable pin, and its test enable the scan enable net of the
-# nearest scan flop.
-set gate_master ICGx8DC_ASAP7_75t_L
+# net and leaf net. ICGx5 is used because its clock pin (2.13 fF) loads the parent net as the
+# buffer's input did (2.26 fF), so the other leaves of that parent keep their clock. The larger
+# ICGx8DC drives the macro pin faster but takes 5.7 fF, which slowed six shared parents and moved
+# 1,944 other sinks by up to 29 ps at SS. The enable is the net of the macro's own enable pin, and
+# the test enable the scan enable net of the nearest scan flop.
+set gate_master ICGx5_ASAP7_75t_L
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -486,6 +493,7 @@ set sinks_after [clock_sinks]
 set file [open $out.sinks.tsv w]
 puts $file "sink\tslow_before_ps\tslow_after_ps\tfast_before_ps\tfast_after_ps"
 set moved_sinks 0
+set far_sinks 0
 set largest 0.0
 set largest_fast 0.0
 foreach {name arrivals} $sinks_before {
@@ -497,12 +505,13 @@ foreach {name arrivals} $sinks_before {
     puts $file [format "%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $slow $slow_after $fast $fast_after]
   }
   if {abs($change) > 2.0} { incr moved_sinks }
+  if {abs($change) > 5.0} { incr far_sinks }
   set largest [expr {max($largest, abs($change))}]
   set largest_fast [expr {max($largest_fast, abs($fast_after - $fast))}]
 }
 close $file
-note [format "other clock sinks: %d of %d moved by more than 2 ps at the slow corner, largest change %.1f ps slow, %.1f ps fast" \
-  $moved_sinks [expr {[llength $sinks_before] / 2 - [dict size $before]}] $largest $largest_fast]
+note [format "other clock sinks: %d of %d moved by more than 2 ps and %d by more than 5 ps at the slow corner, largest change %.1f ps slow, %.1f ps fast" \
+  $moved_sinks [expr {[llength $sinks_before] / 2 - [dict size $before]}] $far_sinks $largest $largest_fast]
 
 # worst enable path of each gate
 set file $out.enable.rpt
