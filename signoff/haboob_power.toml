@@ -3,7 +3,7 @@ name = "haboob_power"
 design = "build/power/design.json"
 patience = 3
 
-# clock gates on the macro clocks, a change on the routed summary revision from the doubly patched copy
+# clock gates on the macro clocks and the spare cells, a change on the routed summary revision from the doubly patched copy
 [files]
 synth = "build/power/synth/haboob.v"
 def = "build/flow/power/7_power.def"
@@ -28,8 +28,8 @@ except = ["g_staging*.u_staging.u_key_queue.u_read_gate.u_icg", "g_staging*.u_st
   "clkbuf_leaf_350_core_clk", "clkbuf_leaf_351_core_clk", "clkbuf_leaf_352_core_clk",
   "clkbuf_leaf_353_core_clk", "clkbuf_leaf_354_core_clk", "clkbuf_leaf_355_core_clk",
   "clkbuf_leaf_356_core_clk", "clkbuf_leaf_359_core_clk", "clkbuf_leaf_360_core_clk",
-  "clkbuf_leaf_361_core_clk"]
-reason = "each macro clock pin had a leaf buffer of its own, and its clock gate takes that buffer's place, input net and leaf net, so the 40 leaf buffers named here are removed; the tree's other cells, places and sinks stay as in the summary revision"
+  "clkbuf_leaf_361_core_clk", "spare_*"]
+reason = "each macro clock pin had a leaf buffer of its own, and its clock gate takes that buffer's place, input net and leaf net, so the 40 leaf buffers named here are removed; the spare cells (spare_*) are added after the gates, and their flops are new sinks of ungated leaves; the tree's other cells, places and sinks stay as in the summary revision"
 
 [[mode]]
 name = "func"
