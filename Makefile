@@ -7,6 +7,7 @@ include flow/picture.mk
 include eco/eco.mk
 include flow/summary.mk
 include flow/power.mk
+include flow/metal.mk
 include flow/eco.mk
 include flow/fast.mk
 include flow/bumps.mk
@@ -16,7 +17,7 @@ include tools/mutant_proof.mk
 include scripts/checks.mk
 include flow/views.mk
 
-.PHONY: ci bench bench-summary bench-power model-test floorplan-check early
+.PHONY: ci bench bench-summary bench-power bench-metal model-test floorplan-check early
 
 # reference model self-checks
 model-test:
@@ -34,6 +35,10 @@ bench-summary: summary-copy
 bench-power: power-copy summary-copy
 	signoff run signoff/haboob_power.toml --only lock,design,bench
 
+# the triply patched copy's bench, which also checks every terminator's sequence number
+bench-metal: metal-copy power-copy summary-copy
+	signoff run signoff/haboob_metal.toml --only lock,design,bench
+
 # floorplan and scan targets on the placed design
 floorplan-check: place
 	python3 scripts/check_floorplan.py --config flow/config.mk $(FLOW_RESULTS)/3_3_place_gp.def
@@ -42,18 +47,20 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test bench bench-summary bench-power mutant-proof-queue check-latency place floorplan-check equiv early
+ci: model-test bench bench-summary bench-power bench-metal mutant-proof-queue check-latency place floorplan-check equiv early
 
-# The layout flow step by step, the functional ECO on the routed base and the timing ECO rounds on
-# it, then the whole sign-off of the five levels and the own checks on each routed database, whose
-# scan shift takes its chains from the hand-off views. Each step's wall time and exit code go to
+# The layout flow step by step, the functional ECO on the routed base, the clock gates and spare
+# cells on it, the metal change on those and the timing ECO rounds on the metal change, then the
+# whole sign-off of the six levels and the own checks on each routed database, whose scan shift
+# takes its chains from the hand-off views. Each step's wall time and exit code go to
 # $(SIGNOFF_TIMES).
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps \
-	summary-synth summary equiv-summary power-synth power equiv-power eco equiv-eco equiv-eco-scan fast-endpoints fast \
-	equiv-fast handoff
+	summary-synth summary equiv-summary power-synth power equiv-power metal-synth metal equiv-metal eco equiv-eco \
+	equiv-eco-scan fast-endpoints fast equiv-fast handoff
 SUMMARY_CHECKS = SCAN_INTENT=$(SUMMARY_DIR)/7_summary.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
+SPARE_CHECKS = SCAN_INTENT=$(POWER_DIR)/7_power.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
@@ -66,6 +73,7 @@ signoff:
 	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
 	$(call timed,signoff_haboob_summary) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_summary.toml || status=1; \
 	$(call timed,signoff_haboob_power) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_power.toml || status=1; \
+	$(call timed,signoff_haboob_metal) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_metal.toml || status=1; \
 	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
 	$(call timed,signoff_haboob_fast) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_fast.toml || status=1; \
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
@@ -74,20 +82,22 @@ signoff:
 	$(call timed,checks_summary) $(MAKE) --no-print-directory checks CHECK_DB=$(SUMMARY_DIR)/7_summary.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/summary/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
 	$(call timed,checks_power) $(MAKE) --no-print-directory checks CHECK_DB=$(POWER_DIR)/7_power.odb \
-	  SCAN_ORDER=$(HANDOFF_DIR)/power/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
+	  SCAN_ORDER=$(HANDOFF_DIR)/power/haboob_scan_chains.txt $(SPARE_CHECKS) || status=1; \
+	$(call timed,checks_metal) $(MAKE) --no-print-directory checks CHECK_DB=$(METAL_DIR)/8_metal.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/metal/haboob_scan_chains.txt $(SPARE_CHECKS) || status=1; \
 	$(call timed,checks_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DIR)/7_eco.odb \
-	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
+	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt $(SPARE_CHECKS) || status=1; \
 	$(call timed,checks_fast) $(MAKE) --no-print-directory checks CHECK_DB=$(FAST_DIR)/8_fast.odb \
-	  SCAN_ORDER=$(HANDOFF_DIR)/fast/haboob_scan_chains.txt $(SUMMARY_CHECKS) || status=1; \
+	  SCAN_ORDER=$(HANDOFF_DIR)/fast/haboob_scan_chains.txt $(SPARE_CHECKS) || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
-# the release bars on the five levels, after a passing 'make signoff'
+# the release bars on the six levels, after a passing 'make signoff'
 release:
 	status=0; \
-	for config in $(SIGNOFF_CONFIG) signoff/haboob_summary.toml signoff/haboob_power.toml signoff/haboob_eco.toml \
-	  signoff/haboob_fast.toml; do \
+	for config in $(SIGNOFF_CONFIG) signoff/haboob_summary.toml signoff/haboob_power.toml signoff/haboob_metal.toml \
+	  signoff/haboob_eco.toml signoff/haboob_fast.toml; do \
 	  name=$$(basename $$config .toml); \
 	  signoff run -j $(SIGNOFF_THREADS) --out build/release/$$name --release $$config || status=1; \
 	done; exit $$status

@@ -46,3 +46,27 @@ $(POWER_SYNTH)/haboob.v: $(FLOW_STAMPS)/power_synth.hash
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
 power-synth: $(POWER_SYNTH)/haboob.v
+
+# Terminator sequence number: the doubly patched copy with the patches of eco/metal added
+METAL_COPY = build/metal
+METAL_PATCHES = $(POWER_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+METAL_RTL = $(addprefix $(METAL_COPY)/,$(FLOW_RTL))
+METAL_SYNTH = $(METAL_COPY)/synth
+
+.PHONY: metal-copy metal-synth
+
+$(METAL_RTL) $(METAL_COPY)/design.json &: $(METAL_PATCHES) eco/make_copy.py design.json \
+  $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
+	python3 eco/make_copy.py $(METAL_COPY) $(METAL_PATCHES)
+
+metal-copy: $(METAL_COPY)/design.json
+
+# synthesis of the triply patched copy with the frozen script and constraints
+$(eval $(call flow-stamp,metal_synth,$(METAL_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc),,$(METAL_RTL) $(SYNTH_VERSION)))
+$(METAL_SYNTH)/haboob.v: $(FLOW_STAMPS)/metal_synth.hash
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(@D) $(FLOW_SYNTH_SDC) $(METAL_RTL) > $(@D)/synth.log 2>&1 \
+	  || (tail -40 $(@D)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+metal-synth: $(METAL_SYNTH)/haboob.v

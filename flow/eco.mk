@@ -2,16 +2,15 @@ ECO_DIR = $(FLOW_BUILD)/eco
 ECO_PERIOD_PS = 1025.6
 BASE_PERIOD_PS = 1066.67
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
-FLOW_CONSTRAINTS = constraints/haboob.sdc constraints/haboob_func.sdc constraints/haboob_shift.sdc
 
 .PHONY: eco handoff
 
-# Timing ECO at the raised clock, on the routed power revision. It counts its cells, with those of
-# the summary and the gates, against the base's cell table.
-$(ECO_DIR)/7_eco.odb: $(POWER_DIR)/7_power.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
+# Timing ECO at the raised clock, on the routed metal revision. It counts its cells, with those of
+# the summary, the gates and the spares, against the base's cell table.
+$(ECO_DIR)/7_eco.odb: $(METAL_DIR)/8_metal.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
 	@mkdir -p $(@D)
-	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START_DB=$(abspath $(POWER_DIR))/7_power.odb \
-	  ECO_START_SPEF=$(abspath $(POWER_DIR))/7_power.spef \
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START_DB=$(abspath $(METAL_DIR))/8_metal.odb \
+	  ECO_START_SPEF=$(abspath $(METAL_DIR))/8_metal.spef ECO_SPARES=$(abspath $(POWER_DIR))/7_power.spares.tsv \
 	  ECO_BASE_CELLS=$(abspath $(SUMMARY_DIR))/7_summary.base_cells.tsv ECO_DIR=$(abspath $(@D)) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=7_eco > /dev/null \
 	  || (tail -40 $(@D)/7_eco.log; exit 1)
@@ -64,4 +63,5 @@ endef
 $(eval $(call handoff-views,base,$(FLOW_RESULTS),6_final,$(BASE_PERIOD_PS)))
 $(eval $(call handoff-views,summary,$(SUMMARY_DIR),7_summary,$(BASE_PERIOD_PS)))
 $(eval $(call handoff-views,power,$(POWER_DIR),7_power,$(BASE_PERIOD_PS)))
+$(eval $(call handoff-views,metal,$(METAL_DIR),8_metal,$(BASE_PERIOD_PS)))
 $(eval $(call handoff-views,eco,$(ECO_DIR),7_eco,$(ECO_PERIOD_PS)))

@@ -84,6 +84,18 @@ set shift_slacks [corner_slacks]
 report_slacks "base shift" $shift_slacks
 read_sdc constraints/haboob_func.sdc
 
+# Spare cells are held, used or free, so that a round never sizes, swaps or removes one.
+set spares {}
+set file [open $::env(ECO_SPARES)]
+gets $file
+while {[gets $file line] >= 0} {
+  lappend spares [lindex [split $line \t] 0]
+}
+close $file
+if {[llength $spares] == 0} { error "no spare cells listed in $::env(ECO_SPARES)" }
+set_dont_touch [get_cells $spares]
+note "spare cells held: [llength $spares]"
+
 set repair_setup [failing $func_slacks setup]
 set repair_hold [expr {[failing $func_slacks hold] || [failing $shift_slacks hold]}]
 

@@ -21,10 +21,10 @@ $(1): $(2).odb scripts/endpoint_classes.tcl $(FLOW_CONSTRAINTS)
 	@grep -E "endpoints" $(1)
 endef
 
-$(eval $(call fast-endpoints,$(FAST_DIR)/base_endpoints.rpt,$(POWER_DIR)/7_power))
+$(eval $(call fast-endpoints,$(FAST_DIR)/base_endpoints.rpt,$(METAL_DIR)/8_metal))
 $(eval $(call fast-endpoints,$(FAST_DIR)/8_fast_endpoints.rpt,$(FAST_DIR)/8_fast))
 
-# One ECO round on the database of the round before, the routed power revision for the first:
+# One ECO round on the database of the round before, the routed metal revision for the first:
 # $(1) round, $(2) database of the round before without extension. Every round counts its changes
 # against the frozen base's cell table, which the functional ECO writes.
 define fast-round
@@ -32,7 +32,8 @@ $(FAST_DIR)/8_$(1)_round.odb: $(2).odb flow/fast_eco.tcl $(FLOW_CONSTRAINTS) | $
 	@mkdir -p $$(@D)
 	$(if $(filter 1,$(1)),cp $(SUMMARY_DIR)/7_summary.base_cells.tsv $(FAST_DIR)/base_cells.tsv)
 	ECO_START_DB=$(abspath $(2)).odb ECO_START_SPEF=$(abspath $(2)).spef \
-	  ECO_BASE_CELLS=$(abspath $(FAST_DIR))/base_cells.tsv ECO_OUT=$(abspath $(FAST_DIR))/8_$(1)_round \
+	  ECO_BASE_CELLS=$(abspath $(FAST_DIR))/base_cells.tsv ECO_SPARES=$(abspath $(POWER_DIR))/7_power.spares.tsv \
+	  ECO_OUT=$(abspath $(FAST_DIR))/8_$(1)_round \
 	  CORE_PERIOD_PS=$(FAST_PERIOD_PS) ECO_STEPS="$(FAST_STEPS_$(1))" \
 	  ECO_SETUP_MARGIN_PS=$(FAST_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(FAST_HOLD_MARGIN_PS) \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/fast_eco.tcl LOG_DIR=$(abspath $(FAST_DIR)) \
@@ -40,7 +41,7 @@ $(FAST_DIR)/8_$(1)_round.odb: $(2).odb flow/fast_eco.tcl $(FLOW_CONSTRAINTS) | $
 	@grep -E "^(hold|path|touched|slvt|before routing|after routing)" $(FAST_DIR)/8_$(1)_round.rpt
 endef
 
-$(eval $(call fast-round,1,$(POWER_DIR)/7_power))
+$(eval $(call fast-round,1,$(METAL_DIR)/8_metal))
 $(foreach round,$(wordlist 2,$(words $(FAST_ROUNDS)),$(FAST_ROUNDS)),\
   $(eval $(call fast-round,$(round),$(FAST_DIR)/8_$(word $(round),0 $(FAST_ROUNDS))_round)))
 

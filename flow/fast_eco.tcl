@@ -121,6 +121,18 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $tree_cells]
 note "clock tree cells held: [llength $tree_cells]"
 
+# Spare cells are held, used or free, so that a round never sizes, swaps or removes one.
+set spares {}
+set file [open $::env(ECO_SPARES)]
+gets $file
+while {[gets $file line] >= 0} {
+  lappend spares [lindex [split $line \t] 0]
+}
+close $file
+if {[llength $spares] == 0} { error "no spare cells listed in $::env(ECO_SPARES)" }
+set_dont_touch [get_cells $spares]
+note "spare cells held: [llength $spares]"
+
 remove_fillers
 global_route -start_incremental
 

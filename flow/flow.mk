@@ -5,6 +5,7 @@ FLOW_SYNTH_SDC ?= constraints/haboob_func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/haboob/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_CONSTRAINTS = constraints/haboob.sdc constraints/haboob_func.sdc constraints/haboob_shift.sdc
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \

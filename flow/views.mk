@@ -42,6 +42,8 @@ $(eval $(call views-timing,summary,slow,$(SUMMARY_DIR)/7_summary,$(BASE_PERIOD_P
 $(eval $(call views-timing,summary,fast,$(SUMMARY_DIR)/7_summary,$(BASE_PERIOD_PS),FAST))
 $(eval $(call views-timing,power,slow,$(POWER_DIR)/7_power,$(BASE_PERIOD_PS),SLOW))
 $(eval $(call views-timing,power,fast,$(POWER_DIR)/7_power,$(BASE_PERIOD_PS),FAST))
+$(eval $(call views-timing,metal,slow,$(METAL_DIR)/8_metal,$(BASE_PERIOD_PS),SLOW))
+$(eval $(call views-timing,metal,fast,$(METAL_DIR)/8_metal,$(BASE_PERIOD_PS),FAST))
 $(eval $(call views-timing,eco,slow,$(ECO_DIR)/7_eco,$(ECO_PERIOD_PS),SLOW))
 $(eval $(call views-timing,eco,fast,$(ECO_DIR)/7_eco,$(ECO_PERIOD_PS),FAST))
 $(eval $(call views-timing,fast,slow,$(FAST_DIR)/8_fast,$(FAST_PERIOD_PS),SLOW))
@@ -65,15 +67,17 @@ endef
 $(eval $(call views-abstract,base,$(FLOW_RESULTS)/6_final.def))
 $(eval $(call views-abstract,summary,$(SUMMARY_DIR)/7_summary.def))
 $(eval $(call views-abstract,power,$(POWER_DIR)/7_power.def))
+$(eval $(call views-abstract,metal,$(METAL_DIR)/8_metal.def))
 $(eval $(call views-abstract,eco,$(ECO_DIR)/7_eco.def))
 $(eval $(call views-abstract,fast,$(FAST_DIR)/8_fast.def))
 
 # Every view check runs, so that one miss does not hide another. The views are no
 # prerequisite: a check never starts the layout flow, and a missing view fails it.
 VIEWS_CHECKS = views-timing-base-slow views-timing-base-fast views-timing-summary-slow views-timing-summary-fast \
-	views-timing-power-slow views-timing-power-fast views-timing-eco-slow views-timing-eco-fast \
-	views-timing-fast-slow views-timing-fast-fast \
-	views-abstract-base views-abstract-summary views-abstract-power views-abstract-eco views-abstract-fast
+	views-timing-power-slow views-timing-power-fast views-timing-metal-slow views-timing-metal-fast \
+	views-timing-eco-slow views-timing-eco-fast views-timing-fast-slow views-timing-fast-fast \
+	views-abstract-base views-abstract-summary views-abstract-power views-abstract-metal views-abstract-eco \
+	views-abstract-fast
 views-check:
 	@status=0; for check in $(VIEWS_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \

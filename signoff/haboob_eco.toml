@@ -1,18 +1,18 @@
 include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
 name = "haboob_eco"
-design = "build/power/design.json"
+design = "build/metal/design.json"
 patience = 3
 
-# the timing ECO round on the routed power revision, at the raised clock
+# the timing ECO round on the routed metal revision, at the raised clock
 [files]
-synth = "build/power/synth/haboob.v"
+synth = "build/metal/synth/haboob.v"
 def = "build/flow/eco/7_eco.def"
 gds = "build/flow/eco/7_eco.gds"
 
 [frozen]
-start = "build/flow/power/7_power.def"
+start = "build/flow/metal/8_metal.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the raised clock is closed by timing ECO on the routed power revision, which keeps function, macros, pins, outline and clock tree"
+reason = "the raised clock is closed by timing ECO on the routed metal revision, which keeps function, macros, pins, outline and clock tree"
 
 [[mode]]
 name = "func"

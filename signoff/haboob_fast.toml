@@ -1,18 +1,18 @@
 include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
 name = "haboob_fast"
-design = "build/power/design.json"
+design = "build/metal/design.json"
 patience = 3
 
-# the speed grade, closed by timing ECO rounds on the routed power revision
+# the speed grade, closed by timing ECO rounds on the routed metal revision
 [files]
-synth = "build/power/synth/haboob.v"
+synth = "build/metal/synth/haboob.v"
 def = "build/flow/fast/8_fast.def"
 gds = "build/flow/fast/8_fast.gds"
 
 [frozen]
-start = "build/flow/power/7_power.def"
+start = "build/flow/metal/8_metal.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the speed grade is closed by timing ECO rounds on the routed power revision, which keep function, macros, pins, outline and clock tree"
+reason = "the speed grade is closed by timing ECO rounds on the routed metal revision, which keep function, macros, pins, outline and clock tree"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,34 @@
+METAL_DIR = $(FLOW_BUILD)/metal
+MASK_THREADS = 4
+
+.PHONY: metal masks
+
+# the sequence number on spare cells of the routed power revision, by metal and via layers only
+$(METAL_DIR)/8_metal.odb: $(POWER_DIR)/7_power.gds flow/metal_eco.tcl flow/scan.tcl $(FLOW_CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORE_PERIOD_PS=$(BASE_PERIOD_PS) METAL_START_DB=$(abspath $(POWER_DIR))/7_power.odb \
+	  METAL_START_SPEF=$(abspath $(POWER_DIR))/7_power.spef METAL_SPARES=$(abspath $(POWER_DIR))/7_power.spares.tsv \
+	  METAL_OUT=$(abspath $(@D))/8_metal \
+	  $(FLOW_MAKE) run RUN_SCRIPT=flow/metal_eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=8_metal \
+	  > /dev/null || (tail -40 $(@D)/8_metal.log; exit 1)
+	@grep -E "^(anchors|masked|spares|nets|cells|new paths|after routing)" $(@D)/8_metal.rpt
+
+# The stream-out technology file names its LEFs relative to the DEF's folder, so the revision
+# gets one of its own.
+$(METAL_DIR)/8_metal.gds: $(METAL_DIR)/8_metal.odb
+	$(FLOW_MAKE) do-klayout_tech do-klayout OBJECTS_DIR=$(abspath $(@D))/objects RESULTS_DIR=$(abspath $(@D))
+	GDS_ALLOW_EMPTY='$(shell $(FLOW_MAKE) print-GDS_ALLOW_EMPTY | sed 's/^[^:]*: *//')' \
+	  klayout -zz -rd design_name=haboob -rd in_def=$(@D)/8_metal.def \
+	  -rd in_files="$(shell $(FLOW_MAKE) print-GDSOAS_FILES | sed 's/^[^:]*: *//')" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/objects/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/8_metal_gds.log 2>&1 || (tail -20 $(@D)/8_metal_gds.log; exit 1)
+
+# the mask list: layers that differ from the power revision, every one a metal or via layer below
+# the power grid's own
+$(METAL_DIR)/masks.txt: $(METAL_DIR)/8_metal.gds $(POWER_DIR)/7_power.gds scripts/mask_layers.py
+	python3 scripts/mask_layers.py $(POWER_DIR)/7_power.gds $< --layers $(FLOW_PLATFORM)/KLayout/asap7.lyp \
+	  --keep V7 M8 V8 M9 --threads $(MASK_THREADS) --report $@
+
+metal: $(METAL_DIR)/8_metal.gds $(METAL_DIR)/masks.txt
+masks: $(METAL_DIR)/masks.txt
+

@@ -1,0 +1,60 @@
+include = ["signoff/haboob.limits.toml", "signoff/haboob_bumps.toml"]
+name = "haboob_metal"
+design = "build/metal/design.json"
+patience = 3
+
+# the terminator's sequence number, a metal-only change on the spare cells of the routed power revision
+[files]
+synth = "build/metal/synth/haboob.v"
+def = "build/flow/metal/8_metal.def"
+gds = "build/flow/metal/8_metal.gds"
+
+[frozen]
+start = "build/flow/power/7_power.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change: the same cells in the same places, fill included, with only spare cells' pins reconnected and their nets routed again; the power grid's own layers, pins, outline and clock tree stay as in the power revision"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/haboob_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/haboob_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and built again by clock-tree leaf after the clock tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own three-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so in shift the pins reach the registers directly and are static"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_req", "u_regs.commit_ack", "u_regs.snap_req", "u_ring_node.snap_ack"]
+reason = "four-phase handshake requests and acknowledges between core_clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.commit_data", "u_regs.snap_data"]
+reason = "handshake data held stable while its request is high, taken only after the synchronised request"
