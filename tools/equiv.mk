@@ -46,7 +46,8 @@ equiv: $(EQUIV_INPUTS)/haboob_checked.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/st
 
 # A patched revision against its patched netlist, register by register. The patched netlist has
 # no scan, so scan_en and scan_mode are held low and the scan outputs are compared on neither
-# side: $(1) name, $(2) database without extension, $(3) folder of the patched synthesis.
+# side: $(1) name, $(2) database without extension, $(3) folder of the patched synthesis, $(4) the
+# spare list, whose free flops the checked copy leaves out.
 define equiv-patched
 .PHONY: equiv-$(1)
 equiv-$(1): $(2).odb $(3)/haboob.v
@@ -56,6 +57,7 @@ equiv-$(1): $(2).odb $(3)/haboob.v
 	  $(3)/haboob.v > $(FLOW_BUILD)/equiv_$(1)/ref.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)/ref.log; exit 1)
 	EQUIV_DB=$(2).odb EQUIV_NETLIST=$(FLOW_BUILD)/equiv_$(1)/in/eco_scan.v EQUIV_CHECKED=$(FLOW_BUILD)/equiv_$(1)/in/eco.v \
+	  $(if $(4),EQUIV_SPARES=$(4)) \
 	  $(LAYOUT_TOOL) -no_init -exit tools/equiv_netlist.tcl > $(FLOW_BUILD)/equiv_$(1)/netlist.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)/netlist.log; exit 1)
 	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
@@ -68,20 +70,22 @@ equiv-$(1): $(2).odb $(3)/haboob.v
 endef
 
 $(eval $(call equiv-patched,summary,$(SUMMARY_DIR)/7_summary,$(SUMMARY_SYNTH)))
-$(eval $(call equiv-patched,power,$(POWER_DIR)/7_power,$(POWER_SYNTH)))
-$(eval $(call equiv-patched,eco,$(ECO_DIR)/7_eco,$(POWER_SYNTH)))
-$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-patched,fast_$(round),$(FAST_DIR)/8_$(round)_round,$(POWER_SYNTH))))
+SPARE_LIST = $(POWER_DIR)/7_power.spares.tsv
+$(eval $(call equiv-patched,power,$(POWER_DIR)/7_power,$(POWER_SYNTH),$(SPARE_LIST)))
+$(eval $(call equiv-patched,metal,$(METAL_DIR)/8_metal,$(METAL_SYNTH),$(SPARE_LIST)))
+$(eval $(call equiv-patched,eco,$(ECO_DIR)/7_eco,$(METAL_SYNTH),$(SPARE_LIST)))
+$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-patched,fast_$(round),$(FAST_DIR)/8_$(round)_round,$(METAL_SYNTH),$(SPARE_LIST))))
 
-# Each timing round also against the routed netlist that it starts from, register by register and
-# with the scan ports compared, so that a round keeps the chains as they were: $(1) name,
-# $(2) database without extension.
+# Each timing round also against the routed netlist that it starts from, the metal revision's,
+# register by register and with the scan ports compared, so that a round keeps the chains as they
+# were: $(1) name, $(2) database without extension.
 define equiv-routed
 .PHONY: equiv-$(1)-scan
-equiv-$(1)-scan: $(2).odb $(POWER_DIR)/7_power.gds
+equiv-$(1)-scan: $(2).odb $(METAL_DIR)/8_metal.gds
 	@mkdir -p $(FLOW_BUILD)/equiv_$(1)_scan/in
 	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --findings $(FLOW_BUILD)/equiv_$(1)_scan/in/frozen.findings -o $(FLOW_BUILD)/equiv_$(1)_scan/in/frozen.v \
-	  $(POWER_DIR)/7_power.v > $(FLOW_BUILD)/equiv_$(1)_scan/ref.log 2>&1 \
+	  $(METAL_DIR)/8_metal.v > $(FLOW_BUILD)/equiv_$(1)_scan/ref.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)_scan/ref.log; exit 1)
 	cp $(2).v $(FLOW_BUILD)/equiv_$(1)_scan/in/eco.v
 	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
@@ -90,7 +94,7 @@ equiv-$(1)-scan: $(2).odb $(POWER_DIR)/7_power.gds
 	cd $$$$(realpath $(FLOW_BUILD)/equiv_$(1)_scan) || exit 1; \
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
-	tail -n 2 run.log; echo "equivalence of $(1) with the power revision's routed netlist, scan included: exit $$$$status"; \
+	tail -n 2 run.log; echo "equivalence of $(1) with the metal revision's routed netlist, scan included: exit $$$$status"; \
 	exit $$$$status
 endef
 
