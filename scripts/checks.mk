@@ -86,13 +86,16 @@ check-layout:
 checks: check-scan check-chains check-reset check-reset-netlist check-layout
 
 # Every bench run with the select's pop probe, which measures the run latency: on the frozen RTL,
-# and on the doubly patched copy that the delivered revisions are built from. The patched bench
-# reads its cases from the summary's copy, which equal those of the doubly patched copy.
-check-latency: power-copy summary-copy
+# on the doubly patched copy and on the triply patched copy that the timing rounds are built from.
+# The doubly patched bench reads its cases from the summary's copy, which equal its own, and the
+# triply patched bench reads those of its own copy.
+check-latency: metal-copy power-copy summary-copy
 	scripts/run_check.sh $(CHECK_BUILD)/latency/latency.log python3 scripts/bench_latency.py \
 	  --out $(CHECK_BUILD)/latency -- $(CHECK_SIM)
 	scripts/run_check.sh $(CHECK_BUILD)/latency_power/latency.log python3 scripts/bench_latency.py \
 	  --design build/power/design.json --out $(CHECK_BUILD)/latency_power -- $(CHECK_SIM)
+	scripts/run_check.sh $(CHECK_BUILD)/latency_metal/latency.log python3 scripts/bench_latency.py \
+	  --design build/metal/design.json --out $(CHECK_BUILD)/latency_metal -- $(CHECK_SIM)
 
 # reports on the routed base, kept in the build folder
 REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
