@@ -128,8 +128,8 @@ note "anchors: end_delay\[2\] on [dict size $end_nets] nets and its inverse on [
 proc pin_group {iterm} {
   set name [[$iterm getMTerm] getName]
   set master [[[$iterm getInst] getMaster] getName]
-  if {[regexp {^(NOR|OR|NAND|AND)\d} $master]} { return all }
-  if {[regexp {^OA} $master]} { return [string index $name 0] }
+  if {[regexp {^(NOR|OR)\d} $master]} { return all }
+  if {[regexp {^OAI?\d} $master]} { return [string index $name 0] }
   return ""
 }
 set bits {}
@@ -183,8 +183,17 @@ global_route -start_incremental
 
 set changed_nets {}
 set used {}
+# A spare is free while every input but its clock and scan pins sits on a tie-low net.
 proc spare {cluster kind index} {
   set inst [lindex [dict get $::spares $cluster $kind] $index]
+  if {$inst eq ""} { fail "cluster $cluster has no $kind number $index" }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      fail "spare [$inst getName] is not free: pin [[$iterm getMTerm] getName] is in use"
+    }
+  }
   $inst setDoNotTouch 0
   dict set ::used [$inst getName] $kind
   return $inst
@@ -232,9 +241,10 @@ note "end_delay\[2\] taken from [$end getName] ([[[[driver_of $end] getInst] get
   [$end_n getName] ([[[[driver_of $end_n] getInst] getMaster] getName])"
 
 # The count is kept true in the flops, so QN gives its inverse n. The carry is kept as its inverse
-# u, from u0 = !end_delay[2] on: u(k+1) = u(k) | n(k), and the next bit is !reset & (n(k) xnor
-# u(k)). The new field value's complement is end ? n(k) : !result(k). Even bits use the cluster's
-# OR2, XNOR2 and AO22, odd bits its inverters, XOR2, a NOR2 and the three NAND2.
+# u, from u0 = !end_delay[2] on: u(k+1) = u(k) | n(k), and the next bit is !reset & (n(k) xor
+# u(k)), a NOR2 of the reset and the bits' XNOR. The new field value's complement is
+# end ? n(k) : !result(k). Even bits use the cluster's XNOR2, a NOR2, the AO22 and the OR2, odd
+# bits its two inverters, the XOR2, two NOR2 and the three NAND2.
 set carry $end_n
 set file [open $out.mapping.tsv w]
 puts $file "bit\tfunction\tcell\tmaster"

@@ -441,7 +441,7 @@ note [format "touched cells: %d added, %d resized, %d threshold swaps, %d moved,
 foreach kind [lsort [dict keys $by_kind]] {
   note "  $kind: [dict get $by_kind $kind]"
 }
-if {$touched > $cell_limit} { note "power eco: the change touches more cells than the limit allows" }
+if {$touched > $cell_limit} { error "power eco: the change touches $touched cells, over the limit of $cell_limit" }
 
 set slvt 0
 dict for {name record} $now {

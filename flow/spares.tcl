@@ -201,15 +201,18 @@ detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
-set moved {}
-dict for {name record} $start {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { fail "cell $name was removed" }
-  if {[$inst getLocation] ne [lindex $record 1] || [[$inst getMaster] getName] ne [lindex $record 0]} {
-    lappend moved $name
+proc check_start {} {
+  set moved {}
+  dict for {name record} $::start {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { fail "cell $name was removed" }
+    if {[$inst getLocation] ne [lindex $record 1] || [[$inst getMaster] getName] ne [lindex $record 0]} {
+      lappend moved $name
+    }
   }
+  if {[llength $moved] > 0} { fail "cells of the start moved or changed: [lrange $moved 0 9]" }
 }
-if {[llength $moved] > 0} { fail "cells of the start moved or changed: [lrange $moved 0 9]" }
+check_start
 
 set used_leaves {}
 
@@ -367,6 +370,14 @@ foreach inst [$block getInsts] {
   incr now
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
+# The antenna repair may add diodes, which would be cells outside the spare list.
+check_start
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr macros }
+}
+set extra [expr {$now + $macros - [dict size $start] - [llength $spares]}]
+if {$extra != 0} { fail "$extra cells added beside the spares" }
 note [format "spare cells added: %d, no cell of the start moved, resized or removed" [llength $spares]]
 note [format "slvt share: %.2f%% (%d of %d cells), cap 32%%" [expr {100.0 * $slvt / $now}] $slvt $now]
 
