@@ -1,7 +1,7 @@
 METAL_DIR = $(FLOW_BUILD)/metal
 MASK_THREADS = 4
 
-.PHONY: metal masks
+.PHONY: metal masks metal-picture
 
 # the sequence number on spare cells of the routed power revision, by metal and via layers only
 $(METAL_DIR)/8_metal.odb: $(POWER_DIR)/7_power.gds flow/metal_eco.tcl flow/scan.tcl $(FLOW_CONSTRAINTS)
@@ -32,3 +32,10 @@ $(METAL_DIR)/masks.txt: $(METAL_DIR)/8_metal.gds $(POWER_DIR)/7_power.gds script
 metal: $(METAL_DIR)/8_metal.gds $(METAL_DIR)/masks.txt
 masks: $(METAL_DIR)/masks.txt
 
+# spare cells over the whole die, free and used by the metal change
+$(FLOW_BUILD)/metal_spares.png: $(METAL_DIR)/8_metal.odb scripts/region_picture.py
+	tail -n +2 $(METAL_DIR)/8_metal.mapping.tsv | cut -f3 > $(METAL_DIR)/8_metal.used.txt
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/region_picture.py $(METAL_DIR)/8_metal.def $@ \
+	  --cells $(POWER_DIR)/7_power.spares.tsv --second $(METAL_DIR)/8_metal.used.txt --area 0,0,293.76,185.76 --width 1200
+
+metal-picture: $(FLOW_BUILD)/metal_spares.png
