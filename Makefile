@@ -54,7 +54,11 @@ ci: model-test bench bench-summary bench-power bench-metal mutant-proof-queue ch
 # whole sign-off of the six levels and the own checks on each routed database, whose scan shift
 # takes its chains from the hand-off views. Each step's wall time and exit code go to
 # $(SIGNOFF_TIMES).
-SIGNOFF_THREADS ?= 8
+# The six sign-off runs go two at a time, each on 7 threads, which the machine's 15 cores and
+# 47 GB hold (two runs took 27 GB at their peak).
+SIGNOFF_THREADS ?= 7
+SIGNOFF_PAIRS = $(SIGNOFF_CONFIG)+signoff/haboob_summary.toml signoff/haboob_power.toml+signoff/haboob_metal.toml \
+	signoff/haboob_eco.toml+signoff/haboob_fast.toml
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps \
 	summary-synth summary equiv-summary power-synth power equiv-power metal-synth metal equiv-metal eco equiv-eco \
@@ -70,12 +74,14 @@ signoff:
 	  $(call timed,$$(basename $$step .odb)) $(MAKE) --no-print-directory $$step || exit 1; \
 	done
 	status=0; \
-	$(call timed,signoff_haboob) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
-	$(call timed,signoff_haboob_summary) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_summary.toml || status=1; \
-	$(call timed,signoff_haboob_power) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_power.toml || status=1; \
-	$(call timed,signoff_haboob_metal) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_metal.toml || status=1; \
-	$(call timed,signoff_haboob_eco) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_eco.toml || status=1; \
-	$(call timed,signoff_haboob_fast) signoff run -j $(SIGNOFF_THREADS) signoff/haboob_fast.toml || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  for config in $${pair/+/ }; do \
+	    name=$$(basename $$config .toml); \
+	    $(call timed,signoff_$$name) signoff run -j $(SIGNOFF_THREADS) $$config > build/signoff_$$name.log 2>&1 & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  for config in $${pair/+/ }; do cat build/signoff_$$(basename $$config .toml).log; done; \
+	done; \
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/base/haboob_scan_chains.txt || status=1; \
@@ -96,8 +102,11 @@ signoff:
 # the release bars on the six levels, after a passing 'make signoff'
 release:
 	status=0; \
-	for config in $(SIGNOFF_CONFIG) signoff/haboob_summary.toml signoff/haboob_power.toml signoff/haboob_metal.toml \
-	  signoff/haboob_eco.toml signoff/haboob_fast.toml; do \
-	  name=$$(basename $$config .toml); \
-	  signoff run -j $(SIGNOFF_THREADS) --out build/release/$$name --release $$config || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  for config in $${pair/+/ }; do \
+	    name=$$(basename $$config .toml); \
+	    signoff run -j $(SIGNOFF_THREADS) --out build/release/$$name --release $$config > build/release_$$name.log 2>&1 & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  for config in $${pair/+/ }; do cat build/release_$$(basename $$config .toml).log; done; \
 	done; exit $$status
