@@ -18,51 +18,67 @@ haboob,wire_length_um,808927
 haboob_eco,bench_pops_per_kcycle,784
 haboob_eco,bench_pops_per_kcycle_collective,790
 haboob_eco,bench_startup_cycles,46
-haboob_eco,cell_area_um2,12395
+haboob_eco,cell_area_um2,12464.3
 haboob_eco,core_area_um2,52516
 haboob_eco,die_area_um2,54568.9
-haboob_eco,excepted_endpoints,10714
+haboob_eco,excepted_endpoints,10730
 haboob_eco,exceptions,10
-haboob_eco,hold_slack_ns,0.006422
+haboob_eco,hold_slack_ns,0.00731
 haboob_eco,max_delays_ns,1
 haboob_eco,period_ns,1.0256
-haboob_eco,power_mw,93.2148
-haboob_eco,setup_slack_ns,0.019302
-haboob_eco,synth_cells,69575
-haboob_eco,timed_endpoints,71242
-haboob_eco,wire_length_um,819064
+haboob_eco,power_mw,93.2268
+haboob_eco,setup_slack_ns,0.019329
+haboob_eco,synth_cells,69656
+haboob_eco,timed_endpoints,71390
+haboob_eco,wire_length_um,821295
 haboob_fast,bench_pops_per_kcycle,784
 haboob_fast,bench_pops_per_kcycle_collective,790
 haboob_fast,bench_startup_cycles,46
-haboob_fast,cell_area_um2,12392.9
+haboob_fast,cell_area_um2,12461.5
 haboob_fast,core_area_um2,52516
 haboob_fast,die_area_um2,54568.9
-haboob_fast,excepted_endpoints,10714
+haboob_fast,excepted_endpoints,10730
 haboob_fast,exceptions,10
-haboob_fast,hold_slack_ns,0.006409
+haboob_fast,hold_slack_ns,0.007189
 haboob_fast,max_delays_ns,1
 haboob_fast,period_ns,0.9524
-haboob_fast,power_mw,96.2869
-haboob_fast,setup_slack_ns,0.009974
-haboob_fast,synth_cells,69575
-haboob_fast,timed_endpoints,71242
-haboob_fast,wire_length_um,819242
+haboob_fast,power_mw,96.261
+haboob_fast,setup_slack_ns,0.008702
+haboob_fast,synth_cells,69656
+haboob_fast,timed_endpoints,71390
+haboob_fast,wire_length_um,821371
+haboob_metal,bench_pops_per_kcycle,784
+haboob_metal,bench_pops_per_kcycle_collective,790
+haboob_metal,bench_startup_cycles,46
+haboob_metal,cell_area_um2,12464.4
+haboob_metal,core_area_um2,52516
+haboob_metal,die_area_um2,54568.9
+haboob_metal,excepted_endpoints,10730
+haboob_metal,exceptions,10
+haboob_metal,hold_slack_ns,0.00731
+haboob_metal,max_delays_ns,1
+haboob_metal,period_ns,1.06667
+haboob_metal,power_mw,91.7564
+haboob_metal,setup_slack_ns,0.045552
+haboob_metal,synth_cells,69656
+haboob_metal,timed_endpoints,71390
+haboob_metal,wire_length_um,821294
 haboob_power,bench_pops_per_kcycle,784
 haboob_power,bench_pops_per_kcycle_collective,790
 haboob_power,bench_startup_cycles,46
-haboob_power,cell_area_um2,12395
+haboob_power,cell_area_um2,12464.4
 haboob_power,core_area_um2,52516
 haboob_power,die_area_um2,54568.9
 haboob_power,excepted_endpoints,10714
 haboob_power,exceptions,10
-haboob_power,hold_slack_ns,0.006422
+haboob_power,hold_slack_ns,0.00731
 haboob_power,max_delays_ns,1
 haboob_power,period_ns,1.06667
-haboob_power,power_mw,91.7448
-haboob_power,setup_slack_ns,0.045525
+haboob_power,power_mw,91.7517
+haboob_power,setup_slack_ns,0.045552
 haboob_power,synth_cells,69575
-haboob_power,timed_endpoints,71242
-haboob_power,wire_length_um,819062
+haboob_power,timed_endpoints,71374
+haboob_power,wire_length_um,820218
 haboob_summary,bench_pops_per_kcycle,784
 haboob_summary,bench_pops_per_kcycle_collective,790
 haboob_summary,bench_startup_cycles,46
