@@ -10,21 +10,24 @@ without a run named are from the release run recorded in the runs table.
 Clocks and resets
 -----------------
 
-core_clk runs at 937.5 MHz in the base, haboob_summary and haboob_power, at 975 MHz in the ECO
-revision and at 1.05 GHz in the speed grade. ring_clk runs
+core_clk runs at 937.5 MHz in the base, haboob_summary, haboob_power and haboob_metal, at 975 MHz
+in the ECO revision and at 1.05 GHz in the speed grade. ring_clk runs
 at 200 MHz, asynchronous to core_clk. Both are driven from the chip with no division at the
 block's boundary, and both must run while their reset is asserted.
 
 The clock trees are the same in every revision, apart from the 38 sinks that the functional ECO
 added to leaves of the ungated core clock and, from haboob_power on, the 40 macro clock gates that
-stand in place of the macros' own leaf buffers. The gates make the macro clocks 8 to 28 ps later at
-SS and delay the other sinks of six parent nets by up to 29 ps (Haboob-SRE specification, section
-Macro clock gating). The speed grade's latencies differ by under
-0.1 ps, because some of its scan flops take the SLVT cell of the same size. Every port register is ungated, drives its pin
-directly and sits close to its tree's mean latency (core_clk port registers within 11.4 ps of the
-mean in the layout report), so the chip balances its own flops to the latencies below. They are
-the tree paths of the timing model, which equal the block's own timing on the routed database
-with its parasitics, without derates and without source latency.
+stand in place of the macros' own leaf buffers and the two spare flops of each cluster of spare
+cells, which sit on ungated leaves. In release 1.5 the gates are ICGx5, whose clock pins load their
+parent nets as the removed buffers did, so the other sinks keep their clock, and the macro clocks
+arrive about 20 ps later at SS (Haboob-SRE specification, sections Macro clock gating and Spare
+cells). The metal change leaves the tree as it is. The speed grade's latencies differ by under 0.1
+ps, because some of its scan flops take the SLVT cell of the same size. Every port register is
+ungated, drives its pin directly and sits close to its tree's mean latency (core_clk port registers
+within 11.3 ps of the mean in the layout report), so the chip balances its own flops to the
+latencies below. They are the tree paths of the timing model, which equal the block's own timing on
+the routed database with its parasitics, without derates and without source latency. The table gives
+the figures of release 1.4. The timing model of each revision states its own.
 
 .. list-table::
    :header-rows: 1
@@ -183,37 +186,85 @@ The columns marked 1.4 hold for the four patched revisions of release 1.4 (haboo
 haboob_power, haboob_eco and haboob_fast), whose functional ECO put each of its 38 new flops into
 the chain of the nearest flop on its clock leaf (Haboob-SRE specification, section Collective
 summary by functional ECO), and the others for the frozen base. The clock gates of haboob_power
-change no chain. In release 1.3 chain 9 held 1,051 flops and chain 14 held 1,021, both inverted;
-the leaf choice of release 1.4 moved one flop between them. The kit's scan flop has only an inverted output, so a chain
-inverts from scan_in to scan_out exactly when its length is odd. The chains are built by clock-tree leaf after the clock tree
-(Haboob-SRE specification, section Scan), so the order of flops along a chain follows the tree and
-not the placement. Each revision's views hold that order, written from its routed database, in
-``haboob_scan_chains.txt`` and in ``haboob.scandef``. The listing gives each chain's ports, clock,
-edge, length and polarity, then its flops from scan_in onwards, each with the polarity of the bit
-that it stores against the bit shifted in. Pattern generation for the chip must take the chains
-from these files. The own checks shift every chain of every revision from these files and
-read every flop against its listed position, and hold each routed layout's chains to the order
-that the rebuild wrote, with the functional ECO's flops in place for the patched revisions.
+change no chain. In release 1.3 chain 9 held 1,051 flops and chain 14 held 1,021, both inverted,
+and the leaf choice of release 1.4 moved one flop between them. The kit's scan flop has only an
+inverted output, so a chain inverts from scan_in to scan_out exactly when its length is odd.
+
+From release 1.5 the spare cells of haboob_power put two flops of each cluster into one core chain,
+so haboob_power, haboob_metal, haboob_eco and haboob_fast have longer chains than the column marked
+1.4 gives. Their core chains hold 1,019 to 1,056 flops in the release 1.5 build. Each chain grows by
+an even number of flops, so its polarity at scan_out is still the one in the column marked 1.4, and
+the metal change and the timing rounds change no chain.
+
+The chains are built by clock-tree leaf after the clock tree (Haboob-SRE specification, section
+Scan), so the order of flops along a chain follows the tree and not the placement. Each revision's
+views hold that order, written from its routed database, in ``haboob_scan_chains.txt`` and in
+``haboob.scandef``. The listing gives each chain's ports, clock, edge, length and polarity, then its
+flops from scan_in onwards, each with the polarity of the bit that it stores against the bit shifted
+in. Pattern generation for the chip must take the chains from these files. The own checks shift
+every chain of every revision from these files and read every flop against its listed position, and
+hold each routed layout's chains to the order that the rebuild wrote, with the functional ECO's
+flops in place for the patched revisions and the spare flops in place from haboob_power on.
+
+Spare cells and metal changes
+-----------------------------
+
+haboob_power holds 21-cell clusters of spare cells on a grid of 9 by 6 centres, with the centres
+near a macro or far from a suitable clock leaf left out (33 clusters and 693 cells in the release
+1.5 build, against a limit of 800). Each cluster holds two scan flops, two-input gates,
+inverters, an XOR2 and an XNOR2, AO21, OA21 and AO22 gates, a buffer and a hold delay cell, and
+tie cells. The gates' inputs and the flops' D pins are tied low in their cluster, their outputs
+are open, and the flops already sit on ungated core_clk leaves and in the scan chains (Haboob-SRE
+specification, section Spare cells). To the chip they are ordinary cells of the block. They take
+part in scan like every other flop and draw only leakage and the clock power of the flops.
+
+A later change of function is made as a metal change on the block's routed database, as
+haboob_metal was made from haboob_power. It is done within the block's own flow, in these steps
+(Haboob-SRE specification, section Metal change):
+
+#. The RTL change is written as a patch, and the patched copy is synthesized as the reference.
+#. A script connects free spares to the nets of the change, on the routed database of the
+   revision that the change starts from, and routes again only the nets whose pins changed. It adds, removes, resizes and moves no
+   cell, fill included, and an antenna violation stops it.
+#. The new paths are timed at SS and FF in both modes. A miss is fixed with spares and routing
+   alone.
+#. The routed netlist is proved equivalent to the reference.
+#. The GDS is compared with that of the start layer by layer, and the layers that differ, all
+   metal or via layers, are the masks to be made again. The base layers stay those of
+   haboob_power.
+#. The timing rounds at 975 MHz and 1.05 GHz are run again on the new database.
+
+The spare list, written by the spare insertion into haboob_power's build folder
+(``build/flow/power/7_power.spares.tsv``), gives each spare's cell name, master, kind, cluster and
+place in um. It is the list of spares for every change. A change records the spares that it used
+(for haboob_metal, 54 cells in four clusters near the egress store), and a later change takes
+only spares that no change before it used. Every timing round reads the spare list and holds every
+spare, used or free, so no round sizes, swaps or removes one, and the spares stay in place for the
+next change. The spare list is not among the hand-off views.
 
 Hand-off views
 --------------
 
-Release 1.4 delivers three revisions, all of which send the collective summary in each terminator
-(Haboob-SRE interface, section Collective summary) and gate their macro clocks: haboob_power at
-937.5 MHz, the clock gates on haboob_summary's routed database, and the timing ECO rounds on it at
-975 MHz (haboob_eco) and 1.05 GHz (haboob_fast). The outline, pins, macros and clock tree are
-frozen between them, so all three have the same abstract, and their scan chains are the same.
-Their ports behave as those of release 1.3. ``make handoff`` writes each revision's views into a
-folder of its own, ``build/flow/handoff/power``, ``build/flow/handoff/eco`` and
-``build/flow/handoff/fast``, with a README.rst that repeats the notes below. Use the power folder
-for a chip that runs core_clk at 937.5 MHz, the eco folder for 975 MHz and the fast folder for
-1.05 GHz. A faster revision also meets the slower clocks, but its timing model is written at its
-own period only. The frozen base and haboob_summary (``build/flow/handoff/base`` and
-``build/flow/handoff/summary``) are still built and signed off as the starts of the ECOs, and are
+Release 1.5 delivers three revisions, all of which send the collective summary with SEQUENCE in each
+terminator (Haboob-SRE interface, section Collective summary), gate their macro clocks and hold the
+spare cells: haboob_metal at 937.5 MHz, the metal change on haboob_power's routed database, and the
+timing ECO rounds on it at 975 MHz (haboob_eco) and 1.05 GHz (haboob_fast). The outline, pins,
+macros and clock tree are frozen between them, so all three have the same abstract, and their scan
+chains are the same. Their ports behave as those of release 1.4, except that the terminator carries
+SEQUENCE in out_data bits 40:33, which were zero: the number of terminators written since the last
+core reset, modulo 256, so the first after a core reset carries 0. A ring reset does not change it.
+``make handoff`` writes each revision's views into a folder of its own,
+``build/flow/handoff/metal``, ``build/flow/handoff/eco`` and ``build/flow/handoff/fast``, with a
+README.rst that repeats the notes below. Use the metal folder for a chip that runs core_clk at 937.5
+MHz, the eco folder for 975 MHz and the fast folder for 1.05 GHz. A faster revision also meets the
+slower clocks, but its timing model is written at its own period only. The frozen base,
+haboob_summary and haboob_power (``build/flow/handoff/base``, ``build/flow/handoff/summary`` and
+``build/flow/handoff/power``) are still built and signed off as the starts of the changes, and are
 not delivered.
 
 The power on the sign-off's workload at the typical corner, with the macros' own Liberty power and
-the 1.5 mW per key queue and 3 mW per value macro of the specification:
+the 1.5 mW per key queue and 3 mW per value macro of the specification, is that of the sign-off runs
+of the release 1.5 build (runs table, release 1.5 build, recorded):
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +273,9 @@ the 1.5 mW per key queue and 3 mW per value macro of the specification:
      - core_clk
      - power
      - of which macros
-   * - haboob_power
+   * - haboob_metal
      - 937.5 MHz
-     - 91.7 mW
+     - 91.8 mW
      - 62.1 mW
    * - haboob_eco
      - 975 MHz

@@ -7,10 +7,12 @@ the configuration and the counters. Every output comes straight from a flop with
 flop and pin, and every port register is ungated. The transport inputs land in flops with no
 logic before them.
 
-Release 1.4 gates the macro clocks inside the block (Haboob-SRE specification, section Macro clock
-gating). Nothing at the ports changes with it: the ports, their budgets, the transfer rules, the
-collective summary and every cycle count below are those of release 1.3, and only the block's
-power differs.
+Release 1.4 gates the macro clocks inside the block, and release 1.5 adds spare cells and makes a
+metal change on them (Haboob-SRE specification, sections Macro clock gating, Spare cells and Metal
+change). The ports, their budgets, the transfer rules and every cycle count below are those of
+release 1.3. The one change seen at the ports is SEQUENCE, which haboob_metal, haboob_eco and
+haboob_fast send in bits 40:33 of each terminator where earlier releases sent zero (section
+Collective summary).
 
 Ports
 -----
@@ -197,10 +199,12 @@ protocol error, and its element is still merged by the same rule.
 Collective summary
 ------------------
 
-The terminator of each collective tells the consumer how many runs the collective sent and whether
-a protocol error was counted in it, so that the stream can be checked without the ring's counters.
-The revisions haboob_summary, haboob_power, haboob_eco and haboob_fast send it. The frozen base
-haboob sends out_data zero.
+The terminator of each collective tells the consumer how many runs the collective sent, whether a
+protocol error was counted in it and how many terminators came before it, so that the stream can be
+checked without the ring's counters. RUNS and ERROR are sent by haboob_summary, haboob_power,
+haboob_metal, haboob_eco and haboob_fast, and SEQUENCE by haboob_metal, haboob_eco and haboob_fast.
+haboob_summary and haboob_power send bits 40:33 as zero, and the frozen base haboob sends out_data
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +218,11 @@ haboob sends out_data zero.
    * - 32
      - ERROR
      - 1 when at least one protocol error was counted for this collective
-   * - 287:33
+   * - 40:33
+     - SEQUENCE
+     - terminators written to the egress store since the last core reset and before this one,
+       modulo 256
+   * - 287:41
      -
      - zero
 
@@ -226,15 +234,32 @@ all sent a terminator alone has RUNS zero. ERROR is 1 when CNT_PROTOCOL rose for
 missing-head insert of this collective, and a protocol error found at a collective's first or last
 pop counts like any other.
 
-Both fields are fixed in the cycle in which the terminator is written to the egress store, six
+SEQUENCE counts terminators. The first terminator written after a core reset carries 0 and each
+later one carries one more than the terminator before it, 0 following 255. A collective with no
+active peer sends no terminator and is not counted. Run elements are not changed by SEQUENCE and
+carry their values in bits 287:32 as before.
+
+All three fields are fixed in the cycle in which the terminator is written to the egress store, six
 cycles after the select cycle of its end record. Egress backpressure therefore delays the
 terminator but never changes it, and run elements of the next collective that are written while
-the terminator waits are counted in the next summary. A core reset clears the store, the run count
-and the error flag, so the terminator of a collective that the reset interrupts is never sent, and
-the first summary after the reset counts only pops after it. The port hold that precedes the reset
-by one cycle drops out_valid, so a terminator on out_data then is not taken either. With
-out_ready high, a terminator written to the store no later than one core_clk edge after the first
-edge that samples core_rst_n low is still sent, and one written later is lost with the store. A ring reset changes neither field.
+the terminator waits are counted in the next summary. A core reset clears the store, the run count,
+the error flag and the terminator count, so the terminator of a collective that the reset
+interrupts is never sent, and the first summary after the reset counts only pops after it. The port
+hold that precedes the reset by one cycle drops out_valid, so a terminator on out_data then is not
+taken either. A record taken at the port at edge E1 + 2 of a core reset (see Resets) or earlier
+leaves with the fields it was written with, and every record still in egress after that edge is
+lost with the store. Every terminator taken after edge E1 + 2 was therefore written after that
+reset, and the first of them carries SEQUENCE 0. A ring reset changes none of the fields.
+
+Terminators leave egress in the order in which they are written, and between two core resets none
+is dropped. At the port each terminator therefore carries one more than the terminator before it,
+modulo 256, unless a core reset came between them, and then it carries 0. A core reset just after
+a terminator with 255 reads as a wrap.
+
+Where terminators can be lost beyond the port, a consumer that reads SEQUENCE s and then s' cannot
+tell the two causes apart from SEQUENCE alone. Either (s' - s - 1) mod 256 terminators were lost,
+or a core reset came between them and s' terminators after it were lost, in both cases give or
+take a multiple of 256. The ring's counters, which a core reset clears, tell the two apart.
 
 Credits
 -------

@@ -8,8 +8,10 @@ sums their sixteen BF16 values in FP32, in pop order (lowest peer first), and ro
 The block is flat on ASAP7 with 69,270 standard cells at synthesis, against an estimate of about
 50,000, and 24 SRAM macros. It is signed off at
 937.5 MHz at the SS corner (0.63 V, 100 C) and, after netlist freeze, at 975 MHz by timing ECO on
-the routed database. Both revisions are delivered, because the 975 MHz target covers the
-customer's small-message traffic and still awaits approval.
+the routed database. Both clock rates are delivered, because the 975 MHz target covers the
+customer's small-message traffic and still awaits approval. Release 1.5 delivers haboob_metal at
+937.5 MHz, haboob_eco at 975 MHz and haboob_fast at 1.05 GHz, which are built from the frozen base
+by the changes given in the sections from Collective summary by functional ECO to Metal change.
 
 The top module and level are ``haboob``. What is seen at its pins and registers is given in the
 Haboob-SRE interface, and the rules for the chip around it in the Haboob-SRE integration notes.
@@ -646,9 +648,11 @@ Speed grade at 1.05 GHz
 -----------------------
 
 A third revision runs core_clk at 952.4 ps (1.05 GHz), the next speed bin for small-message
-traffic. It is closed like the 975 MHz revision, by timing ECO rounds on the routed base, and
-nothing is rebuilt. Function, macros, pins, outline and clock tree stay as frozen, the base and
-the 975 MHz revision are not changed, and the limits of the specification apply unchanged.
+traffic. It is closed like the 975 MHz revision, by timing ECO rounds on a routed database, and
+nothing is rebuilt. The rounds were planned on the routed base, and from release 1.5 they start
+from haboob_metal's routed database (section Metal change). Function, macros, pins, outline and
+clock tree stay as frozen, the base and the 975 MHz revision are not changed, and the limits of the
+specification apply unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -675,9 +679,12 @@ the 975 MHz revision are not changed, and the limits of the specification apply 
      - 5 ns, 10 ns
      - 5 ns, 10 ns
 
-The grade starts from the routed base and its extracted parasitics. At 952.4 ps the base misses
-setup at SS on 578 endpoints, worst -55.4 ps, by the layout tool's timing. No endpoint misses hold, and shift mode meets both
-checks. The failing endpoints by path class are given in the run record of the grade.
+The grade starts from the routed database of its start and that database's extracted parasitics.
+At 952.4 ps the base missed setup at SS on 578 endpoints, worst -55.4 ps, by the layout tool's
+timing (release 1.2), and haboob_metal misses setup on 585, worst -89.0 ps on the collective
+summary's count path (release 1.5 build). In both no endpoint misses hold, and shift mode meets
+both checks. The failing endpoints by path class are given in the run records of the grade and of
+the metal change.
 
 A round applies these steps in order, each judged by the tool's timing at SS and FF before any
 wire is routed again:
@@ -710,9 +717,10 @@ round's netlist is proved equivalent to the frozen netlist, register by register
 scan ports, and the scan chains keep their order. The last round is signed off with its own
 configuration at 952.4 ps, with the workload run at that period for power and IR drop.
 
-Power rose from 182.4 to 187.4 mW and the VSS drop from 2.60% to 2.67% between the base and the
-975 MHz revision. Extrapolated, the grade takes about 197 mW and drops about 2.8% on VSS and 2.0%
-on VDD, inside the 3% limit by about 0.2 points. The leakage of the SLVT swaps adds well under
+In release 1.2, before the macro clock gates, power rose from 182.4 to 187.4 mW and the VSS drop
+from 2.60% to 2.67% between the base and the 975 MHz revision, and the grade was estimated at
+about 197 mW with about 2.8% on VSS, inside the 3% limit by about 0.2 points. With the gates the
+grade takes 96.3 mW and drops 1.95% on VSS (release 1.5 build). The leakage of the SLVT swaps adds well under
 0.1 mW at the typical corner of the power analysis.
 
 Collective summary by functional ECO
@@ -741,11 +749,11 @@ the patched reference model.
      - yes
    * - haboob_eco
      - 975 MHz
-     - timing ECO round on haboob_summary's routed database
+     - timing ECO round on haboob_summary's routed database (release 1.3), on haboob_metal's from release 1.5
      - yes
    * - haboob_fast
      - 1.05 GHz
-     - timing ECO round on haboob_summary's routed database
+     - timing ECO round on haboob_summary's routed database (release 1.3), on haboob_metal's from release 1.5
      - yes
 
 The RTL change is in haboob_egress, and the top routes the select's protocol error pulse
@@ -805,10 +813,11 @@ sixteen core_clk chains must stay within 40 flops of each other, and the chain l
 SCANDEF of each patched revision are written from its own database.
 
 The summary is a change of function asked for after release 1.2, so it is a revision of its own
-with its own sign-off. The 975 MHz and 1.05 GHz rounds run on haboob_summary's routed database and
-keep its function frozen. Each is proved equivalent to the patched netlist, and also to
-haboob_summary's routed netlist with the scan ports compared, and counts its cells together with
-the functional change against the 4% limit of the base (3,203 cells).
+with its own sign-off. In release 1.3 the 975 MHz and 1.05 GHz rounds ran on haboob_summary's
+routed database, and from release 1.5 on they run on haboob_metal's (Metal change). Each round
+keeps the function of its start, is proved equivalent to the start's patched netlist and to the
+start's routed netlist with the scan ports compared, and counts its cells together with every
+change since the base against the 4% limit of the base (3,203 cells).
 
 Macro clock gating
 ------------------
@@ -819,35 +828,9 @@ enable, so the 40 ungated macro clock pins took about 101 mW of release 1.3's 18
 is made on haboob_summary's routed database, as the summary was made on the base, and the frozen
 RTL, bench, cases and the summary's patches stay as they were at release 1.3. The RTL change is a
 patch in ``eco/power``, which make applies after those of ``eco/summary`` to a copy in
-``build/power``. The summary's patched bench runs unchanged on that copy.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - core_clk
-     - built as
-     - delivered
-   * - haboob
-     - 937.5 MHz
-     - frozen base
-     - no
-   * - haboob_summary
-     - 937.5 MHz
-     - functional ECO on the base's routed database (release 1.3)
-     - no
-   * - haboob_power
-     - 937.5 MHz
-     - macro clock gates on haboob_summary's routed database
-     - yes
-   * - haboob_eco
-     - 975 MHz
-     - timing ECO round on haboob_power's routed database
-     - yes
-   * - haboob_fast
-     - 1.05 GHz
-     - timing ECO round on haboob_power's routed database
-     - yes
+``build/power``. The summary's patched bench runs unchanged on that copy. haboob_power was
+delivered in release 1.4. From release 1.5 on it also holds the spare cells and is the start of
+the metal change, and the revisions built on it are given in section Metal change.
 
 Gates
 ~~~~~
@@ -896,25 +879,29 @@ and the gate is placed where it stood, with its clock on the buffer's input net 
 the leaf net. No tap is added to the tree, and the tree's other cells stay as they were.
 
 The RTL wrapper holds ICGx2, which would take about 90 ps into the 25 fF macro pin at SS and give
-the pin over 100 ps of slew. The layout sizes each macro gate to ICGx8DC, which drives the pin in
-about 38 ps at SS, against 36 ps for the BUFx12f that it replaces. Its clock pin takes 5.7 fF
-where the buffer took 2.3 fF, so a parent net that fed seven macro buffers gains 24 fF, and with
-the gates' routed wires the macro clocks arrive 8 to 28 ps later at SS and 2 to 7 ps later at FF.
-Six of the twelve parent nets also feed other leaves, whose sinks arrive later by the same cause:
-1,944 other clock sinks by more than 2 ps at SS, at most 29 ps (leaf 341 under
-clknet_6_27__f_core_clk, whose 23 sinks include egress port registers). The port registers stay
-within the sign-off's bound on their offset from the mean latency.
+the pin over 100 ps of slew. The layout sizes each macro gate to ICGx5 (ICGx5_ASAP7_75t_L), because
+its clock pin loads the parent net with 2.13 fF at SS where the removed BUFx12f took 2.26 fF. The
+parent nets therefore keep their load, and the other leaves on them keep their clock. By the
+library's tables the gate drives the macro pin in about 55 ps at SS from a 40 ps input slew, about
+20 ps more than the BUFx12f, so the macro clocks arrive about that much later. Release 1.4 used
+ICGx8DC, which drives the pin as fast as the buffer but takes 5.7 fF. A parent that fed seven macro
+buffers gained 24 fF, and six parents that also feed other leaves delayed 1,944 other clock sinks by
+more than 2 ps at SS, up to 29 ps, egress port registers among them (release 1.4, run record Macro
+clock gating). The change reports each macro's clock arrival at SS and FF before and after, and the
+change of every other clock sink's arrival.
+
 The macro input nets whose hold at FF falls under 10 ps after the first route get hold cells, with
-every other net held. The two gates of a key queue sit on one parent
-net wherever their two leaf buffers did (13 of the 16 queues). On queues 3, 9 and 12 the two
-buffers had different parents, and the two clocks stay as far apart as they were. No read and
-write of one address can meet in one cycle (see the Haboob-SRE interface), so the order of the
-two clocks within a cycle does not matter.
+every other net held. The two gates of a key queue sit on one parent net wherever their two leaf
+buffers did (13 of the 16 queues). On queues 3, 9 and 12 the two buffers had different parents,
+and the two clocks stay as far apart as they were. No read and write of one address can meet in
+one cycle (see the Haboob-SRE interface), so the order of the two clocks within a cycle does not
+matter.
 
 The enable is latched while the clock is low and must settle before the rising edge at the gate,
-which comes about 40 ps ahead of the edge at the macro. With the ICG's own setup (about 56 ps at
-SS) the enable path loses about 60 ps against the macro's enable pin. That leaves ample margin at
-937.5 MHz, and the 975 MHz and 1.05 GHz rounds repair the enable paths with the rest.
+which comes ahead of the edge at the macro by the gate's delay. The enable path therefore loses
+that delay and the ICG's own setup (about 50 ps at SS) less the macro's own setup on its enable
+pin. That leaves ample margin at 937.5 MHz, and the 975 MHz and 1.05 GHz rounds repair the enable
+paths with the rest.
 
 Power
 ~~~~~
@@ -934,10 +921,325 @@ Limits
 At most 1% of haboob_summary's standard cells (800) may be added, resized, replaced or removed,
 and none may move. The clock tree may change only at the new gates and the macro clock pins that
 they drive, and each macro's clock arrival at SS and FF is reported before and after. The change's
-netlist is proved equivalent to the doubly patched netlist. The 975 MHz and 1.05 GHz rounds run on
-haboob_power's routed database, each proved equivalent to the doubly patched netlist and, with the
-scan ports compared, to haboob_power's routed netlist, and count their cells together with the
-summary and the gates against the 4% limit of the base (3,203 cells).
+netlist is proved equivalent to the doubly patched netlist. The cells of the gates count together
+with the summary, the spare cells and the timing rounds against the 4% limit of the base (3,203
+cells).
+
+Spare cells
+-----------
+
+From release 1.5 haboob_power holds clusters of spare cells, placed on its routed database after
+the macro clock gates. A later change of function can then be made in the metal and via layers
+alone, on the base layers of haboob_power, which every such change keeps (see Metal change).
+
+Content
+~~~~~~~
+
+The content follows from the late changes that this design has needed or is likely to need: a
+counter or status bit beside the egress store or the ring's registers (the summary and SEQUENCE
+were such changes), a term that holds off or forces a valid, a ready, a credit or an enable, a
+select of one field of an egress element or a register read, a changed polarity, hold delay on a
+short path that the change makes, and a constant. Every cell is taken from the LVT library
+(``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 10 50
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - flop
+     - SDFHx1
+     - 2
+     - a counter or status bit. It is the design's own scan flop and has only a QN output, so a
+       bit is kept in either polarity by the choice of what drives D.
+   * - nand2, nor2
+     - NAND2xp67, NOR2xp67
+     - 3 each
+     - gating and forcing terms, a synchronous clear, and a select built from three NAND2
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 1 each
+     - a carry, or a term of the other polarity
+   * - inv
+     - INVx1
+     - 2
+     - a polarity, and the inverse of a select
+   * - xor2, xnor2
+     - XOR2xp5, XNOR2xp5
+     - 1 each
+     - the toggle of a counter bit, or a polarity set by another signal
+   * - ao21, oa21
+     - AO21x1, OA21x2
+     - 1 each
+     - a gated term with an OR or an AND beside it
+   * - ao22
+     - AO22x1
+     - 1
+     - a two-input select, from the select and its inverse
+   * - buf
+     - BUFx2
+     - 1
+     - drive for a new net with many loads, or hold delay
+   * - delay
+     - HB1xp67
+     - 1
+     - hold delay on a new short path
+   * - tie_low, tie_high
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - the cluster's tie net, and a spare constant
+
+A cluster holds 21 cells, which take 159 sites (8.586 um of row, 2.32 um2) by the library's LEF.
+A cell is named ``spare_<column>_<row>_<kind>_<n>`` after its cluster's place on the grid below,
+its kind and its number n within the kind, counted from 0. For example, spare_8_2_nand2_1 is the
+second NAND2 of the cluster in column 8 and row 2.
+
+Every input of the gates, BUFx2 and HB1xp67 included, and the D pin of each flop are tied to the
+output of the cluster's TIELOx1 (net ``spare_<column>_<row>_tie_low``), so every spare output is
+static. Gate outputs are left unconnected, and the flops' other pins join a clock leaf and a scan
+chain as given below. The TIEHIx1 is left unconnected and is itself a spare constant. An input
+that a change does not use stays on the tie net, so an AO21x1 with B left low serves as an AND2, a
+NOR2xp67 with one input left low as an inverter and an OR2x2 with one input left low as a buffer.
+
+Grid
+~~~~
+
+Cluster centres stand on a grid of 9 columns by 6 rows over the 293.76 x 185.76 um die, half a
+pitch in from its edges. The pitch is 32.64 um in x and 30.96 um in y, so the centre of column i
+and row j is at (16.32 + 32.64 i, 15.48 + 30.96 j) um, with i from 0 to 8 and j from 0 to 5.
+
+A centre is dropped when it lies within 3 um of a macro's outline, or when no flop on an eligible
+clock leaf (see Clock and scan) lies within 15 um of it, measured as the sum of the x and y
+distances to the flop's origin. Such a centre stands in a macro channel, where the spare flops
+would stretch a leaf net far. In the first insertion runs such clusters moved a leaf's other
+sinks by up to 11 ps. The insertion fails when the remaining clusters hold more than 800 cells (1%
+of the base's 80,076), which allows at most 38 clusters. In the release 1.5 build 33 of the 54
+centres hold a cluster, with 693 cells and 66 flops.
+
+The cells of a cluster are placed in the free sites nearest its centre. Fill is taken out first,
+every other cell is locked while only the spares are legalised, and fill is put back after
+routing. The insertion fails when any cell of the gated database has moved, changed its master or
+gone.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare flops join the clock tree and the scan chains at insertion, so that a later change
+touches neither. An eligible leaf is a leaf net of the ungated core_clk tree
+(``clknet_leaf_<n>_core_clk``) that already clocks a flop and is not driven by a BUFx4, because
+two more pins on a BUFx4 leaf moved its other sinks by 6.4 ps.
+
+The clusters are taken in grid order, row 0 first and each row by column. For each cluster the
+insertion picks the target flop, which is the flop nearest the cluster's first spare flop among
+the flops of core chains 0 to 15 whose leaf is eligible and not yet taken by another cluster, and
+whose chain holds at most 36 flops more than the shortest chain at that point. The two spare flops
+are spliced into the target's chain just ahead of it: the net that fed the target's SI feeds spare
+flop 0, whose QN feeds the SI of spare flop 1, whose QN feeds the target's SI. Both spare flops
+take the target's clock leaf and scan enable net. Each leaf thus takes one cluster at most, the
+two new scan links are within one leaf, and because each flop inverts from SI to QN the pair keeps
+the chain's polarity. The insertion fails when a cluster finds no target or when the sixteen core
+chains end more than 40 flops apart. In the release 1.5 build they hold 1,019 to 1,056 flops.
+
+The insertion writes the new chain order, and the own checks of haboob_power and of every revision
+built on it hold the routed chains to that order. The spare flops are shifted and read by the scan
+shift check like every other flop. Each puts a clock pin of 0.46 fF at SS (0.54 fF at FF) on its
+leaf, and the insertion reports the change of every other clock sink's arrival against the gated
+database and against haboob_summary.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins changed are routed again (the scan net ahead of each target, the leaf and
+the scan enable net), together with the three new nets of each cluster (tie, scan link and scan
+output). Antenna violations are repaired in up to three passes. After extraction, setup and hold
+must be met in func and shift at SS and FF, or the insertion fails.
+
+A path built from spares must meet setup and hold with spares and routing alone, because a metal
+change adds no cell. A spare flop sits on an ungated leaf, so where it feeds a register behind a
+clock gate, whose clock arrives later, the short path may need the cluster's HB1xp67 or BUFx2.
+
+Spare list and limits
+~~~~~~~~~~~~~~~~~~~~~
+
+The insertion writes the spare list, one line per spare with its cell name, master, kind, cluster
+and place (x and y in um), and a list of the spare flops with the leaf, chain and flop that each
+joined. Every spare carries the don't-touch attribute in the database. The timing rounds read the
+spare list and hold every spare, used or free, as don't-touch, so no round sizes, swaps or removes
+one. The spares are added cells, so they count together with the summary, the gates and the
+timing rounds against the 4% limit of the base (3,203 cells).
+
+The [frozen] table of haboob_power names the spares (``spare_*``) under except, with the reason,
+beside the gates and the removed leaf buffers. That of haboob_metal keeps the base layers (the same
+cells in the same places, fill included), the pins, the outline, the clock tree and the power
+grid's own layers V7, M8, V8 and M9.
+
+Metal change
+------------
+
+A metal change alters the function of a routed database that holds the spare cells by connecting
+spares. No cell is added, removed, resized or moved, fill included, so the new revision differs from
+the one it starts from only in metal and via layers, and every such revision keeps the base layers
+of haboob_power. Release 1.5 makes the first, haboob_metal, which adds SEQUENCE to the terminator
+(Haboob-SRE interface, section Collective summary). The 975 MHz and 1.05 GHz rounds then run on
+haboob_metal's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 48 12 12
+
+   * - level
+     - core_clk
+     - built as
+     - SEQUENCE
+     - delivered in 1.5
+   * - haboob
+     - 937.5 MHz
+     - frozen base
+     - no
+     - no
+   * - haboob_summary
+     - 937.5 MHz
+     - functional ECO on the base's routed database
+     - no
+     - no
+   * - haboob_power
+     - 937.5 MHz
+     - macro clock gates, then spare cells, on haboob_summary's routed database
+     - no
+     - no
+   * - haboob_metal
+     - 937.5 MHz
+     - metal change on haboob_power's routed database
+     - yes
+     - yes
+   * - haboob_eco
+     - 975 MHz
+     - timing ECO round on haboob_metal's routed database
+     - yes
+     - yes
+   * - haboob_fast
+     - 1.05 GHz
+     - timing ECO rounds on haboob_metal's routed database
+     - yes
+     - yes
+
+Steps
+~~~~~
+
+A metal change takes these steps in order:
+
+#. The function is written as a patch to the RTL in a folder of its own under ``eco/``, with the
+   model and bench changes beside it. The build applies it after the patches of ``eco/summary``
+   and ``eco/power`` to a copy (``build/metal`` for haboob_metal), and the copy's synthesis with the
+   frozen script and constraints gives the reference netlist.
+#. A script on the routed database that the change starts from (haboob_power's for haboob_metal)
+   finds the registers and nets that the new logic reads and the gates whose inputs it replaces, by
+   instance name and netlist structure, and stops where the structure is not the one expected. It
+   takes spares of the chosen clusters, moves each input that it uses from the tie net to its new
+   net, and moves the changed loads to the new drivers. A change takes only spares that no earlier
+   change has used.
+#. Only the nets whose pins changed are routed again. An antenna violation stops the change,
+   because a diode would be a new cell. Every cell of the start, fill included, is compared by
+   master, place and orientation, and the change stops when one was added, removed, resized or
+   moved.
+#. After extraction, setup and hold must be met in func and shift at SS and FF. The worst slack of
+   the new paths, into the new registers and into every load of the changed gates, is reported
+   on its own. A miss is fixed with spares and routing alone, by a spare nearer its loads, the
+   cluster's HB1xp67 or BUFx2 in the path, or another route.
+#. The routed netlist is proved equivalent to the reference netlist, register by register, with
+   scan_en and scan_mode held low. A free spare flop has no partner in the reference netlist, so
+   the checked copy leaves out each flop whose D is still on a tie net and joins its two scan
+   links, and the check stops when such a flop drives anything other than an SI pin.
+#. The GDS of the new revision is compared with that of its start by an XOR of every layer.
+   Every layer that differs must be a metal or via layer of the kit, and these layers are the mask
+   list of the change. The sign-off's [frozen] table holds the base layers and the power grid's
+   layers as well.
+#. The timing rounds at 975 MHz and 1.05 GHz run on the new routed database as given in Speed
+   grade at 1.05 GHz, with every spare held. Each is proved equivalent to the reference netlist
+   and, with the scan ports compared, to the metal change's routed netlist.
+
+The script writes the mapping of the change (each cell used, with its bit, function and master)
+and the spares used and left in each cluster. haboob_metal has its own sign-off configuration with
+the triply patched copy's design, bench and netlist, and the [frozen] table given in Spare cells.
+Its chain listing and SCANDEF are written from its own database, and its chains keep the order of
+haboob_power.
+
+Sequence number
+~~~~~~~~~~~~~~~
+
+The patch in ``eco/metal`` adds the 8-bit register u_egress.summary_sequence to haboob_egress. The
+egress's core reset clears it, and it advances by one in each cycle in which end_delay[2] is high,
+which is the cycle in which a terminator is written to the store. The entry written with the
+terminator takes ``{summary_sequence, summary_error, summary_runs}`` in bits 40:0 in place of
+``{summary_error, summary_runs}``.
+
+In haboob_power's netlist bits 40:33 of the written entry are lane 0's result bits 8:1 masked by
+end_delay[2], because the summary keeps zero there. The script anchors the change at three places:
+
+* end_delay[2]. The flop's QN carries its inverse. The repeaters behind QN give nets of both
+  polarities, and for each polarity the net of the strongest repeater is taken, the one with fewer
+  loads on a tie: e for end_delay[2] itself and e_n for its inverse. The flop's own QN is too weak
+  for the new loads of e_n.
+* The core reset r. It is the input of the NOR2 ahead of end_delay[2]'s D pin that is not
+  end_delay[1]'s QN.
+* The field bits. For bit 33 + i the QN of lane 0's result flop out_value[i + 1] carries the inverse
+  of the result, v_n[i]. Apart from scan inputs it must have exactly two loads, each on a gate that
+  takes v_n[i] and e in one OR group, which gives v_n[i] | e, the complement of the masked bit. One
+  of these gates writes the eight store entries and the other feeds the output register's bypass,
+  which loads a terminator straight from the write when the store is empty.
+
+At each of the sixteen masked gates the v_n[i] pin moves to f_n[i], the complement of the new field
+bit, and the e pin is tied low to the tie net of that bit's cluster. The store and the bypass then
+both take the new field, so a terminator that passes an empty store carries SEQUENCE as well.
+
+The count bit c[i] is kept true in its count flop, so that the flop's QN gives n[i] = !c[i]. The
+carry is kept as its inverse u[i], with u[0] = e_n and u[i + 1] = u[i] | n[i]. The flop's D is !r &
+!(n[i] xnor u[i]), which is !r & (c[i] ^ t[i]) with t[i] = !u[i], and the field's complement is
+f_n[i] = (e & n[i]) | (e_n & v_n[i]). The new nets are named ``metal_sequence_<function>_<i>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 27 27
+
+   * - net
+     - function
+     - bits 33, 35, 37, 39 (i even)
+     - bits 34, 36, 38, 40 (i odd)
+   * - n[i]
+     - QN of the count flop
+     - flop_0
+     - flop_1
+   * - sum
+     - n[i] xnor u[i]
+     - xnor2_0 on n[i] and u[i]
+     - inv_0 gives t[i], then xor2_0 on n[i] and t[i]
+   * - D of the count flop
+     - !(r | sum)
+     - nor2_0
+     - nor2_1
+   * - f_n[i]
+     - (e & n[i]) | (e_n & v_n[i])
+     - ao22_0
+     - nand2_0 on e and n[i], nand2_1 on e_n and v_n[i], nand2_2 on both
+   * - u[i + 1]
+     - u[i] | n[i]
+     - or2_0
+     - nor2_2, then inv_1 (not for bit 40)
+
+The four clusters nearest the mean place of the sixteen masked gates are used, measured from each
+cluster's TIELOx1 as the sum of the x and y distances. Bits 33 and 34 take the nearest, bits 35
+and 36 the next, then bits 37 and 38, and bits 39 and 40 the fourth. The change uses 14 spares in
+each of the first three clusters and 12 in the fourth, 54 in all: 8 SDFHx1, 12 NAND2xp67,
+11 NOR2xp67, 7 INVx1, and 4 each of XOR2xp5, XNOR2xp5, OR2x2 and AO22x1. The AND2x2, AO21x1,
+OA21x2, BUFx2, HB1xp67 and TIEHIx1 of those clusters stay free, and so do one NOR2xp67 and one
+INVx1 of the fourth.
+
+The count flops sit on ungated leaves and the store entries behind clock gates, so the paths from
+n[i] through the masked gates into the store are the short paths to watch at FF. No run of the
+change is recorded yet, so no timing or result of it is given here.
 
 Size parameter
 --------------
@@ -1037,19 +1339,22 @@ runs timed and waited, and ``FIGURE run_latency_cycles N``, the worst timed. The
 may not reach inside the design, so it runs without the probe and prints that the latency was not
 measured; ``make check-latency`` runs all twelve bench runs on the RTL in the simulator with the
 probe bound in and fails when a run fails, the probe is missing or no run was timed, first on the
-frozen RTL and then on the doubly patched copy that the delivered revisions are built from. The
-gate-level and mutation runs are flat and have no select module, so the latency is measured on
-the RTL alone.
+frozen RTL, then on the doubly patched copy of haboob_power and last on the triply patched copy
+that the delivered revisions are built from. The gate-level and mutation runs are flat and have
+no select module, so the latency is measured on the RTL alone.
 
 Sign-off is the ``signoff`` command with ``signoff/haboob.toml`` for the base revision,
 ``signoff/haboob_summary.toml`` for the functional ECO of the collective summary,
-``signoff/haboob_power.toml`` for the macro clock gating, ``signoff/haboob_eco.toml`` for the ECO
-revision and ``signoff/haboob_fast.toml`` for the speed grade. All five include the same locked
-limits. haboob_summary takes the patched copy's design, bench and netlist, and the last three
-those of the doubly patched copy. haboob_summary has a [frozen] table against the base's routed
-database that names its new registers, haboob_power one against haboob_summary's that names the
-gates, the macros and the removed leaf buffers, and the two timing revisions have one against
-haboob_power's routed database and their own period goals.
+``signoff/haboob_power.toml`` for the macro clock gating and the spare cells,
+``signoff/haboob_metal.toml`` for the metal change, ``signoff/haboob_eco.toml`` for the ECO
+revision and ``signoff/haboob_fast.toml`` for the speed grade. All six include the same locked
+limits. haboob_summary takes the patched copy's design, bench and netlist, haboob_power those of
+the doubly patched copy, and the last three those of the triply patched copy. haboob_summary has a
+[frozen] table against the base's routed database that names its new registers, haboob_power one
+against haboob_summary's that names the gates, the macros, the removed leaf buffers and the
+spares, haboob_metal one against haboob_power's that keeps the base layers (section Spare cells),
+and the two timing revisions have one against haboob_metal's routed database and their own period
+goals.
 
 Each revision's hand-off views are checked against its routed database by ``make views-check``.
 The timing model must agree with the block's own timing within 5 ps at the SS and FF corners on
