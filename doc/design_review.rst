@@ -9,7 +9,8 @@ netlist, and rows DR-21 to DR-28 by reading the signed-off base. Rows from DR-29
 review of the scan chain rebuild by clock-tree leaf (release 1.1) before its first layout run,
 worked on release 1.0's databases. Rows from DR-33 on come from a review of the plan for the
 1.05 GHz speed grade (specification, section Speed grade at 1.05 GHz) before its first ECO round,
-worked on release 1.1's routed base at 952.4 ps.
+worked on release 1.1's routed base at 952.4 ps. Rows from DR-56 on come from a review of the
+spare cells and the metal change of release 1.5, worked on the built databases.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +654,96 @@ script and the documents.
 
 Raised and not shown: the scan_en paths to the gates' test enables are untimed in both modes by
 case analysis, as for every other clock gate.
+
+Review of the spare cells and the metal change
+----------------------------------------------
+
+The spare cells of haboob_power, the metal change haboob_metal and the two timing rounds on it
+were reviewed on their built databases, netlists and records. The mapped counter matches the RTL
+patch in every case worked: the first terminator after a core reset carries 0, a terminator written
+while the one before it waits on out_ready carries one more, 255 is followed by 0, and the core
+reset (not the ring reset) clears the count at the edge that clears the store. The spare flops
+keep their places on the chains, their pairs keep each chain's polarity, and all 66 sit on
+ungated core_clk leaves. No round sized, swapped, moved or rewired a spare. The faults below are
+in the checks, the records and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-56
+     - The mask check takes every layer named M or V followed by a number as a metal or via layer,
+       so V0 and M1 pass. Two layouts that differ in one V0 shape give the mask list V0 with the
+       base layers equal, and the check passes. V0 exists only inside the standard cells, M1 holds
+       their pins and the grid's followpins, and the router draws M2 to M7 with V1 as its first
+       via, so no metal change of this flow can need either of them.
+     - low
+     - Open in release 1.5, whose sign-off ran before the finding. The fix: the mask check counts a
+       layer as metal or via only from V1 up (M2 to M9 and V1 to V9), so V0, M1 and every layer
+       below them are base layers. The specification's step on the XOR says
+       so. The built pair keeps its mask list, V1 to M7.
+     - ``make masks`` on haboob_power and haboob_metal, and once on two layouts that differ in one
+       V0 shape, which must fail
+   * - DR-57
+     - The specification and both records say that only the nets whose pins changed are routed
+       again, but the router also moves the wires of neighbouring nets. The spare insertion
+       changed the routes of 54 nets with no changed pin, the egress port net out_data[88] among
+       them, and the metal change those of four (net7849 and net8828 on the masked OA332 gates, and
+       the scan links _001341_ and _001629_ between store entries). The sign-off's frozen check
+       of haboob_metal counts 76 nets routed again where its record gives 72.
+     - low
+     - No fix to the routing is needed, because the change stays in metal and via layers and the
+       sign-off times every net. Open in release 1.5 for the records: both scripts are to compare every net's wires with the start after
+       routing and name the nets routed again beyond the changed set, and the specification says
+       that the router may move a neighbour's wires to clear spacing.
+     - nets routed again in the records of the spare insertion and the metal change, the frozen
+       figure nets_rerouted and the sign-off's setup and hold of haboob_metal
+   * - DR-58
+     - The metal change's record gives the new paths a worst hold of 26.6 ps at FF and a worst setup
+       of 252.0 ps at SS, but both come from old paths through unchanged pins of the bypass gates:
+       u_egress.g_store[2].entry_data[34] through _094226_ to out_data[34] (hold), and
+       u_egress.read_pointer[1] through _094232_ to out_data[37] (setup). On the extracted routed
+       metal revision the new paths hold 35.7 ps at FF at the worst, in the count flop's own loop
+       (spare_8_1_flop_0), and 51.0 ps into the store, with at least 384.9 ps of setup at SS. The
+       store entries are not the tightest hold, as the specification expects.
+     - low
+     - Open in release 1.5 in the script. The figures above (35.7 ps, 51.0 ps and 384.9 ps) are
+       the review's own timing session, and the metal change's record gives them beside the
+       script's lines. The fix: the figures are taken from paths through the new nets (``metal_sequence_*`` and the count
+       flops' outputs) in each mode and at each corner, and the specification gives them, with
+       the count loop as the shortest path, once the run is recorded.
+     - the new paths lines of the metal change's record, the sign-off's hold at FF in both modes
+   * - DR-59
+     - The specification says that of the nets carrying end_delay[2] the one with the most loads is
+       taken. The script takes the net of the strongest repeater, with fewer loads breaking a tie:
+       net6660 (BUFx16f, 33 loads before the change) rather than net6685 (BUFx6f, 49 loads), and
+       for the inverse net14095 (BUFx6f, 2 loads), whose choice the specification does not give.
+     - low
+     - The specification states the script's rule for both polarities, with its reason (the flop's
+       QN is too weak for the new loads).
+     - anchors lines of the metal change's record
+   * - DR-60
+     - The interface says that with out_ready high a terminator written to the store no later than
+       one edge after E1 is still sent. A terminator written ten edges before E1 behind three run
+       elements, the first of them waiting in the output register, with out_ready high from edge
+       E1 on, is lost: the runs are taken at E1, E1 + 1 and E1 + 2, and out_valid is low after
+       E1 + 2. The sentence holds only where the store has been empty ahead of the terminator.
+     - low
+     - The interface gives the rule that the bench checks: a record taken at edge E1 + 2 or
+       earlier leaves with the fields that it was written with, and every record still in egress
+       after that edge is lost.
+     - bench run test=core_reset (resets against a held terminator with one and two records to go
+       and out_ready from E1 to E1 + 3)
+
+Raised and not shown: the checked copy of the
+equivalence drops a free spare flop whose loads are all SI pins, without checking that those flops'
+SE pins are on the scan enable (in this build the loads of all 58 are). The four clusters used have
+no flop, XOR2, XNOR2, OR2, AO22 or NAND2 left, so the nearest free spare flops are now in spare_7_1,
+spare_8_0, spare_7_3 and spare_6_2, 52 to 67 um from the masked gates' mean place. The frozen table
+of haboob_metal holds the grid's layers V7 to M9, but not its followpins and straps on M1, M2, M5
+and M6 (the special nets of the two databases are identical in this build).
