@@ -241,13 +241,179 @@ gates did not limit either round.
 The speed grade's round touches more cells than in release 1.3 (1,406 against 863), most of them
 threshold swaps, and its SLVT share rises to 5.66%, within the cap of 32%.
 
+Gate size and spare cells, release 1.5
+--------------------------------------
+
+Runs: ``make power equiv-power`` in the release 1.5 build (commits 59fd44c to c7107ca, layout steps
+with the scripts of commit 6defbad), ``make checks`` on haboob_power, and ``signoff run --record``
+on it on the working tree that became commits 6defbad to 3c2f8b5, 7 threads, beside the run of haboob_eco. ``make power`` now runs two stages
+on haboob_summary's routed database, the gate stage (``flow/power_eco.tcl``, files
+``7_power_gates.*``) and the spare stage (``flow/spares.tcl``, files ``7_power.*``). The doubly
+patched netlist is the one of release 1.4. Commit 96da600 later made the gate stage stop over its
+cell limit and the spare stage stop on any cell added beside the spares. Both stages were run again
+in the same build folder with the scripts of commit 96da600 and wrote the same DEFs byte for byte.
+
+Clock trace of the gate size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 each ICGx8DC clock pin took 5.7 fF on a parent net where the removed BUFx12f had
+taken 2.3 fF, and 1,944 clock sinks outside the macros arrived more than 2 ps later at SS, up to
+29 ps. Commit 6fba732 sizes the gates to ICGx5, whose clock pin takes 2.13 fF at SS against the
+buffer's 2.26 fF, and leaves the rest of the stage as it was. The gate stage's report
+(``build/flow/power/7_power_gates.rpt``):
+
+.. code-block:: text
+
+   gates added: 40, each in place of its macro pin's leaf buffer
+   repair held to the enable paths: 36 nets free, 79105 cells held
+   repair cells added: 12
+   nets routed again: 116
+   macro input nets under 10 ps of hold after the first route: 158
+   hold cells added on macro inputs: 161
+   touched cells: 213 added, 0 resized, 0 threshold swaps, 0 moved, 40 removed, 253 in all = 0.31% of 80346 start cells (limit 800)
+   after routing and extraction, func slow: setup wns 25.3 tns 0.0, hold wns 29.4 (ps)
+   after routing and extraction, func fast: setup wns 197.7 tns 0.0, hold wns 9.6 (ps)
+   macro clock arrival at the slow corner: largest change 23.4 ps
+   other clock sinks: 0 of 17125 moved by more than 2 ps and 0 by more than 5 ps at the slow corner, largest change 1.7 ps slow, 2.0 ps fast
+
+Every clock sink outside the macros keeps its clock. The 43 sinks that the stage lists as moved
+(``7_power_gates.sinks.tsv``), egress out_data registers among them, all arrive earlier, by 1.0 to
+1.7 ps at SS and 0.7 to 2.0 ps at FF, because the ICGx5 pin loads their parents slightly less than
+the buffer did.
+
+The macro clocks pay for it. The ICGx5 drives the macro pin more slowly than the buffer, and every
+macro clock arrives 19.9 to 23.4 ps later at SS and 7.4 to 9.4 ps later at FF than in
+haboob_summary (``7_power_gates.arrivals.tsv``), the key queues by +19.9 to +21.5 ps and the value
+macros by +20.8 to +23.4 ps at SS. The later clock at FF takes as much hold from every macro input,
+so 158 macro input nets fell under 10 ps after the first route and took 161 hold cells. The repair
+held to the enable paths added 12 hold buffers on the 36 nets that it may change, where release
+1.4's added none (its 88 added cells were the 40 gates and 48 hold cells). In all the stage adds 120 HB1xp67, 43 HB2xp67 and
+10 BUFx2 beside the 40 gates. The enable paths keep at least 123.1 ps of setup at SS
+(u_reorder.fetch_ptr[90] into queue 15's read gate) and 83.0 ps of hold at FF
+(``7_power_gates.enable.rpt``). Before routing, the estimate read -2.8 ps of setup from out_ready to
+out_data[274], a path that the gates do not touch, on the estimated wires of the clock nets that
+gained gate pins. After routing and extraction, setup and hold are the start's in every mode and
+corner, except hold at FF, which rises from 8.4 to 9.6 ps.
+
+The layout report and the sign-off figures below are of haboob_power after the spare stage, since
+neither was run on the gate stage alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, ICGx8DC
+     - release 1.5, ICGx5
+   * - other clock sinks moved by more than 2 ps at SS
+     - 1,944 of 17,125
+     - 0 of 17,125
+   * - largest change of another sink, SS / FF
+     - 29.0 / 7.7 ps
+     - 1.7 / 2.0 ps
+   * - macro clock arrival change, SS
+     - +8.4 to +27.7 ps
+     - +19.9 to +23.4 ps
+   * - macro clock arrival change, FF
+     - +1.7 to +6.6 ps
+     - +7.4 to +9.4 ps
+   * - macro input nets under 10 ps of hold after the first route
+     - 47
+     - 158
+   * - hold cells on macro inputs
+     - 48
+     - 161
+   * - cells of the repair held to the enable paths
+     - 0
+     - 12
+   * - worst enable path setup at SS
+     - 92 ps
+     - 123.1 ps
+   * - touched cells (limit 800)
+     - 128
+     - 253
+   * - core_clk skew, layout report
+     - 70.5 ps
+     - 54.5 ps
+   * - port registers from the mean latency, layout report
+     - within 34.8 ps
+     - within 11.3 ps
+   * - core_clk port skew at SS, sign-off
+     - 21.5 ps
+     - 15.8 ps
+   * - hold at FF, sign-off
+     - +6.4 ps
+     - +7.3 ps
+
+The layout report's skew and port spread are back at haboob_summary's 55.9 ps and 11.3 ps, the skew
+slightly below it.
+
+Spare stage
+~~~~~~~~~~~
+
+The spare stage places 33 clusters of 21 cells in the gaps of the gated database (Haboob-SRE
+specification, section Spare cells). ``build/flow/power/7_power.rpt``:
+
+.. code-block:: text
+
+   clusters: 33 of 54 grid points, pitch 32.64 x 30.96 um, 21 cells each, 693 cells in all
+   spare flops: 66, each pair at most 27.8 um from the flop whose leaf and chain it joins
+   core_clk chains with the spare flops: 1019 to 1056 flops
+   nets routed again: 98, new nets: 99
+   spare cells added: 693, no cell of the start moved, resized or removed
+   slvt share: 3.97% (3224 of 81212 cells), cap 32%
+   after routing and extraction, func fast: setup wns 197.7 tns 0.0, hold wns 8.9 (ps)
+   after routing and extraction, shift fast: setup wns 499.5 tns 0.0, hold wns 8.9 (ps)
+   other clock sinks: largest change 4.8 ps at SS against the gated revision
+   other clock sinks against the summary revision: 17125 compared outside the macros, 0 moved by more than 5 ps, largest 4.8 ps at SS
+
+Setup is unchanged and hold at FF falls from 9.6 to 8.9 ps in both modes. The core chains hold
+1,019 to 1,056 flops, against 1,019 to 1,052 in haboob_summary. The 99 new nets are three a cluster
+(tie, scan link and scan output), and the 98 nets routed again are those whose pins changed. The
+router also moved the wires of 54 nets whose pins did not change, the egress port net out_data[88]
+among them (design review, DR-57). Eight clusters put their flops on the leaf of a port register and
+just ahead of it in its chain (u_egress.out_data[278], [147], [127], [13], [208] and [271], and
+u_ingress.land_data[49] and [213]), and the layout report still gives the port registers within
+11.3 ps of the mean. Where the spares stand and which of them the metal change uses is in the
+record Sequence number by metal change.
+
+``make checks`` on haboob_power shifted all 17 chains (17,185 flops) and read every flop, held the
+chains to the stage's intended order, and gave 52.81% utilisation and 3.97% SLVT. ``make
+equiv-power`` proved the database's netlist equal to the doubly patched netlist with the 66 free
+spare flops left out of the checked copy (exit 0). The failing demonstration of release 1.4 was not
+repeated. With the summary and the gates, the spares bring the count against the base to 1,534 of
+3,203 cells (588 + 253 + 693), which the timing rounds add to.
+
+``signoff run signoff/haboob_power.toml --record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   setup/func/SS  0.045552 ns, u_egress.summary_runs[0]$_DFF_P_/QN to u_egress.summary_runs[31]$_DFF_P_/D
+   hold/func/FF   0.00731 ns, u_ingress.g_queue[0].first_data[208]$_DFF_P_/QN to u_value_read.g_bank[0].u_high.u_ram/wd_in[80]
+   hold/shift/FF  0.00824 ns, u_ingress.land_data[50]$_DFF_P_/QN to u_ingress.land_last$_DFF_P_/SI
+   port_skew/func/SS/core_clk 0.015841 ns (at most 0.053334), u_credit.cr_peer[2]$_DFFE_PP_/CLK at 0.2837, mean 0.2679
+   drop/VDD 0.98471 %, drop/VSS 1.7796 % (at most 3)
+   total 91.75 mW on the run test=workload, mode func, corner TT
+
+The frozen check against haboob_summary allows 170 changes of the clock tree, as many as the 40
+gates, the 40 removed leaf buffers, the 24 macros and the 66 spare flops, and found no change of
+pins or outline and no name of its except list unused. It counts 873 cells added and 40 removed,
+where the two stages report 213 and 693 added. The difference of 33, one a cluster, was not traced.
+Power is 91.75 mW against 91.74 mW in release 1.4, the macros 62.1 mW as before.
+
 Open
 ----
 
-- 1,944 clock sinks outside the macros arrive more than 2 ps later at SS, up to 29 ps, because the
-  ICGx8DC clock pin loads the six parent nets that also feed other leaves (DR-48). An ICGx5 on
-  those six parents would keep them, at about 24 ps more on their macros; it was not run.
-- The macro clocks arrive 8 to 28 ps later at SS than in haboob_summary, which costs the paths
-  from rd_out and rdata_out that much setup.
-- The survivor of the mutation run (DR-55) is not proved: the equivalence search compares the
-  macro pins and sees the clock enable differ.
+- The macro clocks arrive 19.9 to 23.4 ps later at SS than in haboob_summary (8.4 to 27.7 ps with
+  release 1.4's ICGx8DC), which costs the paths from rd_out and rdata_out that much setup, and 7.4
+  to 9.4 ps later at FF, which the 161 hold cells on macro inputs make up for.
+- The survivor of the mutation run (DR-55) is proved equal in function only in one key queue with
+  the macro's behavioural model (``make mutant-proof-queue``, exit 0, and exit 1 with a model that
+  reads without ren_in). The proof covers that model, not the macro's Liberty or layout, and holds
+  with scan_en low only. The search of the whole block, with the macros as boxes, still finds the
+  clock enable different at the macro pin.
+- Nothing keeps a spare flop off a port register's leaf, and the spare stage only reports the change
+  of the other sinks' arrival (largest 4.8 ps at SS) without a limit on it.
+- The spare stage's count of nets routed again leaves out the 54 neighbours that the router moved
+  (DR-57).
+- The frozen check counts 33 fewer added cells than the two stages report, not traced.

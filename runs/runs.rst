@@ -300,3 +300,83 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,395 (588 summary; 128 against haboob_summary; 716 and 2,111 against the base)
      - Release 1.4, section Release 1.4 at commit fcf1865
+   * - macro gates 5, ICGx5 in place of the leaf buffers (6fba732), gate stage
+     - 6defbad, release 1.5 build
+     - power ECO gate stage on haboob_summary
+     - +25.3 / n/a (layout tool)
+     - 0 / n/a
+     - +9.6 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (253 cells touched, no other clock sink moved by 2 ps)
+     - Macro clock gating, section Gate size and spare cells, release 1.5
+   * - spare cells (59fd44c), 33 clusters of 21
+     - 6defbad, release 1.5 build
+     - spare stage on the gated database, own checks
+     - +25.3 / n/a (layout tool)
+     - 0 / n/a
+     - +8.9 (FF, layout tool)
+     - n/a
+     - 0 router
+     - n/a (693 spares added, no cell moved)
+     - Macro clock gating, section Gate size and spare cells, release 1.5
+   * - metal change 1, end_delay[2] traced with its polarity inverted
+     - working tree before 6defbad
+     - stopped at the anchors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Sequence number by metal change, section Attempts
+   * - metal change 2
+     - working tree before 6defbad
+     - stopped on a fault of the script, database unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Sequence number by metal change, section Attempts
+   * - metal change 3, inverse of end_delay[2] from the flop's QN
+     - working tree before 6defbad
+     - signoff run on haboob_metal, failed electrical (slew 344.8 ps at SS on 12 pins, at most 320)
+     - +45.6 (sign-off)
+     - 0
+     - +7.3 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,464
+     - Sequence number by metal change, section Attempts
+   * - metal change, kept
+     - 6defbad, release 1.5 build
+     - metal change on haboob_power, mask list, equivalence
+     - +25.3 / n/a (layout tool)
+     - 0 / n/a
+     - +8.9 (FF, layout tool)
+     - n/a (72 nets routed)
+     - 0 router
+     - n/a (54 spares used, no cell touched)
+     - Sequence number by metal change
+   * - ECO rounds on haboob_metal
+     - 6defbad, release 1.5 build
+     - 975 MHz and 1.05 GHz rounds, equivalence
+     - n/a / -1.2, grade +0.9 (layout tool)
+     - n/a
+     - +8.9, grade +8.5 (FF, layout tool)
+     - n/a (8 and 31 nets routed again)
+     - 0 router
+     - n/a (3 and 903 cells touched by the rounds)
+     - Sequence number by metal change, section Rounds on haboob_metal
+   * - release 1.5 build, recorded
+     - working tree of 6defbad to 3c2f8b5
+     - signoff run --record on haboob_power, haboob_metal, haboob_eco, haboob_fast
+     - +45.6, metal +45.6 / +19.3, grade +8.7 (sign-off)
+     - 0 / 0, grade 0
+     - +7.3, +7.3, +7.3, grade +7.2 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,464, grade 12,461 (1,534 and 2,426 cells against the base)
+     - Sequence number by metal change, section Sign-off, and Macro clock gating, section Gate size and spare cells, release 1.5
