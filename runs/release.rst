@@ -470,3 +470,54 @@ release 1.4.
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Release 1.5
+-----------
+
+Run: ``make signoff`` at commit 2457705, from a fresh clone laid beside the lock, so that the
+sign-off's lock check compared it in every run, with an empty build folder and an empty HOME folder, the
+distribution's ``python3`` first on PATH, 8 threads for the layout steps and the six sign-off runs
+two at a time on 7 threads each; 112.7 minutes in all. This release puts the spare cells into
+haboob_power after its clock gates, now ICGx5 (record Macro clock gating), makes the metal change
+haboob_metal on them (record Sequence number by metal change) and runs the 975 MHz and 1.05 GHz
+rounds on haboob_metal's routed database. The six routed DEFs equal byte for byte those of the
+build from which the figures were recorded. All six configurations gave SIGNOFF PASS, the record
+checks passed against ``runs/signoff.csv``, the five ECO databases and both rounds' scan proofs
+were proved equal, the mask list of the metal change holds only metal and via layers, and every
+own check passed on the six databases (scan flush and read-out, chain rules, reset runs, layout
+report, run latency on three designs, views against the blocks, reports). Wall times as
+``build/signoff_times.txt`` logged them:
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis, layout flow to GDS, pictures       221 s
+summary: synthesis, ECO, equivalence          122 s
+power: synthesis, gates, spares, equivalence  152 s
+metal: synthesis, ECO, masks, equivalence     208 s
+ECO round at 975 MHz, two equivalence checks  59 s
+speed grade round, endpoints, equivalence     131 s
+hand-off views of the six levels              99 s
+whole sign-off, ``signoff/haboob.toml``       1,682 s (28.0 min), beside haboob_summary
+whole sign-off, ``haboob_summary.toml``       1,703 s (28.4 min)
+whole sign-off, ``haboob_power.toml``         1,694 s (28.2 min), beside haboob_metal
+whole sign-off, ``haboob_metal.toml``         1,712 s (28.5 min)
+whole sign-off, ``haboob_eco.toml``           1,751 s (29.2 min), beside haboob_fast
+whole sign-off, ``haboob_fast.toml``          1,775 s (29.6 min)
+own checks on each of the six levels          13 to 18 s each
+hand-off views against the routed block       445 s, beside the release runs
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   equivalence of metal with the patched netlist: exit 0
+   masks: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+   base and kept layers: equal
+   PASS scan shift: 17 chains, 17185 flops, 2176 bits through each, every flop read in 1112 cycles
+   PASS clock core_clk: skew 54.5 ps, insertion delay 302.6 ps, port registers within 11.3 ps of the mean
+   PASS latency (build/metal/design.json): worst 7 cycles from a run's last pop to its sum at egress, bound 8, over 11345 runs timed in 12 bench runs
