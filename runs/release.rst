@@ -521,3 +521,16 @@ hand-off views against the routed block       445 s, beside the release runs
    PASS scan shift: 17 chains, 17185 flops, 2176 bits through each, every flop read in 1112 cycles
    PASS clock core_clk: skew 54.5 ps, insertion delay 302.6 ps, port registers within 11.3 ps of the mean
    PASS latency (build/metal/design.json): worst 7 cycles from a run's last pop to its sum at egress, bound 8, over 11345 runs timed in 12 bench runs
+
+Run: ``make release`` at commit 2457705 on the same build folder, started once the sign-off runs
+of ``make signoff`` had ended and beside its views check, the delivered revisions first
+(``SIGNOFF_PAIRS`` in that order), two at a time on 7 threads. The runs of haboob_metal,
+haboob_eco, haboob_fast and haboob_power passed the release bars. Those of the base and
+haboob_summary had not ended when this was written.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults

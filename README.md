@@ -9,7 +9,9 @@ built for 937.5 MHz at SS (0.63 V, 100 C) and then for 975 MHz and a 1.05 GHz sp
 timing ECO on the routed database. From release 1.3 each collective's terminator carries its
 summary, the number of runs that it sent and whether a protocol error was counted in it, added by
 a functional ECO on the routed base. From release 1.4 each SRAM clock is gated by its own enable,
-which halves the block's power, by a second change on that routed database.
+which halves the block's power, by a second change on that routed database. Release 1.5 puts 693
+spare cells into that database and then numbers the terminators by a change in the metal and via
+layers alone, made on the spares.
 
 ![placed base, cells coloured by unit](runs/haboob_units.png)
 
@@ -33,44 +35,56 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-All five levels are **signed off**, and **release 1.4** is commit fcf1865. One `make signoff`
-run from a clean checkout at commit fcf1865 rebuilt all five to GDS, and the `signoff` command
-gave SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summary
+All six levels are **signed off** at commit 2457705. One `make signoff` run from a clean checkout
+of that commit, laid beside the specification's lock so that the sign-off's lock check compared it
+in every run, with an empty build folder, rebuilt all six to GDS, and the `signoff` command gave
+SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summary
 (`signoff/haboob_summary.toml`, 937.5 MHz), haboob_power (`signoff/haboob_power.toml`,
-937.5 MHz), the ECO revision (`signoff/haboob_eco.toml`, 975 MHz) and the speed grade
-(`signoff/haboob_fast.toml`, 1.05 GHz). The project's own checks passed on the five databases.
-`make release` ran `signoff run --release` on the five configurations at the same commit
-(`runs/release.rst`, section Release 1.4 at commit fcf1865). In that run the sign-off's lock check
-had nothing to compare in the base's and haboob_summary's sign-off runs and in the base's release
-run, because of where the clone lay; the other runs compared it and passed, and
-`signoff run --only lock` passed on those two configurations at the same commit. No item is open
-in `signoff/pending`.
+937.5 MHz), haboob_metal (`signoff/haboob_metal.toml`, 937.5 MHz), the ECO revision
+(`signoff/haboob_eco.toml`, 975 MHz) and the speed grade (`signoff/haboob_fast.toml`, 1.05 GHz).
+The project's own checks passed on the six databases (`runs/release.rst`, section Release 1.5).
+`make release` at the same commit and on the same build gave SIGNOFF PASS for haboob_metal,
+haboob_eco, haboob_fast and haboob_power; its runs of the base and haboob_summary had not ended
+when this was written (`runs/release.rst`, section Release 1.5). No item is open in `signoff/pending`.
 
-Release 1.4 gates the clock of each of the 24 SRAMs (40 clock pins) with the enable that its
-wrapper already computes (`doc/spec.rst`, section Macro clock gating). The macros' Liberty
-charges every clock edge whatever the enable, so the ungated pins took about 101 mW. Nothing
-changes at the ports. `rtl/`, `tb/`, `tests/cases/` and `eco/summary/` stay as they were at
-release 1.3. The RTL change is a patch in `eco/power`, applied after the summary's patches to a
-copy in `build/power`, and a script on haboob_summary's routed database puts each clock gate in
-place of its macro pin's own leaf buffer (`runs/power_eco.rst`). The 975 MHz and 1.05 GHz rounds
-now run on that database, and those three revisions are the delivered ones. haboob_summary, the
-functional ECO of release 1.3 with its leaf choice corrected, and the frozen base are the starts
-of the ECOs and are not delivered.
+Release 1.5 adds SEQUENCE to each terminator, in out_data[40:33]: the number of terminators
+written to the egress store since the last core reset, modulo 256 (`doc/interface.rst`, section
+Collective summary), so that the consumer can tell a lost terminator or a core reset from the
+stream. The change is made without new base layers. A stage after the clock gates places 33
+clusters of 21 spare cells (693 cells, flops on the scan chains, inputs tied low) in the gaps of
+haboob_power's routed database without moving any cell (`doc/spec.rst`, section Spare cells).
+The metal change haboob_metal maps the 8-bit count onto 54 of them and routes 72 nets again,
+with no cell added, removed, resized or moved, fill included, and its GDS differs from
+haboob_power's in V1 to M7 alone (`runs/metal_eco.rst`). The gates of release 1.4 are now ICGx5,
+whose clock pin loads the tree as the removed leaf buffers did, so no clock sink outside the
+macros moves by more than 5 ps against haboob_summary (1,944 moved by up to 29 ps with ICGx8DC).
+The 975 MHz and 1.05 GHz rounds now run on haboob_metal's routed database with every spare held,
+and haboob_metal, haboob_eco and haboob_fast are the delivered revisions. `rtl/`, `tb/`,
+`tests/cases/`, `eco/summary/` and `eco/power/rtl.patch` stay as they were at release 1.4, and
+the change is the patch set `eco/metal`, applied after the others to a copy in `build/metal`.
 
-| figure | base, 937.5 MHz | haboob_summary, 937.5 MHz | haboob_power, 937.5 MHz | ECO, 975 MHz | speed grade, 1.05 GHz |
-|---|---|---|---|---|---|
-| terminator summary | no | yes | yes | yes | yes |
-| macro clocks gated | no | no | yes | yes | yes |
-| power at the workload, TT | 182.4 mW | 182.5 mW | 91.7 mW | 93.2 mW | 96.3 mW |
-| setup slack at SS, functional mode | +69.8 ps | +45.5 ps | +45.5 ps | +19.3 ps | +10.0 ps |
-| hold slack at FF, both modes | +5.7 ps | +5.7 ps | +6.4 ps | +6.4 ps | +6.4 ps |
-| cells touched (limit 800 against the start, 3,203 against the base with the rounds) | n/a | 588 | 128 | 716 | 2,111 |
-| SLVT share | 3.97% | 4.01% | 4.01% | 4.01% | 5.66% |
-| IR drop VDD, VSS | 1.86%, 2.60% | 1.86%, 2.60% | 0.98%, 1.78% | 1.02%, 1.84% | 1.09%, 1.95% |
+![spare cells over the die: orange free, blue used by the metal change](runs/metal_spares.png)
 
-**Release 1.3** is commit e982278, **release 1.2** is commit 167f57e, **release 1.1** is commit
+The spare cells of the release 1.5 build, drawn by `make metal-picture`
+(`scripts/region_picture.py`) over haboob_metal's routed DEF: orange spares are free, blue ones
+carry SEQUENCE.
+
+| figure | base, 937.5 MHz | haboob_summary, 937.5 MHz | haboob_power, 937.5 MHz | haboob_metal, 937.5 MHz | ECO, 975 MHz | speed grade, 1.05 GHz |
+|---|---|---|---|---|---|---|
+| delivered | no | no | no | yes | yes | yes |
+| terminator summary, SEQUENCE | no, no | yes, no | yes, no | yes, yes | yes, yes | yes, yes |
+| macro clocks gated, spare cells | no, no | no, no | yes, yes | yes, yes | yes, yes | yes, yes |
+| power at the workload, TT | 182.4 mW | 182.5 mW | 91.8 mW | 91.8 mW | 93.2 mW | 96.3 mW |
+| setup slack at SS, functional mode | +69.8 ps | +45.5 ps | +45.6 ps | +45.6 ps | +19.3 ps | +8.7 ps |
+| hold slack at FF, both modes | +5.7 ps | +5.7 ps | +7.3 ps | +7.3 ps | +7.3 ps | +7.2 ps |
+| cells touched (800 against the start; 3,203 against the base with the spares and the rounds) | n/a | 588 | 253 and 693 spares | none; 54 spares used | 1,534 | 2,426 |
+| SLVT share | 3.97% | 4.01% | 3.97% | 3.97% | 3.97% | 5.00% |
+| IR drop VDD, VSS | 1.86%, 2.60% | 1.86%, 2.60% | 0.98%, 1.78% | 0.98%, 1.78% | 1.02%, 1.84% | 1.09%, 1.95% |
+
+**Release 1.4** is commit fcf1865, **release 1.3** is commit e982278, **release 1.2** is commit 167f57e, **release 1.1** is commit
 78b4145 and **release 1.0** is commit 31a650d. Each was built and signed off from its commit. Release
-1.3 added the collective summary by a functional ECO on the routed base (`runs/summary_eco.rst`),
+1.4 gated the macro clocks by a change on haboob_summary's routed database (`runs/power_eco.rst`),
+release 1.3 added the collective summary by a functional ECO on the routed base (`runs/summary_eco.rst`),
 release 1.2 added the speed grade by one timing ECO round (`runs/fast_grade.rst`), release 1.1
 built the scan chains again by clock-tree leaf after the clock tree (`runs/scan_reorder.rst`),
 and release 1.0 stitched them by location before it. The base is built by the scripts of releases
@@ -79,31 +93,32 @@ and release 1.0 stitched them by location before it. The base is built by the sc
 Targets and results
 -------------------
 
-Figures come from the release 1.4 run of commit fcf1865 (`runs/release.rst`, section Release 1.4
-at commit fcf1865), which equal those of its first run at commit 9e99d16, unless the row names
-another run.
+Figures come from the clean `make signoff` run of release 1.5 (`runs/release.rst`, section
+Release 1.5), unless the row names another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | core clock, base | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +69.8 ps, hold +5.7 ps at FF | met |
 | collective summary | functional ECO on the routed base, at most 800 cells (1%) touched, no base cell moved, new flops on core_clk chains within 40 flops of each other | haboob_summary: setup +45.5 ps, hold +5.7 ps; 588 cells touched (429 added, 159 removed, 0 moved); chains 1,019 to 1,052 flops; netlist proved equal to the patched netlist | met |
-| macro clock gating | power at most 109.5 mW at 937.5 MHz, at most 800 cells touched against haboob_summary and none moved, clock tree changed only at the gates and macro pins | haboob_power: 91.7 mW (182.5 before); 128 cells touched (40 gates, 40 leaf buffers removed, 48 hold cells, 0 moved); frozen check passes with the gates, macros and removed buffers named; setup +45.5 ps, hold +6.4 ps; netlist proved equal to the doubly patched netlist | met |
-| core clock, ECO | 975 MHz (1.0256 ns), power at most 112.5 mW, at most 4% of instances touched | setup +19.3 ps, hold +6.4 ps, 93.2 mW; 716 of 80,076 cells touched with the summary and the gates (limit 3,203); proved equal to the doubly patched netlist and, scan included, to haboob_power | met |
-| core clock, speed grade | 1.05 GHz (952.4 ps) by timing ECO, power at most 118.8 mW, at most 4% touched | setup +10.0 ps, hold +6.4 ps, 96.3 mW; 2,111 of 80,076 (2.64%); proved equal as the ECO revision | met |
+| macro clock gating | power at most 93.5 mW at 937.5 MHz, at most 800 cells touched against haboob_summary and none moved, clock sinks outside the macros within 5 ps of haboob_summary at SS | haboob_power: 91.8 mW; 253 cells touched (40 ICGx5 gates, 40 leaf buffers removed, 161 hold cells on macro inputs, 12 enable repair cells, 0 moved); no sink outside the macros moved by more than 2 ps by the gates, 4.8 ps at most with the spare flops; layout report core_clk skew 54.5 ps (55.9 in haboob_summary); setup +45.6 ps, hold +7.3 ps; netlist proved equal to the doubly patched netlist | met |
+| spare cells | at most 800 (1% of the base's 80,076), no cell moved, the sign-off of haboob_power passes with them | 693 cells in 33 clusters: 66 SDFHx1, 99 each NAND2xp67 and NOR2xp67, 66 INVx1, 33 each AND2x2, OR2x2, XOR2xp5, XNOR2xp5, AO21x1, OA21x2, AO22x1, BUFx2, HB1xp67, TIELOx1 and TIEHIx1; 0 cells moved; core chains 1,019 to 1,056 flops; SIGNOFF PASS with the spares named under the frozen table's except | met |
+| metal change | SEQUENCE on spares alone: no cell added, removed, resized or moved, fill included; only metal and via masks differ from haboob_power; setup and hold of the new paths met with spares and routing | haboob_metal: 54 spares used in 4 clusters, 72 nets routed by the script (the sign-off's frozen check counts 76 nets rerouted, see DR-57); base layers, pins, outline, clock tree and the grid's V7 to M9 unchanged (frozen check); masks V1 to M7; setup +45.6 ps, hold +7.3 ps; netlist proved equal to the triply patched netlist, and a copy with two SEQUENCE bits crossed does not pass | met |
+| core clock, ECO | 975 MHz (1.0256 ns), power at most 95.0 mW, at most 4% of instances touched | setup +19.3 ps, hold +7.3 ps, 93.2 mW; 1,534 of 80,076 cells touched with the summary, the gates and the spares (limit 3,203); proved equal to the triply patched netlist and, scan included, to haboob_metal | met |
+| core clock, speed grade | 1.05 GHz (952.4 ps) by timing ECO, power at most 98.2 mW, at most 4% touched | setup +8.7 ps, hold +7.2 ps, 96.3 mW; 2,426 of 80,076 (3.03%); proved equal as the ECO revision | met |
 | ring clock | 200 MHz, asynchronous | every ring_clk path inside the block's worst slacks above (all positive, both modes, SS, TT and FF); crossings check passes | met |
-| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass on the five levels | met |
-| sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 784 over the whole stream, boundaries included; 790 within collectives (test=workload), frozen and patched bench | met |
+| port budgets | ingress 65%, credits 65%, egress 40%, ring 50% | sdc and clocks checks pass on the six levels | met |
+| sustained workload | at least 750 pops per kcycle, 16 peers, a quarter of pops extending a run | 784 over the whole stream, boundaries included; 790 within collectives (test=workload), frozen and patched benches | met |
 | distinct keys | one pop per cycle | 1000 pops per kcycle within collectives (test=distinct) | met |
-| latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 9,614 runs timed in the frozen bench's twelve runs and over 10,687 in the doubly patched copy's (`make check-latency`) | met on the RTL |
-| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (69,575 in the doubly patched netlist), 80,076 placed in the base; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
-| outline | 1.6:1 at 54% | die 293.76 x 185.76 um, core 289.44 x 181.44 um, 52.6% | met |
+| latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 9,614 runs timed in the frozen bench's twelve runs, over 10,687 in the doubly patched copy's and over 11,345 in the triply patched copy's (`make check-latency`) | met on the RTL |
+| size | about 50,000 cells, an estimate | 69,270 standard cells and 24 macros at synthesis (69,599 in the doubly and 69,680 in the triply patched netlist), 80,076 placed in the base; the difference by unit is in the specification, section Units | 39% over the estimate, mostly storage |
+| outline | 1.6:1 at 54% | die 293.76 x 185.76 um, core 289.44 x 181.44 um, 52.8% with the spares | met |
 | static IR drop | 3% per rail, fed at the bumps | worst: base and haboob_summary 1.86% VDD, 2.60% VSS; speed grade 1.09% and 1.95% | met |
-| DRC and LVS | clean | 0 markers, LVS clean on the five levels | met |
-| SLVT share | at most 32%, base 28% | 3.97% in the base, 4.01% in haboob_summary, haboob_power and the ECO revision, 5.66% in the speed grade | met |
-| scan | full scan, clock gating | 17,081 flops on 17 chains in the base, 17,119 in the patched revisions; flush through every chain and read-out of every flop against the chain order view pass; chain rules and the intended order hold on the five routed databases | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | frozen bench 99.7% and 98.4%, 29 of 30 and 20 of 20; patched and doubly patched bench 99.7% and 98.4%, 29 of 30 and 20 of 20 | met, survivors listed below |
-| equivalence | netlists equal to the RTL; ECO rounds equal to their start | equiv and rtl pass on the five levels; each patched revision and round proved equal to its patched netlist register by register | met |
-| hand-off views | GDS, abstract and timing model per delivered revision | models within 0.78 ps of the block's own timing at SS and FF (3.47 ps with the driving cell); abstracts equal to the routed DEFs; scan chain order as listing and SCANDEF (`runs/views.rst`) | met |
+| DRC and LVS | clean | 0 markers, LVS clean on the six levels | met |
+| SLVT share | at most 32%, base 28% | 3.97% in the base, haboob_power, haboob_metal and the ECO revision, 4.01% in haboob_summary, 5.00% in the speed grade | met |
+| scan | full scan, clock gating | 17,081 flops on 17 chains in the base, 17,119 in haboob_summary, 17,185 with the spare flops; flush through every chain and read-out of every flop against the chain order view pass; chain rules and the intended order hold on the six routed databases | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | frozen bench 99.7% and 98.4%, 29 of 30 and 20 of 20; patched, doubly and triply patched benches 99.7% and 98.4%, 29 of 30 and 20 of 20 | met, survivors listed below |
+| equivalence | netlists equal to the RTL; ECO rounds equal to their start | equiv and rtl pass on the six levels; each patched revision and round proved equal to its patched netlist register by register | met |
+| hand-off views | GDS, abstract and timing model per delivered revision | models within 5 ps of the block's own timing at SS and FF; abstracts equal to the routed DEFs; scan chain order as listing and SCANDEF (`runs/views.rst`) | met |
 
 Known weaknesses, each with its record:
 
@@ -116,19 +131,27 @@ Known weaknesses, each with its record:
   the macro's clock pin, which it compares as an enable; one key queue with the bench's model of the
   macro is proved equal to its mutant with scan_en low, and not equal once the model reads without
   its enable (`make mutant-proof-queue`, DR-55).
-- The macro clocks of haboob_power arrive 8 to 28 ps later at SS than before, and 1,944 other clock
-  sinks under the six parent nets that the gates share with other leaves arrive up to 29 ps later,
-  because the ICGx8DC clock pin takes 5.7 fF where the removed buffer took 2.3 fF. The sign-off's
-  clocks check passes (port skew 21.5 ps, at most 53.3 ps), and the smaller gate on those parents
-  that would keep them was not tried (`runs/power_eco.rst`, DR-48).
-- The layout report, on estimated parasitics, reads 70.5 ps of core_clk skew in the gated revisions
-  (55.9 ps before) and the port registers within 34.8 ps of the mean latency (11.3 ps before),
-  for the same cause (`runs/release.rst`, Release 1.4).
-- The run latency is measured on the RTL only (frozen and doubly patched). The sign-off's bench
+- The ICGx5 gates reach the macro clock pins 20.6 to 23.4 ps later at SS than the removed leaf
+  buffers did (about 8 ps at FF), so the change needs 161 hold cells on macro inputs where
+  release 1.4 needed 48 (`runs/power_eco.rst`).
+- Open findings of the review of release 1.5, found after its sign-off run (`doc/design_review.rst`):
+  the mask check also takes V0 and M1 as metal layers (DR-56; the built mask list is V1 to M7);
+  the router also moved the wires of 54 nets with no changed pin in the spare stage and of 4 in the
+  metal change, and the scripts do not name them (DR-57); the metal change's script reports its
+  new-path slacks on ends that old paths also reach, so its figures (setup 252.0 ps, hold 26.6 ps)
+  are those of old paths (DR-58; the review's own timing gives hold 35.7 ps at FF in the count
+  loop and setup at least 384.9 ps).
+- The failing demonstration of the metal change's equivalence, a copy with two SEQUENCE bits
+  crossed, ended with no answer (exit 2, registers without partner) rather than with a difference
+  (exit 1), because the count flops pair with the netlist's registers by function and the crossing
+  breaks that pairing. Free spare flops are left out of the checked copy (`tools/README.rst`).
+- The triply patched copy's model tests are run by hand, not in CI, which runs the frozen
+  model's.
+- The run latency is measured on the RTL only (frozen, doubly and triply patched). The sign-off's bench
   may not reach inside the design, and the gate-level and mutation runs are flat.
 - 2,570 hold cells remain in the base (release 1.1 run). 195 pad scan links between leaves whose clocks part, and
   2,375 pad other pins, which were not traced to their paths (`runs/scan_reorder.rst`).
-- The speed grade keeps little setup margin: +10.0 ps at SS. Its round aims at the layout tool's
+- The speed grade keeps little setup margin: +8.7 ps at SS. Its round aims at the layout tool's
   timing, which read setup 0.9 to 35.4 ps below sign-off per endpoint in release 1.2
   (`doc/design_review.rst`, DR-35 and DR-36), and the chaining of several rounds in
   `flow/fast.mk` has run with one round only.
@@ -136,7 +159,8 @@ Known weaknesses, each with its record:
   patched netlist's. Each reuse rests on simulation alone, and the whole database is proved equal
   to the patched netlist (DR-41).
 - The new count path is repaired only in the layout tool at the 975 MHz period, so it is the worst
-  setup path of haboob_summary, haboob_power and the ECO revision (+45.5, +45.5 and +19.3 ps).
+  setup path of haboob_summary, haboob_power, haboob_metal and the ECO revision (+45.5, +45.6,
+  +45.6 and +19.3 ps).
 - The SRAMs have typical-only timing views and their power is what Liberty and the specification
   state, so figures that rest on them, power and IR drop among them, are estimates.
 
@@ -145,9 +169,10 @@ The RTL is frozen at commit 18ba1ae (specification, section RTL freeze).
 Hand-off views
 --------------
 
-`make handoff` writes each delivered revision's views into `build/flow/handoff/power`,
-`build/flow/handoff/eco` and `build/flow/handoff/fast` (and those of the frozen base and
-haboob_summary into `build/flow/handoff/base` and `build/flow/handoff/summary`): GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
+`make handoff` writes each delivered revision's views into `build/flow/handoff/metal`,
+`build/flow/handoff/eco` and `build/flow/handoff/fast` (and those of the frozen base,
+haboob_summary and haboob_power into `build/flow/handoff/base`, `build/flow/handoff/summary` and
+`build/flow/handoff/power`): GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
 models at SS and FF, the routed netlist, SPEF, the functional SDC and the scan chain order
 (`haboob_scan_chains.txt` and `haboob.scandef`), each folder with a README.rst. `make views-check` holds each model to the block's own timing within 5 ps and each
 abstract to its routed DEF and the bump sites. The chip team's rules are in
@@ -166,7 +191,8 @@ Documents
 | `doc/reference_model.rst` | the Python reference model and the bench's case files |
 | `runs/runs.rst` | table of layout runs and a record of each run that decided something |
 | `runs/summary_eco.rst` | the functional ECO of the collective summary, its leaf trace and the rounds on it |
-| `runs/power_eco.rst` | the macro clock gating and the rounds on it |
+| `runs/power_eco.rst` | the macro clock gating, its clock trace and the spare cells |
+| `runs/metal_eco.rst` | the metal change, its mask list and the rounds on it |
 
 Test
 ----
@@ -176,20 +202,23 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make ci
 
 It runs the reference model's self-checks, the sign-off command on the sources (lock, design,
-bench, coverage and mutants) and on the patched and doubly patched copies (lock, design and bench),
-the equivalence search of the macro gate mutant in one key queue with its failing demonstration, the run-latency measurement on the frozen RTL and on the doubly patched copy, synthesis and the layout
+bench, coverage and mutants) and on the patched, doubly and triply patched copies (lock, design
+and bench), the equivalence search of the macro gate mutant in one key queue with its failing
+demonstration, the run-latency measurement on the frozen RTL and on the doubly and triply patched
+copies, synthesis and the layout
 flow through global placement, the floorplan and scan check on the placed design, the equivalence
 check of the placed netlist against the RTL, and the sign-off command's early run on the placed
 DEF.
 
 Outside CI, `make signoff` rebuilds the base from synthesis to GDS, the functional ECO, the macro
-clock gating on it and the two timing rounds on that, and the hand-off views, proves each ECO
-database equal to its patched netlist, runs the whole sign-off of the five configurations and then
-the own checks (`make checks` on the five databases: scan flush through every chain and read-out
+clock gating and the spare cells on it, the metal change on those and the two timing rounds on
+that, and the hand-off views, proves each ECO database equal to its patched netlist, checks the
+metal change's mask list, runs the whole sign-off of the six configurations, two at a time, and
+then the own checks (`make checks` on the six databases: scan flush through every chain and read-out
 of every flop, with the chains taken from the hand-off views, chain rules and the rebuild's order on the routed layout,
 four-state reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
 `make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
-`make release` applies the release bars to the five configurations, `make model` runs the protocol
+`make release` applies the release bars to the six configurations, `make model` runs the protocol
 models, and `make mutant-proof`, `make mutant-proof-lane`, `make mutant-proof-macro` and
 `make mutant-proof-queue` the equivalence searches of the surviving mutants; CI runs the last.
 
