@@ -524,9 +524,8 @@ hand-off views against the routed block       445 s, beside the release runs
 
 Run: ``make release`` at commit 2457705 on the same build folder, started once the sign-off runs
 of ``make signoff`` had ended and beside its views check, the delivered revisions first
-(``SIGNOFF_PAIRS`` in that order), two at a time on 7 threads. The runs of haboob_metal,
-haboob_eco, haboob_fast and haboob_power passed the release bars. Those of the base and
-haboob_summary had not ended when this was written.
+(``SIGNOFF_PAIRS`` in that order), two at a time on 7 threads. The six configurations
+passed the release bars, in 90 minutes for the six. Commit 2457705 is release 1.5.
 
 .. code-block:: text
 
@@ -534,3 +533,5 @@ haboob_summary had not ended when this was written.
    SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults

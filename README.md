@@ -43,9 +43,9 @@ SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summ
 937.5 MHz), haboob_metal (`signoff/haboob_metal.toml`, 937.5 MHz), the ECO revision
 (`signoff/haboob_eco.toml`, 975 MHz) and the speed grade (`signoff/haboob_fast.toml`, 1.05 GHz).
 The project's own checks passed on the six databases (`runs/release.rst`, section Release 1.5).
-`make release` at the same commit and on the same build gave SIGNOFF PASS for haboob_metal,
-haboob_eco, haboob_fast and haboob_power; its runs of the base and haboob_summary had not ended
-when this was written (`runs/release.rst`, section Release 1.5). No item is open in `signoff/pending`.
+`make release` applied the release bars to the six configurations at the same commit and on the
+same build, and all six gave SIGNOFF PASS, so **release 1.5** is commit 2457705. Later commits
+change documents only. No item is open in `signoff/pending`.
 
 Release 1.5 adds SEQUENCE to each terminator, in out_data[40:33]: the number of terminators
 written to the egress store since the last core reset, modulo 256 (`doc/interface.rst`, section
