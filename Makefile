@@ -11,6 +11,7 @@ include flow/metal.mk
 include flow/eco.mk
 include flow/fast.mk
 include flow/bumps.mk
+include flow/haboob12.mk
 include models/model.mk
 include tools/equiv.mk
 include tools/mutant_proof.mk
@@ -41,7 +42,7 @@ bench-metal: metal-copy power-copy summary-copy
 
 # floorplan and scan targets on the placed design
 floorplan-check: place
-	python3 scripts/check_floorplan.py --config flow/config.mk $(FLOW_RESULTS)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --package $(firstword $(FLOW_RTL)) $(FLOW_RESULTS)/3_3_place_gp.def
 
 # constraints and taps on the placed design
 early: place

@@ -21,6 +21,37 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
 
+# The hand-off timing model lumps an input's wire into its pin, which misjudges a long port wire
+# once the level above sets a driving cell. Where the settings give a reach, an input whose first
+# cell lies farther from its pin gets a buffer just inside the pin.
+if {[info exists ::env(PORT_BUFFER_REACH_UM)] && $::env(PORT_BUFFER_REACH_UM) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set reach [expr {$::env(PORT_BUFFER_REACH_UM) * $dbu}]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq "" || $nearest <= $reach} continue
+    set x [expr {min(max($pin_x, [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer_net
+    incr buffered
+  }
+  puts "port buffers: $buffered inputs farther than $::env(PORT_BUFFER_REACH_UM) um from their first cell"
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,15 @@
 FLOW_HOME ?= /opt/orfs/flow
+BASE_RTL = rtl/haboob_pkg.sv $(filter-out rtl/haboob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# A derivative runs the same steps on its own RTL copy, settings and build folder.
+ifneq ($(DERIVATIVE),)
+FLOW_BUILD = build/flow/$(DERIVATIVE)
+FLOW_RTL = $(addprefix build/$(DERIVATIVE)/,$(BASE_RTL))
+FLOW_CONFIG = flow/config_$(DERIVATIVE).mk
+endif
 FLOW_BUILD ?= build/flow
-FLOW_RTL ?= rtl/haboob_pkg.sv $(filter-out rtl/haboob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_RTL ?= $(BASE_RTL)
+FLOW_CONFIG ?= flow/config.mk
 FLOW_SYNTH_SDC ?= constraints/haboob_func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/haboob/base
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
@@ -8,7 +17,7 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_CONSTRAINTS = constraints/haboob.sdc constraints/haboob_func.sdc constraints/haboob_shift.sdc
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: synth floorplan place cts grt route final picture routed-picture flow-force
@@ -28,7 +37,7 @@ endef
 # Settings that a stage after placement reads first are hashed by that stage, and all others by
 # the first layout step, so a change to the tree or the routing restarts there.
 FLOW_CTS_SETTINGS = PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL \
-	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_LAST_GASP
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT SKIP_LAST_GASP PORT_BUFFER_REACH_UM
 FLOW_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS POST_GLOBAL_ROUTE_TCL \
 	MAX_REPAIR_ANTENNAS_ITER_GRT
 FLOW_DRT_SETTINGS = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
@@ -37,7 +46,7 @@ FLOW_LATE_SETTINGS = $(FLOW_CTS_SETTINGS) $(FLOW_GRT_SETTINGS) $(FLOW_DRT_SETTIN
 
 flow-space := $(subst ,, )
 flow-pattern = ^(override +)?export +($(subst $(flow-space),|,$(strip $(1)))) *[?:+]?=
-flow-lines = sed -e :a -e '/\\$$$$/N; s/\\\n//; ta' flow/config.mk | grep -E '^(override +)?export '
+flow-lines = sed -e :a -e '/\\$$$$/N; s/\\\n//; ta' $(sort flow/config.mk $(FLOW_CONFIG)) | grep -E '^(override +)?export '
 flow-settings = $(if $(filter early,$(1)),$(flow-lines) | grep -vE '$(call flow-pattern,$(FLOW_LATE_SETTINGS))';,\
 	$(if $(strip $(1)),$(flow-lines) | grep -E '$(call flow-pattern,$(1))';))
 

@@ -46,22 +46,25 @@ set back_gap 0.03
 
 # south row: the value banks, two macros a bank, pairs back to back from the west band on
 set values [macros_of $block fakeram_256x128]
-if {[llength $values] != 8} { error "macros: expected 8 value macros, found [llength $values]" }
+if {[llength $values] == 0 || [llength $values] % 2} {
+  error "macros: expected value macros in pairs, found [llength $values]"
+}
 set x [snap_up [expr {$core_x0 + $west_band}] $site_width]
 foreach {first second} $values {
   set x [snap_up [expr {[put_pair [list $first $second] $x $core_y0 $value_channel $site_width $dbu] + $back_gap}] $site_width]
 }
 set value_east $x
 
-# north row: the key queues, eight mirrored pairs spread from the west band to the east edge, with
-# gaps between pairs for the north pins
+# north row: the key queues in peer order, mirrored pairs spread from the west band to the east
+# edge, with gaps between pairs for the north pins
 set keys [macros_of $block fakeregfile_64x64]
-if {[llength $keys] != 16} { error "macros: expected 16 key queues, found [llength $keys]" }
+if {[llength $keys] < 4 || [llength $keys] % 2} { error "macros: expected key queues in pairs, found [llength $keys]" }
+set pairs [expr {[llength $keys] / 2}]
 set key_width [expr {[[[lindex $keys 0] getMaster] getWidth] / double($dbu)}]
 set key_height [expr {[[[lindex $keys 0] getMaster] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $key_width + $key_channel}]
 set span [expr {$core_x1 - 5.0 - ($core_x0 + $west_band)}]
-set gap [expr {($span - 8 * $pair_width) / 7.0}]
+set gap [expr {($span - $pairs * $pair_width) / double($pairs - 1)}]
 if {$gap < 3.0} { error "macros: the core is too narrow for the key queue row (gap [format %.2f $gap] um)" }
 set y [snap_down [expr {$core_y1 - $key_height}] $step]
 set pair 0

@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
   lappend keys [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
 }
 set keys [lsort -real -index 0 $keys]
-if {[llength $keys] != 16} { error "pins: expected 16 key queues, found [llength $keys]" }
+if {[llength $keys] < 4 || [llength $keys] % 2} { error "pins: expected key queues in pairs, found [llength $keys]" }
 set gaps {}
-for {set pair 0} {$pair < 7} {incr pair} {
+for {set pair 0} {$pair < [llength $keys] / 2 - 1} {incr pair} {
   set west_edge [lindex $keys [expr {2 * $pair + 1}] 1]
   set east_edge [lindex $keys [expr {2 * $pair + 2}] 0]
   lappend gaps [list [expr {$west_edge + 0.5}] [expr {$east_edge - 0.5}]]
@@ -65,6 +65,18 @@ set north [list \
   [concat {ring_clk ring_rst_n ring_in_valid} [bits ring_in_data 0 7]] \
   [concat {ring_out_valid} [bits ring_out_data 0 7] {scan_in[16] scan_out[16]}] \
   [concat [bits scan_in 8 15] [bits scan_out 8 15]]]
+# With fewer gaps than groups, the two neighbouring groups with the fewest pins share a gap.
+if {[llength $gaps] < 2} { error "pins: [llength $gaps] gap between the key queue pairs" }
+while {[llength $north] > [llength $gaps]} {
+  set best 0
+  for {set index 1} {$index < [llength $north] - 1} {incr index} {
+    if {[llength [concat {*}[lrange $north $index [expr {$index + 1}]]]] <
+        [llength [concat {*}[lrange $north $best [expr {$best + 1}]]]]} {
+      set best $index
+    }
+  }
+  set north [lreplace $north $best [expr {$best + 1}] [concat {*}[lrange $north $best [expr {$best + 1}]]]]
+}
 foreach names $north gap $gaps {
   spread $names M5 north {*}$gap
 }

@@ -412,14 +412,18 @@ read_sdc constraints/haboob_func.sdc
 
 # Every clock sink but the spares against the gated revision and against the summary revision,
 # whose arrivals the clock gating step wrote.
+# A start routed by the flow itself, as a derivative's is, has no summary revision to compare.
 set summary_sinks {}
-set file [open [file rootname $start_db].summary_sinks.tsv]
-gets $file
-while {[gets $file line] >= 0} {
-  lassign [split $line \t] name slow fast
-  dict set summary_sinks $name [list $slow $fast]
+set summary_file [file rootname $start_db].summary_sinks.tsv
+if {[file exists $summary_file]} {
+  set file [open $summary_file]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name slow fast
+    dict set summary_sinks $name [list $slow $fast]
+  }
+  close $file
 }
-close $file
 set sinks_after [clock_sinks]
 set file [open $out.sinks.tsv w]
 puts $file "sink\tsummary_slow_ps\tgated_slow_ps\tslow_ps\tsummary_fast_ps\tgated_fast_ps\tfast_ps"
@@ -443,6 +447,10 @@ dict for {name arrivals} $sinks_before {
 }
 close $file
 note [format "other clock sinks: largest change %.1f ps at SS against the gated revision" $largest]
-note [format "other clock sinks against the summary revision: %d compared outside the macros, %d moved by more than 5 ps, largest %.1f ps at SS" \
-  $compared $far $largest_summary]
+if {[file exists $summary_file]} {
+  note [format "other clock sinks against the summary revision: %d compared outside the macros, %d moved by more than 5 ps, largest %.1f ps at SS" \
+    $compared $far $largest_summary]
+} else {
+  note "other clock sinks against the summary revision: not compared, the start has no summary revision"
+}
 close $report

@@ -49,15 +49,16 @@ $(eval $(call views-timing,eco,fast,$(ECO_DIR)/7_eco,$(ECO_PERIOD_PS),FAST))
 $(eval $(call views-timing,fast,slow,$(FAST_DIR)/8_fast,$(FAST_PERIOD_PS),SLOW))
 $(eval $(call views-timing,fast,fast,$(FAST_DIR)/8_fast,$(FAST_PERIOD_PS),FAST))
 
-# abstract of one revision against its routed DEF: $(1) revision, $(2) DEF
+# abstract of one revision against its routed DEF: $(1) revision, $(2) DEF, $(3) bump file where
+# the outline is not the base's
 define views-abstract
 .PHONY: views-abstract-$(1)
 views-abstract-$(1):
-	@for file in $(2) $(HANDOFF_DIR)/$(1)/haboob.lef $$(BUMP_SOURCES); do \
+	@for file in $(2) $(HANDOFF_DIR)/$(1)/haboob.lef $(or $(3),$$(BUMP_SOURCES)); do \
 	  test -f $$$$file || { echo "FAIL views: no $$$$file"; exit 1; }; \
 	done
 	@mkdir -p $(VIEWS_BUILD)
-	@python3 scripts/check_abstract.py $$(addprefix --lef ,$$(CHECK_LEFS)) --bumps $$(BUMP_SOURCES) \
+	@python3 scripts/check_abstract.py $$(addprefix --lef ,$$(CHECK_LEFS)) --bumps $(or $(3),$$(BUMP_SOURCES)) \
 	  $(HANDOFF_DIR)/$(1)/haboob.lef $(2) > $(VIEWS_BUILD)/abstract_$(1).log; \
 	  status=$$$$?; grep -vE "^layer " $(VIEWS_BUILD)/abstract_$(1).log; exit $$$$status
 
@@ -71,13 +72,22 @@ $(eval $(call views-abstract,metal,$(METAL_DIR)/8_metal.def))
 $(eval $(call views-abstract,eco,$(ECO_DIR)/7_eco.def))
 $(eval $(call views-abstract,fast,$(FAST_DIR)/8_fast.def))
 
+# the twelve-peer derivative and its round
+$(eval $(call views-timing,haboob12,slow,$(HABOOB12_DIR)/7_spares,$(BASE_PERIOD_PS),SLOW))
+$(eval $(call views-timing,haboob12,fast,$(HABOOB12_DIR)/7_spares,$(BASE_PERIOD_PS),FAST))
+$(eval $(call views-timing,haboob12_eco,slow,$(HABOOB12_ECO_DIR)/7_eco,$(ECO_PERIOD_PS),SLOW))
+$(eval $(call views-timing,haboob12_eco,fast,$(HABOOB12_ECO_DIR)/7_eco,$(ECO_PERIOD_PS),FAST))
+$(eval $(call views-abstract,haboob12,$(HABOOB12_DIR)/7_spares.def,$(HABOOB12_BUMPS)))
+$(eval $(call views-abstract,haboob12_eco,$(HABOOB12_ECO_DIR)/7_eco.def,$(HABOOB12_BUMPS)))
+
 # Every view check runs, so that one miss does not hide another. The views are no
 # prerequisite: a check never starts the layout flow, and a missing view fails it.
 VIEWS_CHECKS = views-timing-base-slow views-timing-base-fast views-timing-summary-slow views-timing-summary-fast \
 	views-timing-power-slow views-timing-power-fast views-timing-metal-slow views-timing-metal-fast \
 	views-timing-eco-slow views-timing-eco-fast views-timing-fast-slow views-timing-fast-fast \
 	views-abstract-base views-abstract-summary views-abstract-power views-abstract-metal views-abstract-eco \
-	views-abstract-fast
+	views-abstract-fast views-timing-haboob12-slow views-timing-haboob12-fast views-timing-haboob12_eco-slow \
+	views-timing-haboob12_eco-fast views-abstract-haboob12 views-abstract-haboob12_eco
 views-check:
 	@status=0; for check in $(VIEWS_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \

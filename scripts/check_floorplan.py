@@ -148,10 +148,22 @@ def read_config(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             found = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*[?:+]?=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)
     return settings
+
+
+def read_peers(path):
+    with open(path) as package:
+        found = re.search(r"localparam\s+int\s+PEERS\s*=\s*(\d+)\s*;", package.read())
+    if found is None:
+        sys.exit(f"check_floorplan: no PEERS in {path}")
+    return int(found.group(1))
 
 
 def layer_number(name):
@@ -242,13 +254,13 @@ def check_row(check, label, macros, masters, dbu, channel, pair_gap):
     return boxes
 
 
-def check_macros(check, design, masters):
+def check_macros(check, design, masters, peers):
     dbu = design["dbu"]
     x0, y0, x1, y1 = core_box(design)
     values = macros_of(design, VALUE_MACRO)
     keys = macros_of(design, KEY_MACRO)
     check.expect(len(values) == 8, f"macros: {len(values)} value macros, not 8")
-    check.expect(len(keys) == 16, f"macros: {len(keys)} key queues, not 16")
+    check.expect(len(keys) == peers, f"macros: {len(keys)} key queues, not {peers}")
     for name, component in values + keys:
         check.expect(component["status"] == "FIXED", f"macros: {name} is {component['status']}, not fixed")
         check.expect(component["x"] % 54 == 0 and component["y"] % 270 == 0, f"macros: {name} off the placement grid")
@@ -259,7 +271,7 @@ def check_macros(check, design, masters):
         check.expect(all(box[1] == y0 for box in boxes), "macros: value row not on the south edge of the core")
         start = (boxes[0][0] - x0) / dbu
         check.expect(abs(start - WEST_BAND_UM) <= 1.0, f"macros: value row starts {start:.2f} um from the west edge")
-    if len(keys) == 16:
+    if len(keys) == peers:
         boxes = check_row(check, "key row", keys, masters, dbu, KEY_CHANNEL_UM, lambda space: space >= 3.0)
         check.expect(all(0 <= (y1 - box[3]) / dbu <= 2.16 for box in boxes), "macros: key row not on the north edge of the core")
     return values + keys
@@ -553,6 +565,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--package", default="rtl/haboob_pkg.sv", help="RTL package that gives PEERS")
     parser.add_argument("--lef", action="append", help="cell and macro LEFs (default: the platform's)")
     parser.add_argument("--utilisation", type=float, default=UTILISATION)
     parser.add_argument("--scan-only", action="store_true", help="only the chain rules, for a layout after the reorder")
@@ -571,7 +584,7 @@ def main():
         check_settings(check, settings, UTILISATION)
         routed = settings.get("ROUTED_AREA_UM2")
         check_utilisation(check, design, masters, arguments.utilisation, float(routed) if routed else None)
-        macros = check_macros(check, design, masters)
+        macros = check_macros(check, design, masters, read_peers(arguments.package))
         check_keepouts(check, design, masters, macros)
         check_pins(check, design)
         check_special(check, design)
