@@ -76,16 +76,16 @@ $(eval $(call equiv-patched,metal,$(METAL_DIR)/8_metal,$(METAL_SYNTH),$(SPARE_LI
 $(eval $(call equiv-patched,eco,$(ECO_DIR)/7_eco,$(METAL_SYNTH),$(SPARE_LIST)))
 $(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-patched,fast_$(round),$(FAST_DIR)/8_$(round)_round,$(METAL_SYNTH),$(SPARE_LIST))))
 
-# Each timing round also against the routed netlist that it starts from, the metal revision's,
-# register by register and with the scan ports compared, so that a round keeps the chains as they
-# were: $(1) name, $(2) database without extension.
+# Each timing round also against the routed netlist that it starts from, register by register and
+# with the scan ports compared, so that a round keeps the chains as they were: $(1) name, $(2)
+# database without extension, $(3) the start's database without extension.
 define equiv-routed
 .PHONY: equiv-$(1)-scan
-equiv-$(1)-scan: $(2).odb $(METAL_DIR)/8_metal.gds
+equiv-$(1)-scan: $(2).odb $(3).gds
 	@mkdir -p $(FLOW_BUILD)/equiv_$(1)_scan/in
 	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --findings $(FLOW_BUILD)/equiv_$(1)_scan/in/frozen.findings -o $(FLOW_BUILD)/equiv_$(1)_scan/in/frozen.v \
-	  $(METAL_DIR)/8_metal.v > $(FLOW_BUILD)/equiv_$(1)_scan/ref.log 2>&1 \
+	  $(3).v > $(FLOW_BUILD)/equiv_$(1)_scan/ref.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)_scan/ref.log; exit 1)
 	cp $(2).v $(FLOW_BUILD)/equiv_$(1)_scan/in/eco.v
 	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
@@ -94,12 +94,19 @@ equiv-$(1)-scan: $(2).odb $(METAL_DIR)/8_metal.gds
 	cd $$$$(realpath $(FLOW_BUILD)/equiv_$(1)_scan) || exit 1; \
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
-	tail -n 2 run.log; echo "equivalence of $(1) with the metal revision's routed netlist, scan included: exit $$$$status"; \
+	tail -n 2 run.log; echo "equivalence of $(1) with the routed netlist of $(notdir $(3)), scan included: exit $$$$status"; \
 	exit $$$$status
 endef
 
-$(eval $(call equiv-routed,eco,$(ECO_DIR)/7_eco))
-$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-routed,fast_$(round),$(FAST_DIR)/8_$(round)_round)))
+$(eval $(call equiv-routed,eco,$(ECO_DIR)/7_eco,$(METAL_DIR)/8_metal))
+$(foreach round,$(FAST_ROUNDS),$(eval $(call equiv-routed,fast_$(round),$(FAST_DIR)/8_$(round)_round,$(METAL_DIR)/8_metal)))
+
+# the twelve-peer derivative: haboob12 and its round against its own synthesized netlist, and the
+# round against haboob12's routed netlist
+HABOOB12_SPARE_LIST = $(HABOOB12_DIR)/7_spares.spares.tsv
+$(eval $(call equiv-patched,haboob12,$(HABOOB12_DIR)/7_spares,$(HABOOB12_BUILD)/synth,$(HABOOB12_SPARE_LIST)))
+$(eval $(call equiv-patched,haboob12_eco,$(HABOOB12_ECO_DIR)/7_eco,$(HABOOB12_BUILD)/synth,$(HABOOB12_SPARE_LIST)))
+$(eval $(call equiv-routed,haboob12_eco,$(HABOOB12_ECO_DIR)/7_eco,$(HABOOB12_DIR)/7_spares))
 
 .PHONY: equiv-fast
 equiv-fast: $(addprefix equiv-fast_,$(FAST_ROUNDS)) $(addsuffix -scan,$(addprefix equiv-fast_,$(FAST_ROUNDS)))
