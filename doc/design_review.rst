@@ -683,12 +683,13 @@ in the checks, the records and the documents.
        their pins and the grid's followpins, and the router draws M2 to M7 with V1 as its first
        via, so no metal change of this flow can need either of them.
      - low
-     - Open in release 1.5, whose sign-off ran before the finding. The fix: the mask check counts a
-       layer as metal or via only from V1 up (M2 to M9 and V1 to V9), so V0, M1 and every layer
-       below them are base layers. The specification's step on the XOR says
-       so. The built pair keeps its mask list, V1 to M7.
-     - ``make masks`` on haboob_power and haboob_metal, and once on two layouts that differ in one
-       V0 shape, which must fail
+     - Fixed in release 1.6. The mask check counts a layer as metal or via only from V1 up (M2 to
+       M9 and V1 to V9), so V0, M1 and every layer below them are base layers, as the
+       specification's step on the XOR says. The built pair keeps its mask list, V1 to M7. A copy
+       of haboob_power's GDS with one V0 cut added fails the check (exit 1), where the check of
+       release 1.5 passed it with the mask list V0.
+     - ``make masks`` on haboob_power and haboob_metal, and ``make masks-demo``, which passes only
+       when the check fails on the added V0 cut (record Findings of release 1.5)
    * - DR-57
      - The specification and both records say that only the nets whose pins changed are routed
        again, but the router also moves the wires of neighbouring nets. The spare insertion
@@ -697,12 +698,15 @@ in the checks, the records and the documents.
        the scan links _001341_ and _001629_ between store entries). The sign-off's frozen check
        of haboob_metal counts 76 nets routed again where its record gives 72.
      - low
-     - No fix to the routing is needed, because the change stays in metal and via layers and the
-       sign-off times every net. Open in release 1.5 for the records: both scripts are to compare every net's wires with the start after
-       routing and name the nets routed again beyond the changed set, and the specification says
-       that the router may move a neighbour's wires to clear spacing.
-     - nets routed again in the records of the spare insertion and the metal change, the frozen
-       figure nets_rerouted and the sign-off's setup and hold of haboob_metal
+     - Fixed in release 1.6. No fix to the routing is needed, because the change stays in metal
+       and via layers and the sign-off times every net. Both scripts compare every net's wires
+       with the start after routing and name in their report the nets moved with no changed pin.
+       The spare stage finds 251 nets changed, 54 of them without a changed pin, and the metal
+       change 76, the sign-off's figure, with the four above. The specification says that the
+       router may move a neighbour's wires to clear spacing. Both DEFs are byte for byte those of
+       release 1.5.
+     - nets whose wires differ lines of the spare stage's and the metal change's reports, the
+       frozen figure nets_rerouted, and the sign-off's setup and hold of haboob_metal
    * - DR-58
      - The metal change's record gives the new paths a worst hold of 26.6 ps at FF and a worst setup
        of 252.0 ps at SS, but both come from old paths through unchanged pins of the bypass gates:
@@ -712,12 +716,17 @@ in the checks, the records and the documents.
        (spare_8_1_flop_0), and 51.0 ps into the store, with at least 384.9 ps of setup at SS. The
        store entries are not the tightest hold, as the specification expects.
      - low
-     - Open in release 1.5 in the script. The figures above (35.7 ps, 51.0 ps and 384.9 ps) are
-       the review's own timing session, and the metal change's record gives them beside the
-       script's lines. The fix: the figures are taken from paths through the new nets (``metal_sequence_*`` and the count
-       flops' outputs) in each mode and at each corner, and the specification gives them, with
-       the count loop as the shortest path, once the run is recorded.
-     - the new paths lines of the metal change's record, the sign-off's hold at FF in both modes
+     - Fixed in release 1.6. The script times the paths through the new nets
+       (``metal_sequence_*``) in each mode and at each corner, and reports the worst into the
+       count flops and into the store and output register apart, and the scan links from the
+       count flops on their own. At FF the count loop of spare_8_1_flop_0 holds 35.6 ps (35.65 ps
+       in the path listing) and the store 51.0 ps, in both modes. At SS the worst new path keeps
+       330.6 ps of setup, from end_delay[2] through bit 40's field into out_data[40], which the
+       review's 384.9 ps missed because its listing did not reach the output register. The scan
+       link from spare_8_1_flop_0 to spare_8_1_flop_1 holds 18.8 ps at FF. The specification
+       names the count loop as the shortest new path.
+     - new paths and count flop scan links lines of the metal change's report, the sign-off's
+       hold at FF in both modes
    * - DR-59
      - The specification says that of the nets carrying end_delay[2] the one with the most loads is
        taken. The script takes the net of the strongest repeater, with fewer loads breaking a tie:

@@ -1054,7 +1054,9 @@ Routing and timing
 
 Only the nets whose pins changed are routed again (the scan net ahead of each target, the leaf and
 the scan enable net), together with the three new nets of each cluster (tie, scan link and scan
-output). Antenna violations are repaired in up to three passes. After extraction, setup and hold
+output). The router may also move the wires of a neighbouring net to clear spacing, so the
+insertion compares every net's wires with the start after routing and names in its report the
+nets moved with no changed pin. Antenna violations are repaired in up to three passes. After extraction, setup and hold
 must be met in func and shift at SS and FF, or the insertion fails.
 
 A path built from spares must meet setup and hold with spares and routing alone, because a metal
@@ -1141,21 +1143,27 @@ A metal change takes these steps in order:
    takes spares of the chosen clusters, moves each input that it uses from the tie net to its new
    net, and moves the changed loads to the new drivers. A change takes only spares that no earlier
    change has used.
-#. Only the nets whose pins changed are routed again. An antenna violation stops the change,
+#. Only the nets whose pins changed are routed again. The router may also move the wires of a
+   neighbouring net to clear spacing, so the script compares every net's wires with the start
+   and names in its report the nets moved with no changed pin. Such nets stay in the metal and
+   via layers and are timed like every other net. An antenna violation stops the change,
    because a diode would be a new cell. Every cell of the start, fill included, is compared by
    master, place and orientation, and the change stops when one was added, removed, resized or
    moved.
-#. After extraction, setup and hold must be met in func and shift at SS and FF. The worst slack of
-   the new paths, into the new registers and into every load of the changed gates, is reported
-   on its own. A miss is fixed with spares and routing alone, by a spare nearer its loads, the
+#. After extraction, setup and hold must be met in func and shift at SS and FF. The paths through
+   the new nets are timed on their own in each mode and at each corner, and the worst slack into
+   the new registers and into the other registers is reported apart. The slack of a pin would
+   also cover old paths through the unchanged pins of a changed gate, so it is not used. The scan
+   links from the new registers are reported as well, because their nets gain the new loads. A miss is fixed with spares and routing alone, by a spare nearer its loads, the
    cluster's HB1xp67 or BUFx2 in the path, or another route.
 #. The routed netlist is proved equivalent to the reference netlist, register by register, with
    scan_en and scan_mode held low. A free spare flop has no partner in the reference netlist, so
    the checked copy leaves out each flop whose D is still on a tie net and joins its two scan
    links, and the check stops when such a flop drives anything other than an SI pin.
 #. The GDS of the new revision is compared with that of its start by an XOR of every layer.
-   Every layer that differs must be a metal or via layer of the kit, and these layers are the mask
-   list of the change. The sign-off's [frozen] table holds the base layers and the power grid's
+   Every layer that differs must be a routing metal or via layer (M2 to M9 or V1 to V9), and these
+   layers are the mask list of the change. V0 and M1 lie inside the cells and under the rails'
+   followpins, so they count as base layers. The sign-off's [frozen] table holds the base layers and the power grid's
    layers as well.
 #. The timing rounds at 975 MHz and 1.05 GHz run on the new routed database as given in Speed
    grade at 1.05 GHz, with every spare held. Each is proved equivalent to the reference netlist
@@ -1238,8 +1246,10 @@ OA21x2, BUFx2, HB1xp67 and TIEHIx1 of those clusters stay free, and so do one NO
 INVx1 of the fourth.
 
 The count flops sit on ungated leaves and the store entries behind clock gates, so the paths from
-n[i] through the masked gates into the store are the short paths to watch at FF. No run of the
-change is recorded yet, so no timing or result of it is given here.
+n[i] through the masked gates into the store were expected to be the shortest at FF. In
+haboob_metal the shortest new path is the count flop's own loop instead, from n[i] through the
+sum and clear gates back to D, and the tightest new setup path runs from e through the field's
+select into the output register. The figures are in the record Findings of release 1.5.
 
 Size parameter
 --------------

@@ -53,13 +53,17 @@ METAL_PATCHES = $(POWER_PATCHES) $(sort $(wildcard eco/metal/*.patch))
 METAL_RTL = $(addprefix $(METAL_COPY)/,$(FLOW_RTL))
 METAL_SYNTH = $(METAL_COPY)/synth
 
-.PHONY: metal-copy metal-synth
+.PHONY: metal-copy metal-synth model-test-metal
 
 $(METAL_RTL) $(METAL_COPY)/design.json &: $(METAL_PATCHES) eco/make_copy.py design.json \
   $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
 	python3 eco/make_copy.py $(METAL_COPY) $(METAL_PATCHES)
 
 metal-copy: $(METAL_COPY)/design.json
+
+# the patched model's tests, on the copy's own case files
+model-test-metal: metal-copy
+	cd $(METAL_COPY) && python3 -m pytest -q -p no:cacheprovider model
 
 # synthesis of the triply patched copy with the frozen script and constraints
 $(eval $(call flow-stamp,metal_synth,$(METAL_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc),,$(METAL_RTL) $(SYNTH_VERSION)))

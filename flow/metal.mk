@@ -1,7 +1,7 @@
 METAL_DIR = $(FLOW_BUILD)/metal
 MASK_THREADS = 4
 
-.PHONY: metal masks metal-picture
+.PHONY: metal masks masks-demo metal-picture
 
 # the sequence number on spare cells of the routed power revision, by metal and via layers only
 $(METAL_DIR)/8_metal.odb: $(POWER_DIR)/7_power.gds flow/metal_eco.tcl flow/scan.tcl $(FLOW_CONSTRAINTS)
@@ -11,7 +11,7 @@ $(METAL_DIR)/8_metal.odb: $(POWER_DIR)/7_power.gds flow/metal_eco.tcl flow/scan.
 	  METAL_OUT=$(abspath $(@D))/8_metal \
 	  $(FLOW_MAKE) run RUN_SCRIPT=flow/metal_eco.tcl LOG_DIR=$(abspath $(@D)) RUN_LOG_NAME_STEM=8_metal \
 	  > /dev/null || (tail -40 $(@D)/8_metal.log; exit 1)
-	@grep -E "^(anchors|masked|spares|nets|cells|new paths|after routing)" $(@D)/8_metal.rpt
+	@grep -E "^(anchors|masked|spares|nets|cells|new paths|count flop|after routing)" $(@D)/8_metal.rpt
 
 # The stream-out technology file names its LEFs relative to the DEF's folder, so the revision
 # gets one of its own.
@@ -31,6 +31,20 @@ $(METAL_DIR)/masks.txt: $(METAL_DIR)/8_metal.gds $(POWER_DIR)/7_power.gds script
 
 metal: $(METAL_DIR)/8_metal.gds $(METAL_DIR)/masks.txt
 masks: $(METAL_DIR)/masks.txt
+
+# the power revision with one V0 cut added at the die centre, which the mask list must refuse
+MASK_DEMO_DIR = $(METAL_DIR)/v0_demo
+$(MASK_DEMO_DIR)/7_power_v0.gds: $(POWER_DIR)/7_power.gds
+	@mkdir -p $(@D)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(18, 0)).insert(db.DBox(146.88, 92.88, 146.898, 92.898)); \
+	  layout.write(sys.argv[2])' $< $@
+
+# passes only when the mask check fails on that pair (exit 1)
+masks-demo: $(MASK_DEMO_DIR)/7_power_v0.gds $(POWER_DIR)/7_power.gds scripts/mask_layers.py
+	python3 scripts/mask_layers.py $(POWER_DIR)/7_power.gds $< --layers $(FLOW_PLATFORM)/KLayout/asap7.lyp \
+	  --keep V7 M8 V8 M9 --threads $(MASK_THREADS) --report $(MASK_DEMO_DIR)/masks.txt; status=$$?; \
+	  echo "mask check on one added V0 cut: exit $$status"; test $$status -eq 1
 
 # spare cells over the whole die, free and used by the metal change
 $(FLOW_BUILD)/metal_spares.png: $(METAL_DIR)/8_metal.odb scripts/region_picture.py

@@ -74,6 +74,25 @@ proc cell_table {} {
 set start [cell_table]
 report_slacks "start"
 
+# routed wires of every signal net, as the database encodes them
+proc routed_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    set data {}
+    if {$wire ne "NULL"} {
+      set count [$wire count]
+      for {set index 0} {$index < $count} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set wires [$net getName] $data
+  }
+  return $wires
+}
+set start_wires [routed_wires]
+
 # spare cells by cluster and kind
 set spares {}
 set spare_cluster {}
@@ -368,6 +387,23 @@ dict for {name record} $now {
 if {[llength $differ] > 0} { fail "cells added, removed, resized or moved: [lrange $differ 0 9]" }
 note "cells added, removed, resized or moved: none of [dict size $start], fill included"
 
+# The router also moves the wires of neighbouring nets to clear spacing, so every net is compared
+# with the start and those moved without a changed pin are named.
+set moved 0
+set others {}
+dict for {name data} [routed_wires] {
+  if {[dict exists $start_wires $name] && [dict get $start_wires $name] eq $data} continue
+  incr moved
+  if {[dict exists $start_wires $name] && ![dict exists $changed_nets $name]} {
+    lappend others [plain_name $name]
+  }
+}
+note "nets whose wires differ from the start: $moved, [llength $others] of them with no changed pin"
+set others [lsort -dictionary $others]
+for {set first 0} {$first < [llength $others]} {incr first 6} {
+  note "  [join [lrange $others $first [expr {$first + 5}]]]"
+}
+
 # results
 write_db $out.odb
 write_def $out.def
@@ -389,33 +425,61 @@ foreach corner {slow fast} {
 }
 report_slacks "after routing and extraction"
 
-# the new paths: into the count flops, and into the store and output bits of the field
+# The new paths are those through the new nets. A pin's slack also covers old paths through the
+# unchanged pins of the masked gates, so the paths themselves are searched.
 set paths $out.paths.rpt
 file delete $paths
-set worst {}
+set new_nets [get_nets metal_sequence_*]
+if {[llength $new_nets] == 0} { fail "no new net to time" }
+set count_flops {}
+set count_outputs {}
+set scan_loads {}
+dict for {name kind} $used {
+  if {$kind ne "flop"} continue
+  lappend count_flops $name
+  set output [[$block findInst $name] findITerm QN]
+  lappend count_outputs [sta::db_to_sta_pin $output]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { lappend scan_loads [sta::db_to_sta_pin $iterm] }
+  }
+}
+if {[llength $scan_loads] != [llength $count_flops]} { fail "the count flops have [llength $scan_loads] scan loads" }
+
+proc path_text {end} {
+  format "%.1f ps, %s to %s" [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]
+}
 foreach mode {func shift} {
   read_sdc constraints/haboob_$mode.sdc
-  foreach corner {slow fast} kind {max min} {
-    set ends {}
-    dict for {name function} $used {
-      if {$function eq "flop"} { lappend ends [get_pins $name/D] }
-    }
-    foreach record $bits {
-      foreach {iterm end_pin} [lindex $record 1] {
-        set net [[[[$iterm getInst] findITerm Y] getNet] getName]
-        foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] { lappend ends $load }
+  foreach corner {slow fast} kind {max min} check {setup hold} {
+    set ends [find_timing_paths -through $new_nets -path_delay $kind -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set into_flops ""
+    set into_others ""
+    set endpoints {}
+    foreach end $ends {
+      set pin [get_full_name [get_property $end endpoint]]
+      dict set endpoints $pin 1
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {$cell in $count_flops} {
+        if {$into_flops eq ""} { set into_flops $end }
+      } elseif {$into_others eq ""} {
+        set into_others $end
       }
     }
-    # pin slacks come in the library's time unit, ps
-    set slack 1e9
-    foreach pin $ends {
-      set value [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
-      if {$value ne "" && $value < $slack} { set slack $value }
-    }
-    note [format "new paths, %s %s: worst %s slack %.1f ps over %d ends" $mode $corner \
-      [expr {$kind eq "max" ? "setup" : "hold"}] $slack [llength $ends]]
+    if {$into_flops eq "" || $into_others eq ""} { fail "no timed path through the new nets in $mode at the $corner corner" }
+    note "new paths, $mode $corner: worst $check slack into the count flops [path_text $into_flops]"
+    note "new paths, $mode $corner: worst $check slack into the store and output [path_text $into_others], [dict size $endpoints] ends in all"
+
+    # The scan links from the count flops keep their pins but gained the new loads' wires.
+    set links [find_timing_paths -through $count_outputs -to $scan_loads -path_delay $kind -corner $corner \
+      -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $links] == 0} { fail "no timed scan link from the count flops in $mode at the $corner corner" }
+    set endpoints {}
+    foreach end $links { dict set endpoints [get_full_name [get_property $end endpoint]] 1 }
+    note "count flop scan links, $mode $corner: worst $check slack [path_text [lindex $links 0]], [dict size $endpoints] ends"
     if {$mode eq "func"} {
-      report_checks -to $ends -path_delay $kind -corner $corner -group_path_count 4 >> $paths
+      report_checks -through $new_nets -path_delay $kind -corner $corner -group_path_count 4 >> $paths
     }
   }
 }

@@ -73,6 +73,25 @@ proc clock_sinks {} {
   return $sinks
 }
 
+# routed wires of every signal net, as the database encodes them
+proc routed_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    set data {}
+    if {$wire ne "NULL"} {
+      set count [$wire count]
+      for {set index 0} {$index < $count} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set wires [$net getName] $data
+  }
+  return $wires
+}
+
+set start_wires [routed_wires]
 set start {}
 foreach inst [$block getInsts] {
   if {[is_physical [$inst getMaster]]} continue
@@ -380,6 +399,23 @@ set extra [expr {$now + $macros - [dict size $start] - [llength $spares]}]
 if {$extra != 0} { fail "$extra cells added beside the spares" }
 note [format "spare cells added: %d, no cell of the start moved, resized or removed" [llength $spares]]
 note [format "slvt share: %.2f%% (%d of %d cells), cap 32%%" [expr {100.0 * $slvt / $now}] $slvt $now]
+
+# The router also moves the wires of neighbouring nets to clear spacing, so every net is compared
+# with the start and those moved without a changed pin are named.
+set moved 0
+set others {}
+dict for {name data} [routed_wires] {
+  if {[dict exists $start_wires $name] && [dict get $start_wires $name] eq $data} continue
+  incr moved
+  if {[dict exists $start_wires $name] && ![dict exists $changed_nets $name]} {
+    lappend others [plain_name $name]
+  }
+}
+note "nets whose wires differ from the start: $moved, [llength $others] of them with no changed pin"
+set others [lsort -dictionary $others]
+for {set first 0} {$first < [llength $others]} {incr first 6} {
+  note "  [join [lrange $others $first [expr {$first + 5}]]]"
+}
 
 # results
 write_db $out.odb

@@ -47,7 +47,8 @@ worst of 7 cycles over 11,345 runs timed in the twelve bench runs. With the RTL 
 scratch copy, the terminators run failed where a terminator carried SEQUENCE 0 in place of 1. No
 mutant of the sign-off's mutation run fell in the new count, so six mutants of it were made by
 hand in scratch copies (reset dropped, a 7-bit count, run records counted, a store entry that reads
-the live count, among them), and each failed at least one bench run in the simulator. The patched model's 29 tests passed, run outside the project's test runner. None of
+the live count, among them), and each failed at least one bench run in the simulator. The patched model's 29 tests pass on the copy (``make model-test-metal``), and fail with a
+changed digit in the copy's ``sequence.hex``. None of
 these scratch runs is committed.
 
 Attempts
@@ -92,6 +93,11 @@ Mapping
    spares used: 54 of 693 in 4 clusters
    nets routed: 72
    cells added, removed, resized or moved: none of 223549, fill included
+   nets whose wires differ from the start: 76, 4 of them with no changed pin
+     _001341_ _001629_ net7849 net8828
+
+The last two lines come from the script of release 1.6, run again on the same start at 4 threads,
+which wrote the same DEF byte for byte (record Findings of release 1.5).
 
 Each field bit takes a count flop and its logic from one cluster (``8_metal.mapping.tsv``, cells
 named after their cluster, ``spare_8_2_xnor2_0`` for example). The functions are those of the
@@ -184,7 +190,8 @@ that the masked gates left (net9596, net10289 and net6662), lane 0's eight resul
 (_000325_ to _000332_), each moved from its two masked gates to one spare, and in each cluster the
 tie net and the two scan nets that the count flops now also drive. The router also moved the
 wires of four neighbouring nets whose pins did not change (net7849, net8828, _001341_ and
-_001629_), so the sign-off's frozen check counts 76 nets routed again (design review, DR-57).
+_001629_), so 76 nets differ from the start, as the sign-off's frozen check counts (design review,
+DR-57).
 
 Timing
 ------
@@ -220,27 +227,31 @@ Worst slack before (haboob_power) and after (haboob_metal), both in ps, on extra
      - 8.9
      - 8.9
 
-The script's figures for the new paths:
+The script of release 1.5 took the worst pin slack over the D pins of the count flops and the
+store and the AO32x1 inputs behind the read path gates, and gave 252.0 ps of setup at SS and
+26.6 ps of hold at FF. A pin's slack covers every path through it, so both figures came from old
+paths through unchanged pins of the read path gates (design review, DR-58). The script of release
+1.6 times the paths through the new nets (``metal_sequence_*``) and, apart, the scan links from
+the count flops, whose nets gained the new loads. Its lines from the rerun on the same start:
 
 .. code-block:: text
 
-   new paths, func slow: worst setup slack 252.0 ps over 80 ends
-   new paths, func fast: worst hold slack 26.6 ps over 80 ends
-   new paths, shift slow: worst setup slack 579.9 ps over 80 ends
-   new paths, shift fast: worst hold slack 26.6 ps over 80 ends
+   new paths, func slow: worst setup slack into the count flops 429.2 ps, u_egress.end_delay[2]$_DFF_P_/QN to spare_8_3_flop_1/D
+   new paths, func slow: worst setup slack into the store and output 330.6 ps, u_egress.end_delay[2]$_DFF_P_/QN to u_egress.out_data[40]$_DFFE_PP_/D, 80 ends in all
+   count flop scan links, func slow: worst setup slack 918.1 ps, spare_7_2_flop_1/QN to g_lane[3].u_lane.round_valid$_DFF_P_/SI, 8 ends
+   new paths, func fast: worst hold slack into the count flops 35.6 ps, spare_8_1_flop_0/QN to spare_8_1_flop_0/D
+   new paths, func fast: worst hold slack into the store and output 51.0 ps, spare_8_2_flop_0/QN to u_egress.g_store[0].entry_data[33]$_DFF_P_/D, 80 ends in all
+   count flop scan links, func fast: worst hold slack 18.8 ps, spare_8_1_flop_0/QN to spare_8_1_flop_1/SI, 8 ends
+   new paths, shift slow: worst setup slack into the count flops 579.9 ps, core_rst_n to spare_8_2_flop_1/D
+   new paths, shift fast: worst hold slack into the count flops 35.6 ps, spare_8_1_flop_0/QN to spare_8_1_flop_0/D
 
-The 80 pins are the D pins of the eight count flops, the 64 store D pins behind the store gates
-and the eight AO32x1 inputs behind the read path gates. A pin's slack covers every path through
-it, so the 252.0 and 26.6 ps come from old paths through unchanged pins of the read path gates
-(design review, DR-58): u_egress.read_pointer[1] through _094232_ to out_data[37] for setup, and
-u_egress.g_store[2].entry_data[34] through _094226_ to out_data[34] for hold. The paths through
-the new nets hold at least 35.7 ps at FF, in the count flop's own loop (spare_8_1_flop_0), and
-51.0 ps into the store, and keep at least 384.9 ps of setup at SS. The path listing of the run
-(``8_metal.paths.rpt``) agrees, with 35.65 ps of hold into spare_8_1_flop_0 and 384.94 ps of setup
-from end_delay[2] through spare_8_3_nand2_0 and spare_8_3_nand2_2 into
-g_store[0].entry_data[40]. The 51.0 ps is the review's own figure and is in no report of the build.
-The tightest new hold is thus the count flop's own loop and not the store, which the specification
-named as the short path to watch.
+The 80 ends are the D pins of the eight count flops, the 64 store entries and the eight out_data
+registers of bits 33 to 40. The tightest new hold is the count flop's own loop and not the store,
+which the specification had named as the short path to watch. The tightest new setup path runs
+from end_delay[2] through bit 40's NAND2 select and the read path into out_data[40]. The path
+listing of release 1.5 (``8_metal.paths.rpt``) ended at the store's D pins and gave 384.94 ps into
+g_store[0].entry_data[40], which the review took as the least setup. Shift mode gives the same
+hold, and its setup into the store and output (8,996.0 ps) is set by its 10 ns period.
 
 Equivalence
 -----------
@@ -262,6 +273,14 @@ it could pair, out_data[33] and out_data[34] among them, and named out_data[33]'
 AO32x1 and OAI21x1 cells ahead of out_data[33] and [34] as suspects. With both loads of each bit
 crossed, the check again ended with exit 2 and named out_data[33] and [34]. Neither copy is
 committed.
+
+``make equiv-metal-demo`` gives the check a difference that it can name. Its copy of the checked
+netlist names each count flop after its summary_sequence register, from the mapping, and is equal
+so named (exit 0). With the field bits 33 and 34 crossed at the two read path gates it ends with
+the designs different (exit 1), at the D pins of out_data[33] and out_data[34]. The same crossing
+without the names, and bit 33's read path gate on metal_sequence_sum_0, each ended without an
+answer (exit 2), so a fault behind the count flops makes ``make equiv-metal`` fail but not name
+the difference.
 
 ``make equiv-eco``, ``equiv-eco-scan`` and ``equiv-fast`` proved both rounds equal to the triply
 patched netlist and, scan ports included, to haboob_metal's routed netlist (exit 0 each).
@@ -302,8 +321,12 @@ comparison (exit 1, not committed), with the base layers listed as differing:
    masks: V0 M1 V1 M2
    base layers: differ
 
-The comparison counts V0 and M1 as metal or via layers, so a change in V0 alone would pass it
-(design review, DR-56). The built pair differs in neither.
+The comparison of release 1.5 counted V0 and M1 as metal or via layers, so a change in V0 alone
+passed it (design review, DR-56). From release 1.6 it counts only M2 to M9 and V1 to V9, and the
+built pair keeps the mask list above. ``make masks-demo`` adds one V0 cut to a copy of
+haboob_power's GDS and passes only when the check fails on that pair, which it does (exit 1,
+"18/0 (V0 drawing) differs in 1 places"). The check of release 1.5 passed the same pair with the
+mask list V0.
 
 The chain listing and SCANDEF written from haboob_metal equal those of haboob_power except the
 database line of the listing's header. ``make checks`` on haboob_metal shifted all 17 chains
@@ -429,13 +452,13 @@ Not done or open
   gate stage over its cell limit). The stages were run again in the same build folder with the
   scripts of commit 96da600 and wrote DEFs of haboob_power, haboob_metal, haboob_eco and haboob_fast
   equal byte for byte to those signed off.
-- The failing demonstration of the equivalence ended without a verdict (exit 2). The check has not
-  been seen to find a faulty metal change different (exit 1).
-- The script's new-path figures cover old paths through the read path gates (DR-58), and its count
-  of nets routed again leaves out the neighbours that the router moved (DR-57).
-- The mask comparison would take a change in V0 or M1 as metal-only (DR-56).
-- No mutant of the sign-off's mutation run falls in the count. The hand-made mutants and the
-  patched model's tests ran outside CI and are not committed.
+- ``make equiv-metal`` itself ends without a verdict (exit 2) on a fault behind the count flops.
+  Only the copy of ``make equiv-metal-demo``, whose count flops carry the reference's names, is
+  seen to end with a difference (exit 1).
+- DR-56 to DR-58 are fixed in release 1.6 (record Findings of release 1.5). The sign-off of
+  haboob_metal was not run again with those scripts, because the DEFs are unchanged.
+- No mutant of the sign-off's mutation run falls in the count. The hand-made mutants ran outside
+  CI and are not committed.
 - The checked copy of the equivalence drops a free spare flop without checking that its SE pin is
   on the scan enable, and the frozen table of haboob_metal holds the grid's layers V7 to M9 but not
   its followpins and straps on M1, M2, M5 and M6 (design review, raised and not shown).

@@ -366,11 +366,22 @@ specification, section Spare cells). ``build/flow/power/7_power.rpt``:
    other clock sinks: largest change 4.8 ps at SS against the gated revision
    other clock sinks against the summary revision: 17125 compared outside the macros, 0 moved by more than 5 ps, largest 4.8 ps at SS
 
+From release 1.6 the stage also compares every net's wires with the start. Its rerun on the same
+gated database at 4 threads wrote the same DEF byte for byte and added these lines (record
+Findings of release 1.5):
+
+.. code-block:: text
+
+   nets whose wires differ from the start: 251, 54 of them with no changed pin
+     _001344_ _002213_ _002960_ _004004_ _004006_ _004064_
+     ...
+     net7734 net7768 net8656 net9768 net10054 out_data[88]
+
 Setup is unchanged and hold at FF falls from 9.6 to 8.9 ps in both modes. The core chains hold
 1,019 to 1,056 flops, against 1,019 to 1,052 in haboob_summary. The 99 new nets are three a cluster
 (tie, scan link and scan output), and the 98 nets routed again are those whose pins changed. The
 router also moved the wires of 54 nets whose pins did not change, the egress port net out_data[88]
-among them (design review, DR-57). Eight clusters put their flops on the leaf of a port register and
+among them, so 251 nets differ from the start (design review, DR-57). Eight clusters put their flops on the leaf of a port register and
 just ahead of it in its chain (u_egress.out_data[278], [147], [127], [13], [208] and [271], and
 u_ingress.land_data[49] and [213]), and the layout report still gives the port registers within
 11.3 ps of the mean. Where the spares stand and which of them the metal change uses is in the
@@ -414,6 +425,4 @@ Open
   clock enable different at the macro pin.
 - Nothing keeps a spare flop off a port register's leaf, and the spare stage only reports the change
   of the other sinks' arrival (largest 4.8 ps at SS) without a limit on it.
-- The spare stage's count of nets routed again leaves out the 54 neighbours that the router moved
-  (DR-57).
 - The frozen check counts 33 fewer added cells than the two stages report, not traced.

@@ -1,7 +1,8 @@
 """Mask list of a metal-only change: the GDS layers that differ between two revisions.
 
-The layouts are compared by a hierarchical XOR. Every layer that differs must be a metal or via
-layer, named as in the kit's layer properties, or the change touches the base layers.
+The layouts are compared by a hierarchical XOR. Every layer that differs must be a routing metal or
+via layer (M2 to M9, V1 to V9), named as in the kit's layer properties, or the change touches the
+base layers.
 """
 
 import argparse
@@ -11,7 +12,9 @@ import sys
 from pathlib import Path
 
 ROW = re.compile(r"^\s*(\d+)/(\d+)\s+\S+\s+(\d+)\s*/\s*(\d+)\s*$")
-ROUTING = re.compile(r"^(M|V)\d+$")
+# V0 and M1 are drawn inside the cells (M1 also holds the rails' followpins), so they are base
+# layers. The router starts at M2 and V1.
+ROUTING = re.compile(r"^(M[2-9]|V[1-9])$")
 
 
 def layer_names(properties):
