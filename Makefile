@@ -14,6 +14,7 @@ include flow/bumps.mk
 include flow/haboob12.mk
 include models/model.mk
 include tools/equiv.mk
+include tools/equiv_demo.mk
 include tools/mutant_proof.mk
 include scripts/checks.mk
 include flow/views.mk
@@ -48,24 +49,29 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test bench bench-summary bench-power bench-metal mutant-proof-queue check-latency place floorplan-check equiv early
+ci: model-test model-test-metal bench bench-summary bench-power bench-metal mutant-proof-queue check-latency place floorplan-check equiv early
 
 # The layout flow step by step, the functional ECO on the routed base, the clock gates and spare
 # cells on it, the metal change on those and the timing ECO rounds on the metal change, then the
-# whole sign-off of the six levels and the own checks on each routed database, whose scan shift
+# twelve-peer derivative and its round, then the whole sign-off of the eight levels and the own
+# checks on each routed database, whose scan shift
 # takes its chains from the hand-off views. Each step's wall time and exit code go to
 # $(SIGNOFF_TIMES).
-# The six sign-off runs go two at a time, each on 7 threads, which the machine's 15 cores and
+# The eight sign-off runs go two at a time, each on 7 threads, which the machine's 15 cores and
 # 47 GB hold (two runs took 27 GB at their peak).
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PAIRS = $(SIGNOFF_CONFIG)+signoff/haboob_summary.toml signoff/haboob_power.toml+signoff/haboob_metal.toml \
-	signoff/haboob_eco.toml+signoff/haboob_fast.toml
+	signoff/haboob_eco.toml+signoff/haboob_fast.toml signoff/haboob12.toml+signoff/haboob12_eco.toml
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps \
 	summary-synth summary equiv-summary power-synth power equiv-power metal-synth metal equiv-metal eco equiv-eco \
-	equiv-eco-scan fast-endpoints fast equiv-fast handoff
+	equiv-eco-scan fast-endpoints fast equiv-fast haboob12-synth haboob12-floorplan haboob12-place haboob12-cts \
+	haboob12-grt haboob12-route haboob12-final haboob12-routed-picture haboob12-bumps haboob12-equiv haboob12 \
+	equiv-haboob12 haboob12-eco equiv-haboob12_eco equiv-haboob12_eco-scan handoff
 SUMMARY_CHECKS = SCAN_INTENT=$(SUMMARY_DIR)/7_summary.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 SPARE_CHECKS = SCAN_INTENT=$(POWER_DIR)/7_power.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
+HABOOB12_CHECKS = CHECK_BUILD=build/checks/haboob12 CHECK_RTL="$(addprefix build/haboob12/,$(BASE_RTL))" \
+	SCAN_INTENT=$(HABOOB12_DIR)/7_spares.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
@@ -96,11 +102,15 @@ signoff:
 	  SCAN_ORDER=$(HANDOFF_DIR)/eco/haboob_scan_chains.txt $(SPARE_CHECKS) || status=1; \
 	$(call timed,checks_fast) $(MAKE) --no-print-directory checks CHECK_DB=$(FAST_DIR)/8_fast.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/fast/haboob_scan_chains.txt $(SPARE_CHECKS) || status=1; \
+	$(call timed,checks_haboob12) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB12_DIR)/7_spares.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
+	$(call timed,checks_haboob12_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB12_ECO_DIR)/7_eco.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12_eco/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
-# the release bars on the six levels, after a passing 'make signoff'
+# the release bars on the eight levels, after a passing 'make signoff'
 release:
 	status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
