@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/picture.mk
 include eco/eco.mk
+include derivative/derivative.mk
 include flow/summary.mk
 include flow/power.mk
 include flow/metal.mk
@@ -108,6 +109,9 @@ signoff:
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12_eco/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
+	$(call timed,reports_haboob12) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB12_DIR)/7_spares.odb \
+	  REPORT_SYNTH=$(HABOOB12_BUILD)/synth/haboob.v REPORT_DIR=build/checks/haboob12/reports \
+	  CELL_PARTS=cells,hold,links,paths || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
 # the release bars on the eight levels, after a passing 'make signoff'

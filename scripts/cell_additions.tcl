@@ -377,3 +377,187 @@ if {"links" in $parts} {
   }
   puts "scan links at $corner: table in [file join $out_dir links_$corner.tsv]"
 }
+
+
+# Each hold cell is given the worst hold path through its output in each mode, and is classed by
+# that path in the mode where the path is tighter. Every mode is timed in a session of its own, as
+# at sign-off, because with a scene a mode in one session the port budgets count from another
+# reference register, and the port paths moved by 0.4 ps.
+proc unit_of {pin} {
+  if {[get_property $pin is_port]} { return port }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  regsub {\..*$} $name "" unit
+  return $unit
+}
+
+proc path_class {end} {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  if {[get_property $start is_port]} { return "input port" }
+  if {[get_property $finish is_port]} { return "output port" }
+  set launch [get_cells -of_objects $start]
+  set capture [get_cells -of_objects $finish]
+  set pin [get_property $finish lib_pin_name]
+  if {$pin eq "SI" && [get_property $launch is_sequential]} { return "scan link" }
+  if {[get_property $capture is_memory]} { return "macro input" }
+  if {[get_property $launch is_memory]} { return "macro output" }
+  if {[$end check_role] ne "hold"} { return "[$end check_role] check" }
+  if {[string match ICG* [get_property $capture ref_name]]} { return "clock gate enable" }
+  if {[get_property $launch is_sequential] && [get_property $capture is_sequential]} {
+    return "register to register"
+  }
+  return "[get_property $launch ref_name] to [get_property $capture ref_name]/$pin"
+}
+
+proc hold_type {inst} {
+  expr {[string match HB* [[$inst getMaster] getName]] ? "delay" : "buffer"}
+}
+
+set path_columns {cell master type class startpoint endpoint launch_unit capture_unit slack cell_delay}
+
+if {"paths" in $parts} {
+  set mode $::env(CELL_MODE)
+  set spef $::env(CELL_SPEF)
+  if {![file exists $spef]} { fail "no parasitics $spef for the hold paths" }
+  if {"links" ni $parts} {
+    foreach lib $::env(CELL_LIBS) { read_liberty $lib }
+    read_spef $spef
+  }
+  set ::clock_tree_built 1
+
+  # the mode's constraints replace any read for the links
+  set_mode $mode
+  read_sdc constraints/haboob_$mode.sdc
+
+  set table [open [file join $out_dir hold_paths_${corner}_$mode.tsv] w]
+  puts $table [join $path_columns \t]
+  set hold_cells 0
+  set untimed 0
+  foreach inst [$block getInsts] {
+    if {![is_hold $inst]} continue
+    incr hold_cells
+    set name [plain [$inst getName]]
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -through [get_pins $name/Y] -sort_by_slack \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+    }
+    set row [list $name [[$inst getMaster] getName] [hold_type $inst]]
+    if {$worst eq ""} {
+      incr untimed
+      puts $table [join [concat $row {none - - - - - -}] \t]
+      continue
+    }
+
+    # delay of this cell on the path
+    set cell_delay 0.0
+    set previous ""
+    foreach point [get_property $worst points] {
+      if {[get_full_name [get_property $point pin]] eq "$name/Y" && $previous ne ""} {
+        set cell_delay [expr {[get_property $point arrival] - $previous}]
+      }
+      set previous [get_property $point arrival]
+    }
+
+    set start [get_property $worst startpoint]
+    set finish [get_property $worst endpoint]
+    lappend row [path_class $worst] [get_full_name $start] [get_full_name $finish] [unit_of $start] \
+      [unit_of $finish] [format %.2f [get_property $worst slack]] [format %.2f $cell_delay]
+    puts $table [join $row \t]
+  }
+  close $table
+  if {$hold_cells == 0} { fail "no hold cell (hold*) in $database" }
+  puts "hold paths at $corner in $mode, extracted parasitics: $hold_cells cells, $untimed without a hold path in this mode"
+
+  # The session of the last mode classes every cell by its tightest path over the modes' tables.
+  # A tie goes to the earlier mode.
+  set modes $::env(CELL_MODES)
+  if {$mode eq [lindex $modes end]} {
+    set paths [dict create]
+    foreach other $modes {
+      set file [file join $out_dir hold_paths_${corner}_$other.tsv]
+      if {![file exists $file]} { fail "no hold path table $file of mode $other" }
+      set input [open $file]
+      gets $input header
+      if {$header ne [join $path_columns \t]} { fail "$file has other columns" }
+      while {[gets $input line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $path_columns]} { fail "unparsed line in $file: $line" }
+        dict set paths [lindex $fields 0] $other $fields
+      }
+      close $input
+    }
+    if {[dict size $paths] != $hold_cells} {
+      fail "the mode tables hold [dict size $paths] cells, the database $hold_cells"
+    }
+
+    set table [open [file join $out_dir hold_paths_$corner.tsv] w]
+    set header [list {*}[lrange $path_columns 0 3] mode {*}[lrange $path_columns 4 end]]
+    foreach other $modes { lappend header ${other}_class ${other}_slack }
+    puts $table [join $header \t]
+    set untraced {}
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+      if {![is_hold $inst]} continue
+      set name [plain [$inst getName]]
+      set tightest ""
+      set by_mode {}
+      foreach other $modes {
+        if {![dict exists $paths $name $other]} { fail "no row of $name in the table of mode $other" }
+        set fields [dict get $paths $name $other]
+        lassign $fields - - - class - - - - slack
+        lappend by_mode $class $slack
+        if {$class eq "none"} continue
+        if {$tightest eq "" || $slack < [lindex [dict get $paths $name $tightest] 8]} { set tightest $other }
+      }
+      if {$tightest eq ""} {
+        lappend untraced $name
+        puts $table [join [list $name [[$inst getMaster] getName] [hold_type $inst] untraced - - - - - - - {*}$by_mode] \t]
+        continue
+      }
+      set fields [dict get $paths $name $tightest]
+      lassign $fields - - type class - - launch capture slack
+      puts $table [join [list {*}[lrange $fields 0 3] $tightest {*}[lrange $fields 4 end] {*}$by_mode] \t]
+      dict lappend rows $class [list $type $tightest $launch $capture $slack]
+    }
+    close $table
+
+    # classes, then register to register by capture unit
+    puts "hold paths at $corner, tightest of modes $modes: $hold_cells cells, [llength $untraced] untraced"
+    puts [format "  %-24s %6s %6s %6s %17s %9s %9s" class delay buffer total "tighter in [lindex $modes end]" \
+            "worst ps" "median ps"]
+    foreach class [lsort [dict keys $rows]] {
+      set members [dict get $rows $class]
+      set delay [llength [lsearch -all -index 0 $members delay]]
+      set last [llength [lsearch -all -index 1 $members [lindex $modes end]]]
+      set slacks [lmap member $members { lindex $member 4 }]
+      puts [format "  %-24s %6d %6d %6d %17d %9.2f %9.2f" $class $delay [expr {[llength $members] - $delay}] \
+              [llength $members] $last [tcl::mathfunc::min {*}$slacks] [median $slacks]]
+    }
+    if {[dict exists $rows "register to register"]} {
+      set captures [dict create]
+      foreach member [dict get $rows "register to register"] {
+        lassign $member type - launch capture
+        dict lappend captures $capture [list $type $launch]
+      }
+      puts "hold paths at $corner, register to register by capture unit"
+      puts [format "  %-20s %6s %6s %6s  %s" "capture unit" delay buffer same "other launch units"]
+      foreach capture [lsort -dictionary [dict keys $captures]] {
+        set members [dict get $captures $capture]
+        set delay [llength [lsearch -all -index 0 $members delay]]
+        set launches [dict create]
+        foreach member $members {
+          if {[lindex $member 1] ne $capture} { dict incr launches [lindex $member 1] }
+        }
+        set same [expr {[llength $members] - [tcl::mathop::+ 0 {*}[dict values $launches]]}]
+        set others [lmap launch [lsort -dictionary [dict keys $launches]] { list $launch [dict get $launches $launch] }]
+        puts [format "  %-20s %6d %6d %6d  %s" $capture $delay [expr {[llength $members] - $delay}] $same \
+                [join [lmap other $others { join $other " " }] ", "]]
+      }
+    }
+    puts "hold paths at $corner: table in [file join $out_dir hold_paths_$corner.tsv]"
+    if {[llength $untraced] > 0} {
+      fail "[llength $untraced] hold cells have no hold path in any mode: [lrange $untraced 0 9]"
+    }
+  }
+}

@@ -103,23 +103,33 @@ REPORT_DIR ?= $(CHECK_BUILD)/reports
 REPORT_SYNTH ?= build/flow/synth/haboob.v
 EXCEPTION_MODES ?= func shift
 CELL_PARTS ?= cells,hold,links
+CELL_MODES ?= func shift
 CELL_SETTINGS = CELL_DB=$(REPORT_DB) CELL_SYNTH=$(REPORT_SYNTH) CELL_DIR=$(REPORT_DIR) \
-  CELL_SDC=constraints/haboob_flow.sdc CELL_SPEF=$(basename $(REPORT_DB)).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+  CELL_SDC=constraints/haboob_flow.sdc CELL_SPEF=$(basename $(REPORT_DB)).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  CELL_MODES="$(CELL_MODES)"
 
 .PHONY: cell-report exception-table
 
 # cells added by the layout flow, the pins that hold cells pad, and the hold checks of the scan
-# chain links at the fast and the slow corner
+# chain links at the fast and the slow corner; with paths, the hold path of every hold cell at the
+# fast corner, one session a mode, where the first mode shares the session of the other parts
 cell-report:
 	@mkdir -p $(REPORT_DIR)
-	$(CELL_SETTINGS) CELL_CORNER=fast CELL_PARTS=$(CELL_PARTS) CELL_LIBS="$(subst _SS_,_FF_,$(CHECK_LIBS))" \
+	$(CELL_SETTINGS) CELL_CORNER=fast CELL_PARTS=$(CELL_PARTS) CELL_MODE=$(firstword $(CELL_MODES)) \
+	  CELL_LIBS="$(subst _SS_,_FF_,$(CHECK_LIBS))" \
 	  $(CHECK_LAYOUT) scripts/cell_additions.tcl > $(REPORT_DIR)/cells_fast.log 2>&1 \
 	  || { tail -3 $(REPORT_DIR)/cells_fast.log; exit 1; }
 	$(if $(findstring links,$(CELL_PARTS)),$(CELL_SETTINGS) CELL_CORNER=slow CELL_PARTS=links CELL_LIBS="$(CHECK_LIBS)" \
 	  $(CHECK_LAYOUT) scripts/cell_additions.tcl > $(REPORT_DIR)/cells_slow.log 2>&1 \
 	  || { tail -3 $(REPORT_DIR)/cells_slow.log; exit 1; })
+	$(if $(findstring paths,$(CELL_PARTS)),$(foreach mode,$(wordlist 2,$(words $(CELL_MODES)),$(CELL_MODES)),\
+	  $(CELL_SETTINGS) CELL_CORNER=fast CELL_PARTS=paths CELL_MODE=$(mode) CELL_LIBS="$(subst _SS_,_FF_,$(CHECK_LIBS))" \
+	  $(CHECK_LAYOUT) scripts/cell_additions.tcl > $(REPORT_DIR)/paths_fast_$(mode).log 2>&1 \
+	  || { tail -3 $(REPORT_DIR)/paths_fast_$(mode).log; exit 1; };))
 	@grep -h -E '^(synthesized|kept|added|placed|hold|scan|  )' $(REPORT_DIR)/cells_fast.log \
-	  $(if $(findstring links,$(CELL_PARTS)),$(REPORT_DIR)/cells_slow.log)
+	  $(if $(findstring links,$(CELL_PARTS)),$(REPORT_DIR)/cells_slow.log) \
+	  $(if $(findstring paths,$(CELL_PARTS)),$(foreach mode,$(wordlist 2,$(words $(CELL_MODES)),$(CELL_MODES)),\
+	  $(REPORT_DIR)/paths_fast_$(mode).log))
 
 # endpoints under each timing exception, one run a mode
 exception-table:
