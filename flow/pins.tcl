@@ -65,17 +65,27 @@ set north [list \
   [concat {ring_clk ring_rst_n ring_in_valid} [bits ring_in_data 0 7]] \
   [concat {ring_out_valid} [bits ring_out_data 0 7] {scan_in[16] scan_out[16]}] \
   [concat [bits scan_in 8 15] [bits scan_out 8 15]]]
-# With fewer gaps than groups, the two neighbouring groups with the fewest pins share a gap.
-if {[llength $gaps] < 2} { error "pins: [llength $gaps] gap between the key queue pairs" }
-while {[llength $north] > [llength $gaps]} {
-  set best 0
-  for {set index 1} {$index < [llength $north] - 1} {incr index} {
-    if {[llength [concat {*}[lrange $north $index [expr {$index + 1}]]]] <
-        [llength [concat {*}[lrange $north $best [expr {$best + 1}]]]]} {
-      set best $index
+# With fewer gaps than groups, core_clk keeps the middle gap to itself, so that the tree starts above
+# the select, and on each side the two neighbouring groups with the fewest pins share a gap.
+proc merge_groups {groups count} {
+  while {[llength $groups] > $count} {
+    set best 0
+    for {set index 1} {$index < [llength $groups] - 1} {incr index} {
+      if {[llength [concat {*}[lrange $groups $index [expr {$index + 1}]]]] <
+          [llength [concat {*}[lrange $groups $best [expr {$best + 1}]]]]} {
+        set best $index
+      }
     }
+    set groups [lreplace $groups $best [expr {$best + 1}] [concat {*}[lrange $groups $best [expr {$best + 1}]]]]
   }
-  set north [lreplace $north $best [expr {$best + 1}] [concat {*}[lrange $north $best [expr {$best + 1}]]]]
+  return $groups
+}
+if {[llength $gaps] < 3} { error "pins: [llength $gaps] gaps between the key queue pairs" }
+if {[llength $north] > [llength $gaps]} {
+  set clock [lsearch -exact $north {core_clk}]
+  set middle [expr {([llength $gaps] - 1) / 2}]
+  set north [concat [merge_groups [lrange $north 0 [expr {$clock - 1}]] $middle] [list {core_clk}] \
+    [merge_groups [lrange $north [expr {$clock + 1}] end] [expr {[llength $gaps] - $middle - 1}]]]
 }
 foreach names $north gap $gaps {
   spread $names M5 north {*}$gap
