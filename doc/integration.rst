@@ -327,3 +327,79 @@ to output and each clock's tree latency, and each abstract to its routed DEF and
 (record Hand-off views against the routed block). No port arc passes through a macro, since every port path starts
 or ends at a flop beside its pin. The SRAM macros have typical-only timing views, derated by 10% in
 the block's timing, so the minimum period and the internal paths through them are estimates.
+
+Twelve-peer derivative
+----------------------
+
+haboob12 is the engine with twelve peer streams at 937.5 MHz, and haboob12_eco the same at 975 MHz
+(Haboob-SRE specification, section Twelve-peer derivative). It has the same ports, port budgets,
+pin order on each edge, register ring node, resets and scan ports as the 16-peer block, and sends
+the collective summary with SEQUENCE. The figures below are from the haboob12 build of the release
+1.6 work, and its sign-off figures, tree latencies, IR drop and power follow in its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 16-peer block
+     - haboob12
+   * - die
+     - 293.76 x 185.76 um, 54,569 um2
+     - 277.614 x 174.960 um, 48,571 um2
+   * - macros
+     - 24
+     - 20
+   * - pitch of the 313 west pins
+     - about 0.57 um
+     - about 0.54 um
+   * - core_clk pin on the north edge
+     - x = 156.88 um
+     - x = 113.39 um
+   * - VDD and VSS bump sites
+     - 24 and 15
+     - 18 and 15
+   * - IR feed points, VDD and VSS
+     - 648 and 405
+     - 459 and 405
+   * - M9 straps of the supply pins, VDD and VSS
+     - 52 and 52
+     - 50 and 49
+   * - core_clk scan chains
+     - 1,019 to 1,056 flops
+     - 911 to 922 flops
+   * - in_peer accepted
+     - 0 to 15
+     - 0 to 11
+   * - cr_peer with cr_valid high
+     - 0 to 15
+     - 0 to 11
+   * - PEER_ENABLE after a ring reset
+     - 0x0000FFFF
+     - 0x00000FFF
+
+The chip's floorplan must reserve the smaller outline. Both edges with signal pins are shorter, so
+the transport lands the same 313 west pins over 170.64 um of core height in place of 181.44 um, and
+egress its 291 east pins likewise. The north pins sit in five gaps between the key-queue pairs in
+place of seven, and core_clk shares the second gap from the west with scan_en, scan_mode,
+core_rst_n and scan chains 4 to 7, with the ring pins in the third and fourth gaps (Haboob-SRE
+specification, section Twelve-peer derivative). The chip's clock and reset wiring must reach the
+new places.
+
+The transport serves peers 0 to 11 and sends nothing with in_peer 12 to 15, because such an element
+or terminator is dropped and counted, takes no slot and ends no stream. Credits come for peers 0 to
+11 only, so a peer with credits pending waits at most 11 messages, and cr_peer is valid only with
+cr_valid high. Software reaches the same register map. CREDIT_LIMIT and ACTIVE_LIMIT of peers 12 to
+15 read 0 and ignore writes, and the ID is the same as on the 16-peer block, so software that serves
+both tells them apart by PEER_ENABLE (Haboob-SRE interface, section Twelve-peer derivative).
+
+The bump sites follow the rule of section Supply on the smaller die, which gives 18 VDD and 15 VSS
+sites. The IR analysis feeds each rail at the M9 straps under its bumps, generated into
+``signoff/haboob12_bumps.toml`` by ``make haboob12-bumps`` from the derivative's final DEF. The
+block's share of the IR budget stays 3% per rail.
+
+The macro clocks are gated as in the 16-peer revisions of release 1.5, but each macro clock pin has
+a clock buffer behind its gate, so the macro clock arrivals are those of the derivative's own timing
+model. The spare cells are placed as in the 16-peer block, 28 clusters with 588 cells, and are
+ordinary cells to the chip. The chains keep their ports and clocks, and their lengths, order and
+polarity must be taken from the derivative's own chain listing and SCANDEF.

@@ -577,3 +577,99 @@ The transport must keep these rules, and the testbench's transport model checks 
   model check found this case. A commit that changes only limits may be written at any time.
 * Send nothing for a disabled peer. Credits that it holds stay held, so a later enable grants
   only the limit less the credits held and the slots occupied.
+
+Twelve-peer derivative
+----------------------
+
+haboob12 and haboob12_eco have PEERS = 12 (Haboob-SRE specification, section Twelve-peer
+derivative). Their ports, budgets, transfers, collective summary, ring frames, commit rule and
+resets are those given above, and every rule above that names PEERS holds with PEERS = 12. The
+differences that this leaves are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - port
+     - 16 peers
+     - 12 peers
+   * - in_peer
+     - 0 to 15 can be accepted
+     - 0 to 11 can be accepted, 12 to 15 are dropped and counted
+   * - cr_peer
+     - 0 to 15 with cr_valid high
+     - 0 to 11 with cr_valid high
+
+An element or terminator with in_peer 12 to 15 is dropped at the head of the ingress FIFO like any
+other drop. It takes no slot and no credit, writes no key or value, leaves every held and occupied
+count unchanged and adds one to CNT_DROPPED. Such a terminator ends no stream. in_ready does not
+depend on in_peer, and in_peer keeps its four bits.
+
+Credit messages name peers 0 to 11. The round robin takes peer 0 after peer 11, so at most 11
+messages pass a peer with credits pending, and after a core reset the twelve enabled peers are
+granted their limits in twelve consecutive cycles. cr_peer is loaded only with a message and has no
+reset. While cr_valid is low it holds the peer of the last message, and before the first message
+after power-up it can hold any value, 12 to 15 included, so cr_peer must be read only with cr_valid
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - addr
+     - name
+     - at 12 peers
+   * - 0x00
+     - ID
+     - 0x48425331, the same as at 16 peers
+   * - 0x01
+     - PEER_ENABLE
+     - reset 0x00000FFF. Bits 11:0 are the pending enables, and bits 31:12 read 0 and ignore
+       writes.
+   * - 0x04
+     - ACTIVE_ENABLE
+     - bits 11:0 are the active enables, and bits 31:12 read 0
+   * - 0x10 to 0x1B
+     - CREDIT_LIMIT[0] to [11]
+     - as above
+   * - 0x1C to 0x1F
+     - none
+     - read 0 and ignore writes, and the frame is still marked done
+   * - 0x20 to 0x2B
+     - ACTIVE_LIMIT[0] to [11]
+     - as above
+   * - 0x2C to 0x2F
+     - none
+     - read 0
+
+The ID register does not tell the two blocks apart. After a ring reset PEER_ENABLE reads
+0x00000FFF on haboob12 and 0x0000FFFF on the 16-peer block, and a write of 0xFFFFFFFF reads back
+with only the bits of existing peers set. A core reset alone makes all twelve peers active with
+limit 64, and a ring reset alone sets the same pending copy.
+
+The commit and snapshot handshakes carry fields sized by PEERS. They keep their timing and their
+rules, and the snapshot lands as often as at 16 peers. Bit positions are those of the handshake
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - handshake
+     - bits at 16 peers
+     - bits at 12 peers
+     - layout at 12 peers
+   * - commit
+     - 128
+     - 96
+     - enable of peer p in bit p (11:0), limit of peer p in bits 12 + 7p + 6 down to 12 + 7p
+       (95:12)
+   * - snapshot
+     - 448
+     - 416
+     - counter i (register 0x30 + i, i from 0 to 8) in bits 32i + 31 down to 32i (287:0),
+       COMMIT_COUNT in 319:288, enable of peer p in bit 320 + p (331:320), limit of peer p in
+       bits 332 + 7p + 6 down to 332 + 7p (415:332)
+
+At 16 peers the snapshot holds the enables in bits 335:320 and the limits from bit 336 up, and the
+commit holds the limits from bit 16 up.

@@ -1256,6 +1256,7 @@ Size parameter
 
 PEERS sets the number of key queues, staging units and list entries. It may be 12 to 16 and is
 planned at 16. The value banks, the lanes and the per-cycle throughput do not change with it.
+The twelve-peer derivative haboob12 of release 1.6 is given in section Twelve-peer derivative.
 
 .. admonition:: PEERS after the first synthesis
 
@@ -1265,6 +1266,241 @@ planned at 16. The value banks, the lanes and the per-cycle throughput do not ch
    registers) at 16 (first synthesis, commit f4a79aa), so twelve peers would not bring the block
    to the estimate either. The size table in the Units section gives each unit's cells against
    its estimate and the reason for the difference.
+
+Twelve-peer derivative
+----------------------
+
+Release 1.6 adds haboob12, the block with PEERS = 12. Its RTL is the triply patched copy that
+haboob_metal is built from (the patches of ``eco/summary``, ``eco/power`` and ``eco/metal``) with
+the patch in ``derivative/haboob12``, which sets PEERS = 12 and changes nothing else. The collective
+summary, SEQUENCE and the macro clock gates are therefore part of its RTL, and synthesis builds
+them, where the 16-peer levels received them by changes on a routed database. The layout runs the
+base's scripts and constraints on the derivative's own netlist, settings and build folder, and then
+the spare stage of section Spare cells. haboob12_eco is the timing round at 975 MHz on haboob12's
+routed database, run like the 975 MHz round of the 16-peer block and counted against haboob12's
+own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - level
+     - core_clk
+     - built as
+   * - haboob12
+     - 937.5 MHz
+     - the derivative's RTL copy through the base's layout steps, then spare cells
+   * - haboob12_eco
+     - 975 MHz
+     - timing ECO round on haboob12's routed database
+
+The figures of this section come from the haboob12 build of the release 1.6 work, unless another
+run is named. They are the flow's own figures, and the sign-off figures follow in the run record
+of the derivative.
+
+What PEERS changes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - 16 peers
+     - 12 peers
+   * - key queues (fakeregfile_64x64), head staging units, credit windows
+     - 16
+     - 12
+   * - select list entries and insert comparators
+     - 16
+     - 12
+   * - staging mux into the select
+     - 16:1
+     - 12:1
+   * - flops of the claimed, present and terminator maps
+     - 3,072
+     - 2,304
+   * - macro clock gates
+     - 40
+     - 32
+   * - value macros (fakeram_256x128), words used in each
+     - 8, 256
+     - 8, 192
+   * - combine lanes
+     - 16
+     - 16
+   * - port bits
+     - 662
+     - 662
+
+The value banks, the lanes, egress, the cycle numbers of section Pipeline, the run latency and the
+pop rate do not change. A value word's address is {peer, slot[5:2]}, so peers 0 to 11 use words 0
+to 191 of each value macro, and words 192 to 255 are never written or read. The list fills with
+twelve inserts, so by the rule of section Throughput the start-up S is about 16 cycles and a
+collective reaches 0.75 pops per cycle from about 192 pops. This is an estimate, and the sustained
+figure of the derivative's workload run follows in its run record. The select's critical path
+keeps its shape with twelve comparators in place of sixteen. The ports keep their widths, and what
+differs at the ports and registers, with the widths of the commit and snapshot handshakes, is
+given in the Haboob-SRE interface, section Twelve-peer derivative.
+
+Size
+~~~~
+
+The table compares the derivative with the triply patched 16-peer copy, both synthesized with every
+module kept as a level of its own (``tools/unit_sizes.tcl``, release 1.6 work). Each count is the
+module's own cells and registers over all its instances. Macros count in the last unit row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - unit
+     - 16 peers (cells, registers)
+     - 12 peers (cells, registers)
+     - change (cells, registers)
+   * - ingress writer
+     - 9,108, 3,681
+     - 9,219, 3,677
+     - +111, -4
+   * - reorder state
+     - 15,829, 3,292
+     - 12,030, 2,472
+     - -3,799, -820
+   * - head staging
+     - 7,326, 2,032
+     - 5,414, 1,524
+     - -1,912, -508
+   * - select
+     - 6,426, 1,353
+     - 4,766, 1,029
+     - -1,660, -324
+   * - value read
+     - 1,244, 335
+     - 1,243, 335
+     - -1, 0
+   * - combine
+     - 17,257, 1,744
+     - 17,043, 1,744
+     - -214, 0
+   * - egress packer
+     - 5,444, 2,759
+     - 5,606, 2,759
+     - +162, 0
+   * - credit return
+     - 1,221, 128
+     - 931, 100
+     - -290, -28
+   * - register ring
+     - 6,836, 1,795
+     - 6,177, 1,603
+     - -659, -192
+   * - wrappers and top level, with the macros
+     - 358, 14
+     - 353, 14
+     - -5, 0
+   * - whole block
+     - 71,049, 17,133
+     - 62,782, 15,257
+     - -8,267, -1,876
+
+Each peer takes 469 registers: 205 in the reorder state (three 64-slot maps, two 6-bit pointers and
+the stopped flag), 127 in its staging unit, 81 in the select, 48 in the register ring (its enable
+and limit in the pending copy, the active configuration and both handshakes), 7 in the credit unit
+and its key-queue write enable in the ingress. The changes of a few hundred cells in the ingress,
+the lanes and egress, whose logic does not depend on PEERS, are the spread of synthesis. The flat
+synthesis of the flow gives 61,090 cells, of which 20 are macros, and 15,257 registers, against
+69,680 cells and 17,133 registers for the 16-peer copy, so the four peers removed take 12.3% of the
+cells. The combine lanes stay the largest share.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section RTL freeze on the derivative's own area. A first routed
+build, with the core sized from the synthesized estimate (269.082 x 168.480 um), held 25,212 um2
+of cells, taps and macros. With ROUTED_AREA_UM2 = 25212 in the derivative's layout settings, 54%
+and 1.6:1 give a core of 273.294 x 170.640 um (aspect 1.602, on the site grid and whole 2.16 um
+steps) and a die of 277.614 x 174.960 um, 48,571 um2. The derivative's die must stay within
+50,500 um2. The 16-peer die is 293.76 x 185.76 um, 54,569 um2. The rebuilt derivative fills 54.0%
+of its core (25,196 um2).
+
+The macro script places the same rows by query. The twelve key queues stand along the north edge
+in peer order as six mirrored pairs, with 18.99 um gaps between the pairs where the 16-peer block
+has eight pairs and 8.81 um gaps. The pairs start at x = 27.16, 70.90, 114.64, 158.33, 202.07
+and 245.75 um, and the row stands at y = 144.72 um. The eight value macros stand along the south
+edge from x = 27.16 to 201.18 um, as in the 16-peer block. The block holds 20 macros against 24.
+
+Pins
+~~~~
+
+The west and east edges keep the 16-peer order, with the credit return, the index, peer, slot and
+control pins and then the values on the west edge, and egress on the east edge. The 313 west pins
+stand about 0.54 um apart on the shorter edge, against 0.57 um. The north pins go into the gaps
+between key-queue pairs. With five gaps for the seven groups of the 16-peer block, core_clk keeps
+the middle gap to itself, above the select as at 16 peers, and on each side of it the two
+neighbouring groups with the fewest pins share a gap. That joins scan_en, scan_mode and core_rst_n
+with scan chains 4 to 7 on the west side, and the ring's inputs with its outputs on the east side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 10 20
+
+   * - gap
+     - pins, west to east
+     - count
+     - x (um)
+   * - 1
+     - scan_in[3:0], scan_out[3:0]
+     - 8
+     - 53.53 to 69.28
+   * - 2
+     - scan_in[7:4], scan_out[7:4], scan_en, scan_mode, core_rst_n
+     - 11
+     - 96.92 to 113.34
+   * - 3
+     - core_clk
+     - 1
+     - 148.86
+   * - 4
+     - ring_clk, ring_rst_n, ring_in_valid, ring_in_data[7:0], ring_out_valid, ring_out_data[7:0],
+       scan_in[16], scan_out[16]
+     - 22
+     - 183.95 to 201.18
+   * - 5
+     - scan_in[15:8], scan_out[15:8]
+     - 16
+     - 227.87 to 244.72
+
+The derivative's layout settings set a port-buffer reach of 50 um. After the clock tree an input
+whose nearest cell lies farther than that from its pin gets a BUFx2 just inside the pin, because
+the hand-off timing model lumps a long input wire into the pin. A first build without it missed the
+views check by 0.27 ps on scan_in[5] at FF (5.27 ps against the 5 ps allowed). In the haboob12 build
+the setting buffers seven inputs: scan_in 2, 8, 9, 11, 12, 14 and 15.
+
+Power grid, clock gates and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is built by the same script, with its pitches taken from the 50 um bump pitch, on the bump
+sites that fall on the derivative's die (Haboob-SRE integration notes, section Twelve-peer
+derivative). The IR analysis takes its feed points from the derivative's own final DEF.
+
+The macro clock gates are the wrapper's ICGx2, built by synthesis and placed by the layout, and the
+tree builder drives each macro clock pin from a clock buffer of its own behind its gate. The ICGx5
+that takes the place of a leaf buffer (section Macro clock gating) belongs to the 16-peer levels
+alone.
+
+The spare stage runs unchanged on the routed derivative. Its 9 x 6 grid spans the
+277.614 x 174.960 um die at a pitch of 30.85 x 29.16 um, and 28 centres hold a cluster of 21 cells,
+588 spares in all against the stage's limit of 800 and under 1% of the derivative's 70,136
+standard cells. The 56 spare flops join the chains as in the 16-peer block, and the sixteen
+core_clk chains then hold 911 to 922 flops.
+
+Timing
+~~~~~~
+
+After the spare stage the flow's timing gives a worst setup slack at SS of +79.5 ps at
+1,066.67 ps and +38.4 ps at 1,025.6 ps, and a worst hold slack of +9.5 ps at FF. The 975 MHz round of
+haboob12_eco found no failing endpoint and touched no cell, against its limit of 4% of 70,136
+(2,805 cells), and SLVT stays at 2.73% of cells.
 
 RTL freeze
 ----------
