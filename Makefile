@@ -50,7 +50,8 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test model-test-metal bench bench-summary bench-power bench-metal mutant-proof-queue check-latency place floorplan-check equiv early
+ci: model-test model-test-metal model-test-haboob12 bench bench-summary bench-power bench-metal bench-haboob12 \
+	mutant-proof-queue check-latency place floorplan-check equiv early haboob12-place haboob12-floorplan-check haboob12-early
 
 # The layout flow step by step, the functional ECO on the routed base, the clock gates and spare
 # cells on it, the metal change on those and the timing ECO rounds on the metal change, then the
