@@ -91,7 +91,7 @@ signoff:
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for config in $${pair/+/ }; do cat build/signoff_$$(basename $$config .toml).log; done; \
 	done; \
-	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency || status=1; \
+	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency check-latency-haboob12 || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/base/haboob_scan_chains.txt || status=1; \
 	$(call timed,checks_summary) $(MAKE) --no-print-directory checks CHECK_DB=$(SUMMARY_DIR)/7_summary.odb \
