@@ -10,7 +10,8 @@ review of the scan chain rebuild by clock-tree leaf (release 1.1) before its fir
 worked on release 1.0's databases. Rows from DR-33 on come from a review of the plan for the
 1.05 GHz speed grade (specification, section Speed grade at 1.05 GHz) before its first ECO round,
 worked on release 1.1's routed base at 952.4 ps. Rows from DR-56 on come from a review of the
-spare cells and the metal change of release 1.5, worked on the built databases.
+spare cells and the metal change of release 1.5, worked on the built databases. Rows from DR-61 on
+come from a review of the twelve-peer derivative's specification, worked on its first routed build.
 
 .. list-table::
    :header-rows: 1
@@ -756,3 +757,85 @@ no flop, XOR2, XNOR2, OR2, AO22 or NAND2 left, so the nearest free spare flops a
 spare_8_0, spare_7_3 and spare_6_2, 52 to 67 um from the masked gates' mean place. The frozen table
 of haboob_metal holds the grid's layers V7 to M9, but not its followpins and straps on M1, M2, M5
 and M6 (the special nets of the two databases are identical in this build).
+
+Review of the twelve-peer derivative
+------------------------------------
+
+The specification, interface and integration notes of haboob12 were worked against its RTL copy,
+its routed database after the spare stage, the 975 MHz round and its hand-off views. The RTL,
+the register map, the select list and the start-up rule hold at PEERS = 12 in every case worked.
+The faults below are in the documents, the hand-off views and the checks of the targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-61
+     - The integration notes place the derivative's core_clk pin at x = 113.39 um in the second
+       gap from the west, beside scan_en, scan_mode, core_rst_n and scan chains 4 to 7, with the
+       ring pins in the third and fourth gaps. The routed derivative and its abstract have
+       core_clk alone in the middle gap at x = 148.86 um on M5, as the specification gives. At
+       113.34 um the routed block has core_rst_n, so a chip wired from the notes brings its clock
+       to the reset pin. The ring pins share the fourth gap with chain 16 (183.95 to 201.18 um).
+     - medium
+     - The integration notes give core_clk at x = 148.86 um in the middle of the five gaps, alone,
+       with scan_en, scan_mode and core_rst_n in the second gap beside chains 4 to 7, and the ring
+       pins in the fourth gap beside chain 16.
+     - north pins of the routed derivative's DEF and of its abstract (core_clk from 148.848 to
+       148.872 um on M5)
+   * - DR-62
+     - The specification and the integration notes give the derivative's spare stage and timing
+       from an earlier build: 28 clusters with 588 spares and 56 spare flops, core_clk chains of
+       911 to 922 flops, 70,136 standard cells, setup slacks of +79.5 ps at 1,066.67 ps and
+       +38.4 ps at 1,025.6 ps, a hold slack of +9.5 ps at FF, SLVT at 2.73% and a round limit of
+       2,805 cells. The spare stage and the round of the routed derivative report 22 clusters
+       of the 54 grid points, 462 spares, 44 spare flops, chains of 911 to 919 flops, 70,573
+       standard cells, +83.7 ps and +42.6 ps of setup at SS, +9.8 ps of hold at FF, SLVT at
+       4.72% (3,334 cells) and a limit of 2,822 cells. The own checks of haboob12 (54.18%
+       utilisation, chains of 911 to 922, 70,114 cells) were also read from the earlier build.
+     - medium
+     - The own checks and layout report of haboob12 and haboob12_eco are run again on the current
+       spare stage and round. The spare and timing paragraphs of the specification and the
+       spare sentence of the integration notes then take that build's figures and name it. Every
+       figure stays within its limit in both builds.
+     - spare stage and round reports of the derivative, own checks of haboob12 and haboob12_eco
+       in ``make signoff``
+   * - DR-63
+     - The README of the derivative's hand-off views is the 16-peer one. It describes the
+       release 1.5 revisions, a 293.76 x 185.76 um outline with 24 SRAM macros, 52 M9 straps a
+       net, and 693 spares in 33 clusters with 66 spare flops. The views beside it have a
+       277.614 x 174.960 um outline, 20 macros, 50 VDD and 49 VSS straps, and 462 spares in 22
+       clusters with 44 spare flops. Both derivative folders receive the same copy, because the
+       views rule copies one README into every folder.
+     - medium
+     - The views rule of ``flow/eco.mk`` takes a README of the derivative for the folders
+       haboob12 and haboob12_eco, with its outline, macros, straps, spares, pin gaps, the in_peer
+       and cr_peer ranges and its two periods (1.0667 ns and 1.0256 ns).
+     - ``make handoff``, README of both derivative folders
+   * - DR-64
+     - The derivative's targets of at most 88,000 cells and of 91.8 mW (haboob12) and 93.2 mW
+       (haboob12_eco) at TT are held by no check. Its limits set 88,000 as the size setting,
+       which the sign-off allows 1.5 times over, so a netlist of 120,000 cells passes, and neither
+       configuration has a goal on power, so a derivative that draws 95 mW on its workload also
+       passes.
+     - low
+     - Both derivative configurations carry goals on the synthesized cells (at most 88,000) and on
+       the power of the sign-off's workload at TT (at most 91.8 mW for haboob12 and 93.2 mW for
+       haboob12_eco), so the sign-off fails a derivative that misses either.
+     - sign-off of haboob12 and haboob12_eco, run record of the derivative
+   * - DR-65
+     - The comment on the die goal in the derivative's limits says the outline comes from the
+       16-peer block's placed area scaled by its cells. The specification and the layout setting
+       size it from the derivative's own routed area (25,212 um2), which gives 277.614 x
+       174.960 um.
+     - low
+     - None in the limits, which are the specification's locked copy and stay as they are. Only
+       the comment misstates the derivation, and the goal it stands beside (at most 50,500 um2)
+       is met by 48,571 um2. The specification, section Twelve-peer derivative, gives the
+       derivation from the derivative's own routed area.
+     - reading of the derivative's limits against its layout settings

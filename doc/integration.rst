@@ -354,8 +354,8 @@ the collective summary with SEQUENCE. The figures below are from the haboob12 bu
      - about 0.57 um
      - about 0.54 um
    * - core_clk pin on the north edge
-     - x = 156.88 um
-     - x = 113.39 um
+     - x = 156.88 um, alone in the middle gap
+     - x = 148.86 um, alone in the middle gap
    * - VDD and VSS bump sites
      - 24 and 15
      - 18 and 15
@@ -367,7 +367,7 @@ the collective summary with SEQUENCE. The figures below are from the haboob12 bu
      - 50 and 49
    * - core_clk scan chains
      - 1,019 to 1,056 flops
-     - 911 to 922 flops
+     - 911 to 919 flops
    * - in_peer accepted
      - 0 to 15
      - 0 to 11
@@ -381,10 +381,10 @@ the collective summary with SEQUENCE. The figures below are from the haboob12 bu
 The chip's floorplan must reserve the smaller outline. Both edges with signal pins are shorter, so
 the transport lands the same 313 west pins over 170.64 um of core height in place of 181.44 um, and
 egress its 291 east pins likewise. The north pins sit in five gaps between the key-queue pairs in
-place of seven, and core_clk shares the second gap from the west with scan_en, scan_mode,
-core_rst_n and scan chains 4 to 7, with the ring pins in the third and fourth gaps (Haboob-SRE
-specification, section Twelve-peer derivative). The chip's clock and reset wiring must reach the
-new places.
+place of seven. core_clk keeps the middle gap to itself, scan_en, scan_mode and core_rst_n share
+the second gap with scan chains 4 to 7, and the ring pins share the fourth gap with chain 16
+(Haboob-SRE specification, section Twelve-peer derivative). The chip's clock and reset wiring must
+reach the new places.
 
 The transport serves peers 0 to 11 and sends nothing with in_peer 12 to 15, because such an element
 or terminator is dropped and counted, takes no slot and ends no stream. Credits come for peers 0 to
@@ -400,6 +400,6 @@ block's share of the IR budget stays 3% per rail.
 
 The macro clocks are gated as in the 16-peer revisions of release 1.5, but each macro clock pin has
 a clock buffer behind its gate, so the macro clock arrivals are those of the derivative's own timing
-model. The spare cells are placed as in the 16-peer block, 28 clusters with 588 cells, and are
-ordinary cells to the chip. The chains keep their ports and clocks, and their lengths, order and
+model. The spare cells are placed by the same stage as in the 16-peer block, 22 clusters with 462 cells, and
+are ordinary cells to the chip. The chains keep their ports and clocks, and their lengths, order and
 polarity must be taken from the derivative's own chain listing and SCANDEF.

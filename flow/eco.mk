@@ -28,7 +28,8 @@ $(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.odb
 
 eco: $(ECO_DIR)/7_eco.gds
 
-# Hand-off views of one revision: $(1) name, $(2) results folder, $(3) stem, $(4) core period.
+# Hand-off views of one revision: $(1) name, $(2) results folder, $(3) stem, $(4) core period,
+# $(5) its README where it is not the 16-peer block's.
 # Each corner's timing model is written in a session of its own. The kit has one set of
 # extraction rules, so both corners get the same SPEF.
 define handoff-views
@@ -52,7 +53,7 @@ $(HANDOFF_DIR)/$(1)/haboob_scan_chains.txt $(HANDOFF_DIR)/$(1)/haboob.scandef &:
 	SCAN_DB=$(abspath $(2))/$(3).odb SCAN_DIR=$(abspath $$(@D)) $$(CHECK_LAYOUT) scripts/scan_order.tcl \
 	  > $$(@D)/scan_order.log 2>&1 || { tail -20 $$(@D)/scan_order.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/README.rst: flow/handoff_readme.rst
+$(HANDOFF_DIR)/$(1)/README.rst: $(or $(5),flow/handoff_readme.rst)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -65,5 +65,5 @@ $(eval $(call haboob12-gds,$(HABOOB12_ECO_DIR),7_eco))
 haboob12-eco: $(HABOOB12_ECO_DIR)/7_eco.gds
 
 # hand-off views of both levels
-$(eval $(call handoff-views,haboob12,$(HABOOB12_DIR),7_spares,$(BASE_PERIOD_PS)))
-$(eval $(call handoff-views,haboob12_eco,$(HABOOB12_ECO_DIR),7_eco,$(ECO_PERIOD_PS)))
+$(eval $(call handoff-views,haboob12,$(HABOOB12_DIR),7_spares,$(BASE_PERIOD_PS),flow/handoff_readme_haboob12.rst))
+$(eval $(call handoff-views,haboob12_eco,$(HABOOB12_ECO_DIR),7_eco,$(ECO_PERIOD_PS),flow/handoff_readme_haboob12.rst))

@@ -17,6 +17,15 @@ sdc = ["constraints/haboob_func.sdc"]
 name = "shift"
 sdc = ["constraints/haboob_shift.sdc"]
 
+# the derivative's targets: cells at synthesis and workload power at TT
+[[goal]]
+figure = "synth_cells"
+max = 88000
+
+[[goal]]
+figure = "power_mw"
+max = 91.8
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]

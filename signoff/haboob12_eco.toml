@@ -32,6 +32,15 @@ max = 1.0256
 [power]
 workload = "test=workload +period_ns=1.0256"
 
+# the derivative's targets: cells at synthesis and workload power at TT
+[[goal]]
+figure = "synth_cells"
+max = 88000
+
+[[goal]]
+figure = "power_mw"
+max = 93.2
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
