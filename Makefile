@@ -108,6 +108,7 @@ signoff:
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
 	$(call timed,checks_haboob12_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB12_ECO_DIR)/7_eco.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12_eco/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
+	$(call timed,haboob12_eco_frozen) $(MAKE) --no-print-directory haboob12-eco-frozen || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	$(call timed,reports_haboob12) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB12_DIR)/7_spares.odb \

@@ -10,7 +10,7 @@ HABOOB12_DIR = $(HABOOB12_BUILD)/spares
 HABOOB12_ECO_DIR = build/flow/haboob12_eco
 HABOOB12_BUMPS = signoff/haboob12_bumps.toml
 
-.PHONY: $(addprefix haboob12-,$(HABOOB12_STEPS)) haboob12 haboob12-eco haboob12-bumps
+.PHONY: $(addprefix haboob12-,$(HABOOB12_STEPS)) haboob12 haboob12-eco haboob12-bumps haboob12-eco-frozen
 
 $(addprefix haboob12-,$(HABOOB12_STEPS)): haboob12-copy
 	$(HABOOB12_MAKE) $(patsubst haboob12-%,%,$@)
@@ -67,3 +67,17 @@ haboob12-eco: $(HABOOB12_ECO_DIR)/7_eco.gds
 # hand-off views of both levels
 $(eval $(call handoff-views,haboob12,$(HABOOB12_DIR),7_spares,$(BASE_PERIOD_PS),flow/handoff_readme_haboob12.rst))
 $(eval $(call handoff-views,haboob12_eco,$(HABOOB12_ECO_DIR),7_eco,$(ECO_PERIOD_PS),flow/handoff_readme_haboob12.rst))
+
+# The round at 975 MHz touched no cell, so its layout is its start's, which the sign-off's frozen
+# check will not compare with itself (signoff/pending). This check stands in while that holds.
+HABOOB12_FROZEN_START ?= $(HABOOB12_DIR)/7_spares.def
+haboob12-eco-frozen:
+	@for file in $(HABOOB12_ECO_DIR)/7_eco.def $(HABOOB12_FROZEN_START); do \
+	  test -f $$file || { echo "FAIL frozen: no $$file"; exit 1; }; \
+	done
+	@if cmp -s $(HABOOB12_ECO_DIR)/7_eco.def $(HABOOB12_FROZEN_START); then \
+	  echo "PASS frozen: haboob12_eco's routed DEF equals $(HABOOB12_FROZEN_START) byte for byte"; \
+	else \
+	  echo "FAIL frozen: haboob12_eco's routed DEF differs from $(HABOOB12_FROZEN_START), so the round changed the layout and the sign-off's frozen check applies"; \
+	  exit 1; \
+	fi

@@ -15,6 +15,38 @@ haboob,setup_slack_ns,0.069764
 haboob,synth_cells,69270
 haboob,timed_endpoints,72866
 haboob,wire_length_um,808927
+haboob12,bench_pops_per_kcycle,795
+haboob12,bench_pops_per_kcycle_collective,799
+haboob12,bench_startup_cycles,81
+haboob12,cell_area_um2,10987.6
+haboob12,core_area_um2,46634.9
+haboob12,die_area_um2,48571.3
+haboob12,excepted_endpoints,8942
+haboob12,exceptions,10
+haboob12,hold_slack_ns,0.007222
+haboob12,max_delays_ns,1
+haboob12,period_ns,1.06667
+haboob12,power_mw,82.5898
+haboob12,setup_slack_ns,0.095578
+haboob12,synth_cells,61070
+haboob12,timed_endpoints,63644
+haboob12,wire_length_um,705775
+haboob12_eco,bench_pops_per_kcycle,795
+haboob12_eco,bench_pops_per_kcycle_collective,799
+haboob12_eco,bench_startup_cycles,81
+haboob12_eco,cell_area_um2,10987.6
+haboob12_eco,core_area_um2,46634.9
+haboob12_eco,die_area_um2,48571.3
+haboob12_eco,excepted_endpoints,8942
+haboob12_eco,exceptions,10
+haboob12_eco,hold_slack_ns,0.007222
+haboob12_eco,max_delays_ns,1
+haboob12_eco,period_ns,1.0256
+haboob12_eco,power_mw,83.9681
+haboob12_eco,setup_slack_ns,0.054509
+haboob12_eco,synth_cells,61070
+haboob12_eco,timed_endpoints,63644
+haboob12_eco,wire_length_um,705775
 haboob_eco,bench_pops_per_kcycle,784
 haboob_eco,bench_pops_per_kcycle_collective,790
 haboob_eco,bench_startup_cycles,46
