@@ -1489,18 +1489,47 @@ that takes the place of a leaf buffer (section Macro clock gating) belongs to th
 alone.
 
 The spare stage runs unchanged on the routed derivative. Its 9 x 6 grid spans the
-277.614 x 174.960 um die at a pitch of 30.85 x 29.16 um, and 28 centres hold a cluster of 21 cells,
-588 spares in all against the stage's limit of 800 and under 1% of the derivative's 70,136
-standard cells. The 56 spare flops join the chains as in the 16-peer block, and the sixteen
-core_clk chains then hold 911 to 922 flops.
+277.614 x 174.960 um die at a pitch of 30.85 x 29.16 um. A centre needs an eligible flop within
+15 um (section Spare cells, subsection Grid), so the count follows the placement. In the haboob12
+build of release 1.6 a cluster of 21 cells stands at 22 of the 54 centres. These 462 spares stay under
+the stage's limit of 800 and are 0.58% of the derivative's 79,070 placed instances (taps and
+macros counted, fill left out). The 44 spare flops join the chains as in the 16-peer block, and
+the sixteen core_clk chains then hold 911 to 919 flops.
+
+The record sign-off runs of haboob12 and haboob12_eco (run record Twelve-peer derivative, section
+Sign-off) give a worst static IR drop of 1.00% on VDD and 1.83% on VSS at 937.5 MHz, and 1.02% and
+1.88% at 975 MHz. The workload draws 82.59 mW at TT at 937.5 MHz, 55.59 mW of it in the macros,
+and 83.97 mW at 975 MHz. The macro figures rest on the power that Liberty and the specification
+state for the SRAMs, so power and IR drop are estimates.
 
 Timing
 ~~~~~~
 
-After the spare stage the flow's timing gives a worst setup slack at SS of +79.5 ps at
-1,066.67 ps and +38.4 ps at 1,025.6 ps, and a worst hold slack of +9.5 ps at FF. The 975 MHz round of
-haboob12_eco found no failing endpoint and touched no cell, against its limit of 4% of 70,136
-(2,805 cells), and SLVT stays at 2.73% of cells.
+In the same build the flow's timing after the spare stage gives a worst setup slack at SS of
++83.7 ps at 1,066.67 ps and +42.6 ps at 1,025.6 ps, and a worst hold slack of +9.8 ps at FF. The
+975 MHz round of haboob12_eco found no failing endpoint and touched no cell, against its limit of
+4% of 70,573 standard cells (2,822 cells), and SLVT stays at 4.72% of cells (3,334).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - record sign-off run
+     - haboob12, 1.0667 ns
+     - haboob12_eco, 1.0256 ns
+   * - setup at SS, func
+     - +95.6 ps
+     - +54.5 ps
+   * - setup at SS, shift
+     - +275.7 ps
+     - +275.7 ps
+   * - hold at FF, func and shift
+     - +7.2 ps
+     - +7.2 ps
+
+The worst setup path in func runs from u_value_read.lane_value[30] into lane 1's sum_raw[27], and
+the worst hold path from scan_in[0] into the scan input of u_regs.counter[132]. Since the round
+changed nothing, haboob12_eco has the same layout and differs only in its period.
 
 RTL freeze
 ----------

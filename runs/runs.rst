@@ -5,7 +5,7 @@ One row a run that reached a stage or decided something. Timing is at SS with 5%
 setup uncertainty; WNS and TNS are given at 1.0667 ns and, after the slash, at 1.0256 ns, and for
 the speed grade's runs at 0.9524 ns alone. Before
 the clock tree, clocks are ideal and wires are placement estimates. Areas are standard cells
-without macros (14,981 um2).
+without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +380,83 @@ without macros (14,981 um2).
      - 0 router, 0 deck
      - 12,464, grade 12,461 (1,534 and 2,426 cells against the base)
      - Sequence number by metal change, section Sign-off, and Macro clock gating, section Gate size and spare cells, release 1.5
+   * - release 1.5 findings, spare stage and metal change with the release 1.6 scripts
+     - c8a2678 on the release 1.5 build
+     - spare stage and metal change run again, mask and equivalence demonstrations, model tests
+     - as release 1.5 (DEFs equal byte for byte)
+     - as release 1.5
+     - as release 1.5
+     - n/a (98 and 72 nets routed, 54 and 4 more moved by the router)
+     - not run again
+     - n/a (no cell touched)
+     - Findings of release 1.5
+   * - 16-peer levels with the derivative's script changes
+     - working tree of 4e855d9 to 52b5aea, copy of the build
+     - the six 16-peer levels rebuilt
+     - as release 1.5 (six DEFs equal byte for byte)
+     - as release 1.5
+     - as release 1.5
+     - as release 1.5
+     - as release 1.5
+     - as release 1.5
+     - Twelve-peer derivative, section Builds
+   * - haboob12, build 1, core from the synthesized estimate (269.082 x 168.480 um)
+     - working tree before 4e855d9
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 25,212 um2 of cells, taps and macros
+     - Twelve-peer derivative, section Builds
+   * - haboob12, build 2, core 273.294 x 170.640 um from that area
+     - working tree before 4e855d9
+     - final, spare stage, hand-off views, views check failed (scan_in[5] 5.27 ps at FF, limit 5)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Twelve-peer derivative, section Builds
+   * - haboob12, build 3, port buffers at 50 um
+     - 4e855d9
+     - final, spare stage, round, views check passed, core_clk pin 25 um west of centre
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Twelve-peer derivative, section Builds
+   * - haboob12, build 4, core_clk alone in the middle gap
+     - working tree of 52b5aea
+     - final and spare stage, own checks
+     - +83.7 / +42.6 (flow)
+     - 0 / 0
+     - +9.8 (FF, flow)
+     - 18 tracks left by global route
+     - 0 router
+     - 10,988
+     - Twelve-peer derivative
+   * - haboob12_eco, round at 975 MHz on build 4
+     - working tree of 52b5aea
+     - ECO round, equivalence
+     - n/a / +42.6 (layout tool)
+     - n/a / 0
+     - +9.8 (FF, layout tool)
+     - no reroute
+     - 0 router
+     - 10,988 (0 of 70,573 cells touched, limit 2,822)
+     - Twelve-peer derivative, section Round at 975 MHz
+   * - haboob12 and haboob12_eco, recorded
+     - content of 9500b71, build 4
+     - signoff run --record; haboob12 SIGNOFF PASS, haboob12_eco SIGNOFF FAIL (frozen check cannot run on an unchanged layout)
+     - +95.6 / +54.5 (sign-off)
+     - 0 / 0
+     - +7.2, +7.2 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 10,988 (0 cells touched by the round)
+     - Twelve-peer derivative, section Sign-off
