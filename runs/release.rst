@@ -535,3 +535,90 @@ passed the release bars, in 90 minutes for the six. Commit 2457705 is release 1.
    SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.6
+-----------
+
+Run: ``make signoff`` at commit 8ab733c, from a fresh clone laid beside the lock, so that the
+sign-off's lock check compared it in every run, with an empty build folder and an empty HOME
+folder, the distribution's ``python3`` first on PATH, 8 threads for the layout steps and the eight
+sign-off runs two at a time on 7 threads each; 150.9 minutes in all. This release adds the
+twelve-peer derivative haboob12 and its 975 MHz round haboob12_eco (record Twelve-peer derivative)
+and fixes the findings DR-56 to DR-58 of release 1.5 (record Findings of release 1.5). The six
+16-peer routed DEFs equal release 1.5's byte for byte, and the three DEFs of the derivative equal
+those of the build from which its figures were recorded. The six 16-peer configurations and haboob12 gave SIGNOFF PASS,
+haboob12_eco gave SIGNOFF OPEN with the frozen check as its one open item (below), the record
+checks passed against ``runs/signoff.csv``, every equivalence proof ended with exit 0, and every
+own check passed on the eight databases (scan flush and read-out, chain rules, reset runs, layout
+report, run latency on four designs, the stand-in for the frozen check, views against the blocks,
+reports). ``make signoff`` ended with exit 0. Wall times as
+``build/signoff_times.txt`` logged them:
+
+============================================= ===========
+step                                          wall time
+============================================= ===========
+synthesis, layout flow to GDS, pictures       249 s
+summary: synthesis, ECO, equivalence          111 s
+power: synthesis, gates, spares, equivalence  143 s
+metal: synthesis, ECO, masks, equivalence     188 s
+ECO round at 975 MHz, two equivalence checks  64 s
+speed grade round, endpoints, equivalence     111 s
+haboob12: synthesis to GDS, spares, proofs    228 s
+haboob12_eco: round and two proofs            43 s
+hand-off views of the eight levels            105 s
+whole sign-off, ``signoff/haboob.toml``       1,853 s (30.9 min), beside haboob_summary
+whole sign-off, ``haboob_summary.toml``       1,874 s (31.2 min)
+whole sign-off, ``haboob_power.toml``         1,715 s (28.6 min), beside haboob_metal
+whole sign-off, ``haboob_metal.toml``         1,698 s (28.3 min)
+whole sign-off, ``haboob_eco.toml``           1,749 s (29.1 min), beside haboob_fast
+whole sign-off, ``haboob_fast.toml``          1,765 s (29.4 min)
+whole sign-off, ``haboob12.toml``             1,610 s (26.8 min), beside haboob12_eco
+whole sign-off, ``haboob12_eco.toml``         1,603 s (26.7 min)
+run latency, 16-peer and derivative           35 s
+own checks on each of the eight levels        14 to 18 s each
+hand-off views against the routed block       645 s
+cell and exception reports                    39 s
+============================================= ===========
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_summary: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN haboob12_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+   PASS frozen: haboob12_eco's routed DEF equals build/flow/haboob12/spares/7_spares.def byte for byte
+   PASS scan shift: 17 chains, 15295 flops, 1902 bits through each, every flop read in 975 cycles
+   PASS latency (build/haboob12/design.json): worst 7 cycles from a run's last pop to its sum at egress, bound 8, over 11253 runs timed in 12 bench runs
+   PASS clock core_clk: skew 92.7 ps, insertion delay 282.1 ps, port registers within 16.4 ps of the mean
+
+haboob12_eco passes every check but frozen. Its round touched no cell, so its routed DEF equals
+haboob12's byte for byte, and the sign-off's frozen check stops with "frozen.start is the final
+layout itself" instead of comparing. The item stands in ``signoff/pending`` with a reason that
+starts with 'tool:', and ``make haboob12-eco-frozen``, part of ``make signoff``, stands in for it.
+
+Run: ``signoff run --release`` of ``signoff/haboob12.toml`` at commit 8ab733c, on the build from
+which the derivative's figures were recorded (its DEFs equal to the clean run's), beside the clean
+run's builds and first pair, on 4 threads: SIGNOFF PASS, with the goals on synthesized cells and
+workload power and the record check.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run: ``signoff run --release`` of ``signoff/haboob_metal.toml`` and ``signoff/haboob_eco.toml`` at
+commit 8ab733c on the clean run's build folder, started once its sign-off runs had ended and
+beside its views check, on 7 threads each: both gave SIGNOFF PASS. The release bars were not
+applied at this commit to haboob, haboob_summary, haboob_power and haboob_fast, whose routed DEFs
+equal release 1.5's, where ``make release`` passed on all six, and not to haboob12_eco, whose frozen
+item is open.
+
+.. code-block:: text
+
+   SIGNOFF PASS haboob_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS haboob_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Commit 8ab733c is release 1.6.

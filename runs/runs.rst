@@ -460,3 +460,23 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 10,988 (0 cells touched by the round)
      - Twelve-peer derivative, section Sign-off
+   * - release 1.6, eight levels
+     - 8ab733c, clean clone beside the lock, empty build folder
+     - make signoff; six 16-peer levels and haboob12 SIGNOFF PASS, haboob12_eco SIGNOFF OPEN (frozen, tool row); every own check passed; 150.9 min
+     - +95.6 / +54.5 (haboob12 / haboob12_eco, sign-off)
+     - 0 / 0
+     - +7.2, +7.2 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 10,988
+     - Release, section Release 1.6
+   * - haboob12, release bars
+     - 8ab733c, build 4
+     - signoff run --release; SIGNOFF PASS with goals and record
+     - +95.6 (sign-off)
+     - 0
+     - +7.2 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 10,988
+     - Release, section Release 1.6

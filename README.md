@@ -11,7 +11,10 @@ summary, the number of runs that it sent and whether a protocol error was counte
 a functional ECO on the routed base. From release 1.4 each SRAM clock is gated by its own enable,
 which halves the block's power, by a second change on that routed database. Release 1.5 puts 693
 spare cells into that database and then numbers the terminators by a change in the metal and via
-layers alone, made on the spares.
+layers alone, made on the spares. Release 1.6 adds haboob12, the same engine with twelve peer
+streams (PEERS = 12) and 20 SRAMs on a 277.614 x 174.960 um die, built from synthesis to GDS by
+the base's scripts with its spare cells for 937.5 MHz, and haboob12_eco, a 975 MHz timing round on
+its routed database.
 
 ![placed base, cells coloured by unit](runs/haboob_units.png)
 
@@ -35,7 +38,20 @@ base of the release 1.1 run is drawn in `runs/haboob_routed.png` (`make routed-p
 | gold | register ring, registers, reset synchronisers | u_ring_node, u_regs, u_core_reset, u_ring_reset | 6,714 |
 | grey | tap and end cells, scan repeaters | | 10,795 |
 
-All six levels are **signed off** at commit 2457705. One `make signoff` run from a clean checkout
+**Release 1.6 is commit 8ab733c.** One `make signoff` run from a clean checkout of that commit,
+laid beside the specification's lock so that the sign-off's lock check compared it in every run,
+with an empty build folder, rebuilt all eight levels to GDS in 150.9 minutes. The `signoff` command
+gave SIGNOFF PASS for the six 16-peer levels and for haboob12 (`signoff/haboob12.toml`,
+937.5 MHz), and SIGNOFF OPEN for haboob12_eco (`signoff/haboob12_eco.toml`, 975 MHz), whose one
+open item is the frozen check, which cannot compare a round that touched nothing (open items
+below). Every own check passed on the eight databases (`runs/release.rst`, section Release 1.6).
+The six 16-peer routed DEFs equal release 1.5's byte for byte. `signoff run --release` passed on
+haboob12 at the same commit. `make release` was not run on all eight levels at this commit, and
+haboob12_eco cannot pass it while its frozen item is open. At the same commit, `signoff run --release` passed on the delivered
+16-peer revisions haboob_metal and haboob_eco as well. Later commits change
+documents only.
+
+In release 1.5 all six levels were **signed off** at commit 2457705. One `make signoff` run from a clean checkout
 of that commit, laid beside the specification's lock so that the sign-off's lock check compared it
 in every run, with an empty build folder, rebuilt all six to GDS, and the `signoff` command gave
 SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summary
@@ -44,8 +60,7 @@ SIGNOFF PASS for the frozen base (`signoff/haboob.toml`, 937.5 MHz), haboob_summ
 (`signoff/haboob_eco.toml`, 975 MHz) and the speed grade (`signoff/haboob_fast.toml`, 1.05 GHz).
 The project's own checks passed on the six databases (`runs/release.rst`, section Release 1.5).
 `make release` applied the release bars to the six configurations at the same commit and on the
-same build, and all six gave SIGNOFF PASS, so **release 1.5** is commit 2457705. Later commits
-change documents only. No item is open in `signoff/pending`.
+same build, and all six gave SIGNOFF PASS, so **release 1.5** is commit 2457705.
 
 Release 1.5 adds SEQUENCE to each terminator, in out_data[40:33]: the number of terminators
 written to the egress store since the last core reset, modulo 256 (`doc/interface.rst`, section
@@ -81,19 +96,69 @@ carry SEQUENCE.
 | SLVT share | 3.97% | 4.01% | 3.97% | 3.97% | 3.97% | 5.00% |
 | IR drop VDD, VSS | 1.86%, 2.60% | 1.86%, 2.60% | 0.98%, 1.78% | 0.98%, 1.78% | 1.02%, 1.84% | 1.09%, 1.95% |
 
-**Release 1.4** is commit fcf1865, **release 1.3** is commit e982278, **release 1.2** is commit 167f57e, **release 1.1** is commit
-78b4145 and **release 1.0** is commit 31a650d. Each was built and signed off from its commit. Release
-1.4 gated the macro clocks by a change on haboob_summary's routed database (`runs/power_eco.rst`),
+The earlier releases still build from their commits: **release 1.5** is commit 2457705,
+**release 1.4** commit fcf1865, **release 1.3** commit e982278, **release 1.2** commit 167f57e,
+**release 1.1** commit 78b4145 and **release 1.0** commit 31a650d. Each was built and signed off
+from its commit. Release 1.5 numbered the terminators by a metal change on spare cells
+(`runs/metal_eco.rst`), release 1.4 gated the macro clocks by a change on haboob_summary's routed database (`runs/power_eco.rst`),
 release 1.3 added the collective summary by a functional ECO on the routed base (`runs/summary_eco.rst`),
 release 1.2 added the speed grade by one timing ECO round (`runs/fast_grade.rst`), release 1.1
 built the scan chains again by clock-tree leaf after the clock tree (`runs/scan_reorder.rst`),
 and release 1.0 stitched them by location before it. The base is built by the scripts of releases
 1.1 to 1.3.
 
+Twelve-peer derivative
+----------------------
+
+haboob12 has the ports, budgets, register map and collective summary of the 16-peer block, with
+in_peer and cr_peer limited to peers 0 to 11 (`doc/interface.rst`, section Twelve-peer
+derivative). Its RTL is the triply patched copy with PEERS = 12, so synthesis builds the summary,
+SEQUENCE and the macro clock gates, and its layout runs the base's steps on its own outline and
+then the spare stage (`doc/spec.rst`, section Twelve-peer derivative). Figures come from the record
+sign-off runs of haboob12 and haboob12_eco and the derivative's own checks (`runs/haboob12.rst`).
+
+![routed haboob12, signal and clock wires over the cells](runs/haboob12_routed.png)
+
+The routed derivative before its spare stage, drawn by `make haboob12-routed-picture` from its
+final DEF in the build of `runs/haboob12.rst`, with the twelve key queues along the north edge.
+
+| target | requirement | measured | status |
+|---|---|---|---|
+| core clock, haboob12 | 937.5 MHz (1.0667 ns) at SS with 5% OCV, hold at FF | setup +95.6 ps, hold +7.2 ps at FF; SIGNOFF PASS | met |
+| core clock, haboob12_eco | 975 MHz (1.0256 ns) by timing ECO on haboob12, at most 4% of cells touched | setup +54.5 ps, hold +7.2 ps; 0 of 70,573 cells touched (limit 2,822); every sign-off check passes but frozen, which cannot run on an unchanged layout | timing met, not signed off |
+| sustained workload | at least 750 pops per kcycle, a quarter of pops extending a run | 795 over the whole stream (4,439 pops in 5,583 cycles), 799 within collectives, start-up 81 cycles | met |
+| distinct keys | one pop per cycle | 1000 pops per kcycle (test=distinct) | met |
+| latency | run's sum out at most 8 cycles after its last pop, unstalled | worst 7 cycles over 11,253 runs (`make check-latency-haboob12`) | met on the RTL |
+| size | at most 88,000 cells, and by unit against the 16-peer netlist | 61,070 standard cells and 20 macros at synthesis, 15,257 registers, against 69,680 and 17,133 for the 16-peer copy; by unit in the specification, section Twelve-peer derivative | met |
+| outline | about 1.6:1 at 54%, die at most 50,500 um2 | die 277.614 x 174.960 um (48,571 um2), core 273.294 x 170.640 um (1.602:1), 54.21% with the spares | met |
+| power at the workload, TT | at most 91.8 mW (haboob12), 93.2 mW (haboob12_eco) | 82.59 mW, 83.97 mW | met, estimates |
+| spare cells | at most 1%, on a grid, flops on the chains | 462 in 22 clusters of 21 (0.58% of 79,070 placed instances), 44 flops on core_clk chains, no cell moved | met |
+| scan | chains within 40 flops of each other, flush and read-out of every flop | 17 chains, core_clk chains 911 to 919 flops; 15,295 flops shifted and read out on both databases | met |
+| static IR drop | 3% per rail | 1.00% VDD, 1.83% VSS; haboob12_eco 1.02%, 1.88% | met, estimates |
+| SLVT share | at most 32% | 4.72% (3,334 of 70,573) | met |
+| DRC, LVS, antenna, slew, capacitance, fanout | clean | 0 router and deck markers, LVS clean, 0 antenna violations by the router (the kit has no antenna rules), worst slew 245.5 ps (limit 320), worst load 10.76 fF (limit 23.04); no fanout limit is set, so fanout is not checked | met, fanout not checked |
+| equivalence | netlists equal to the RTL, the round equal to its start | equiv and rtl pass in both runs; both routed netlists proved equal to the synthesized netlist, and the round to haboob12 with the scan ports (exit 0 each) | met |
+| hand-off views | GDS, abstract and timing model per level | models within 2.16 ps of the block's own timing at SS and FF (limit 5 ps); abstracts equal to the routed DEF and the bump sites | met |
+
+Findings of release 1.5, fixed in release 1.6 without a change to any 16-peer DEF
+(`runs/findings_1_5.rst`):
+
+- The mask check counts only M2 to M9 and V1 to V9 as metal or via layers (DR-56).
+  `make masks-demo` adds one V0 cut to a copy of haboob_power's GDS and passes only when the check
+  fails on it.
+- The spare stage and the metal change name the nets whose wires the router moved without a changed
+  pin, 54 and 4 (DR-57).
+- The metal change times the paths through its new nets (DR-58): hold 35.6 ps at FF in the count
+  loop, setup 330.6 ps at SS into out_data[40], and 18.8 ps of hold on the count flops' scan links.
+- `make equiv-metal-demo` shows the metal change's equivalence ending with a difference: with the
+  count flops named after their reference registers the copy is proved equal (exit 0), and with
+  bits 33 and 34 crossed it is found different (exit 1).
+- The triply patched copy's model tests run in CI (`make model-test-metal`).
+
 Targets and results
 -------------------
 
-Figures come from the clean `make signoff` run of release 1.5 (`runs/release.rst`, section
+The table covers the six 16-peer levels. Figures come from the clean `make signoff` run of release 1.5 (`runs/release.rst`, section
 Release 1.5), unless the row names another run.
 
 | target | requirement | measured | status |
@@ -134,23 +199,37 @@ Known weaknesses, each with its record:
 - The ICGx5 gates reach the macro clock pins 20.6 to 23.4 ps later at SS than the removed leaf
   buffers did (about 8 ps at FF), so the change needs 161 hold cells on macro inputs where
   release 1.4 needed 48 (`runs/power_eco.rst`).
-- Open findings of the review of release 1.5, found after its sign-off run (`doc/design_review.rst`):
-  the mask check also takes V0 and M1 as metal layers (DR-56; the built mask list is V1 to M7);
-  the router also moved the wires of 54 nets with no changed pin in the spare stage and of 4 in the
-  metal change, and the scripts do not name them (DR-57); the metal change's script reports its
-  new-path slacks on ends that old paths also reach, so its figures (setup 252.0 ps, hold 26.6 ps)
-  are those of old paths (DR-58; the review's own timing gives hold 35.7 ps at FF in the count
-  loop and setup at least 384.9 ps).
-- The failing demonstration of the metal change's equivalence, a copy with two SEQUENCE bits
-  crossed, ended with no answer (exit 2, registers without partner) rather than with a difference
-  (exit 1), because the count flops pair with the netlist's registers by function and the crossing
-  breaks that pairing. Free spare flops are left out of the checked copy (`tools/README.rst`).
-- The triply patched copy's model tests are run by hand, not in CI, which runs the frozen
-  model's.
-- The run latency is measured on the RTL only (frozen, doubly and triply patched). The sign-off's bench
-  may not reach inside the design, and the gate-level and mutation runs are flat.
-- 2,570 hold cells remain in the base (release 1.1 run). 195 pad scan links between leaves whose clocks part, and
-  2,375 pad other pins, which were not traced to their paths (`runs/scan_reorder.rst`).
+- `make equiv-metal` still ends without an answer (exit 2, registers without partner) on a fault
+  behind the count flops, because the checker pairs them with the reference's registers by what
+  they feed and the fault breaks that pairing. It fails such a change but does not name the
+  difference. Only the copy of `make equiv-metal-demo`, whose count flops carry the reference's
+  names, ends with a difference (exit 1). Free spare flops are left out of the checked copy
+  (`tools/README.rst`).
+- haboob12_eco is not signed off. The 975 MHz round found no failing endpoint on haboob12 and
+  touched no cell, so its routed DEF equals haboob12's, and the sign-off's frozen check stops with
+  "frozen.start is the final layout itself" instead of comparing. Every other check passed. The
+  item stands in `signoff/pending` as a fault of the command, and `make haboob12-eco-frozen`, which
+  passes only while the two DEFs are equal, stands in for it (`runs/haboob12.rst`, section Sign-off).
+- Two mutants survive the derivative's bench. One is the test enable of peer 2's key queue read
+  gate tied high, as in the 16-peer copies, proved harmless only on one 16-peer key queue (DR-55)
+  and not on haboob12. The other is peer 2's `fetch && !scan_en` stuck at 1, which reads the key
+  queue every cycle. The read data is used only after a fetch, so no port shows it, but this rests
+  on reasoning and is not proved.
+- The derivative's record runs had no goal on synthesized cells or power, which were added after
+  them (DR-64). The clean run of release 1.6 and the release run of haboob12 held both goals.
+- The comment beside the die goal in the derivative's limits says that the outline is scaled from
+  the 16-peer block's area, while it comes from the derivative's own routed area. The limits are
+  the specification's locked copy and stay as they are (DR-65).
+- The derivative's layout report gives a core_clk skew of 92.7 ps on estimated wires against
+  54.5 ps in haboob_metal, while its sign-off gives 50.2 ps. The spread was not traced to its sinks.
+- On haboob12 the sign-off's DRC deck ran on 101 of the die's 504 windows, and 53,255 markers in
+  14 rules that stock blocks also break were not judged.
+- The run latency is measured on the RTL only (frozen, doubly and triply patched, and the
+  derivative's copy). The sign-off's bench may not reach inside the design, and the gate-level and
+  mutation runs are flat.
+- 2,570 hold cells remain in the base (release 1.1 run). The cell report's paths part classes each
+  by the worst hold path that it pads at FF: 973 input port, 719 macro input, 712 register to
+  register and 166 scan link (`runs/haboob12.rst`, section Hold cells). haboob12 needs 1,448.
 - The speed grade keeps little setup margin: +8.7 ps at SS. Its round aims at the layout tool's
   timing, which read setup 0.9 to 35.4 ps below sign-off per endpoint in release 1.2
   (`doc/design_review.rst`, DR-35 and DR-36), and the chaining of several rounds in
@@ -172,7 +251,8 @@ Hand-off views
 `make handoff` writes each delivered revision's views into `build/flow/handoff/metal`,
 `build/flow/handoff/eco` and `build/flow/handoff/fast` (and those of the frozen base,
 haboob_summary and haboob_power into `build/flow/handoff/base`, `build/flow/handoff/summary` and
-`build/flow/handoff/power`): GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
+`build/flow/handoff/power`), and those of haboob12 and haboob12_eco into
+`build/flow/handoff/haboob12` and `build/flow/handoff/haboob12_eco`: GDS (the SRAM macros as empty cells), LEF abstract, Liberty timing
 models at SS and FF, the routed netlist, SPEF, the functional SDC and the scan chain order
 (`haboob_scan_chains.txt` and `haboob.scandef`), each folder with a README.rst. `make views-check` holds each model to the block's own timing within 5 ps and each
 abstract to its routed DEF and the bump sites. The chip team's rules are in
@@ -193,6 +273,8 @@ Documents
 | `runs/summary_eco.rst` | the functional ECO of the collective summary, its leaf trace and the rounds on it |
 | `runs/power_eco.rst` | the macro clock gating, its clock trace and the spare cells |
 | `runs/metal_eco.rst` | the metal change, its mask list and the rounds on it |
+| `runs/findings_1_5.rst` | the fixes of the release 1.5 findings, rerun on the release 1.5 build |
+| `runs/haboob12.rst` | the twelve-peer derivative, its builds, round and sign-off |
 
 Test
 ----
@@ -201,25 +283,28 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 
     make ci
 
-It runs the reference model's self-checks, the sign-off command on the sources (lock, design,
-bench, coverage and mutants) and on the patched, doubly and triply patched copies (lock, design
-and bench), the equivalence search of the macro gate mutant in one key queue with its failing
-demonstration, the run-latency measurement on the frozen RTL and on the doubly and triply patched
-copies, synthesis and the layout
-flow through global placement, the floorplan and scan check on the placed design, the equivalence
-check of the placed netlist against the RTL, and the sign-off command's early run on the placed
-DEF.
+It runs the reference model's self-checks and those of the triply patched and the derivative's
+copies, the sign-off command on the sources (lock, design, bench, coverage and mutants) and on the
+patched, doubly and triply patched copies and the derivative's copy (lock, design and bench), the
+equivalence search of the macro gate mutant in one key queue with its failing demonstration, the
+run-latency measurement on the frozen RTL and on the doubly and triply patched copies, synthesis
+and the layout flow through global placement of the base and of haboob12, the floorplan and scan
+check on both placed designs, the equivalence check of the base's placed netlist against the RTL,
+and the sign-off command's early run on both placed DEFs.
 
 Outside CI, `make signoff` rebuilds the base from synthesis to GDS, the functional ECO, the macro
 clock gating and the spare cells on it, the metal change on those and the two timing rounds on
-that, and the hand-off views, proves each ECO database equal to its patched netlist, checks the
-metal change's mask list, runs the whole sign-off of the six configurations, two at a time, and
-then the own checks (`make checks` on the six databases: scan flush through every chain and read-out
-of every flop, with the chains taken from the hand-off views, chain rules and the rebuild's order on the routed layout,
-four-state reset runs, layout report; `make check-latency`; `make views-check`; `make cell-report` and
-`make exception-table`), and logs each step's wall time in `build/signoff_times.txt`.
-`make release` applies the release bars to the six configurations, `make model` runs the protocol
-models, and `make mutant-proof`, `make mutant-proof-lane`, `make mutant-proof-macro` and
+that, then haboob12 with its spare cells and its 975 MHz round, and the hand-off views. It proves
+each ECO database and both derivative databases equal to their netlists, checks the metal change's
+mask list, runs the whole sign-off of the eight configurations, two at a time, and then the own
+checks (`make checks` on the eight databases: scan flush through every chain and read-out of every
+flop, with the chains taken from the hand-off views, chain rules and the rebuild's order on the
+routed layout, four-state reset runs, layout report; `make check-latency` and
+`make check-latency-haboob12`; `make haboob12-eco-frozen`; `make views-check`; `make cell-report`,
+on haboob12 with the hold paths, and `make exception-table`), and logs each step's wall time in
+`build/signoff_times.txt`. `make release` applies the release bars to the eight configurations,
+`make masks-demo` and `make equiv-metal-demo` run the failing demonstrations of the mask check and
+the metal equivalence, `make model` runs the protocol models, and `make mutant-proof`, `make mutant-proof-lane`, `make mutant-proof-macro` and
 `make mutant-proof-queue` the equivalence searches of the surviving mutants; CI runs the last.
 
 Tools
