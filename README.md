@@ -290,7 +290,9 @@ equivalence search of the macro gate mutant in one key queue with its failing de
 run-latency measurement on the frozen RTL and on the doubly and triply patched copies, synthesis
 and the layout flow through global placement of the base and of haboob12, the floorplan and scan
 check on both placed designs, the equivalence check of the base's placed netlist against the RTL,
-and the sign-off command's early run on both placed DEFs.
+and the sign-off command's early run on both placed DEFs. On a clean clone of commit 8ab733c with
+an empty HOME it passed in 1,011 s (16.9 minutes), measured while the clean sign-off's builds ran
+beside it.
 
 Outside CI, `make signoff` rebuilds the base from synthesis to GDS, the functional ECO, the macro
 clock gating and the spare cells on it, the metal change on those and the two timing rounds on
