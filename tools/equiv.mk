@@ -9,7 +9,8 @@ EQUIV_WALL_S ?= 600
 EQUIV_LIB_DIR = $(FLOW_PLATFORM)/lib/NLDM
 EQUIV_LIBS = $(realpath $(foreach vt,LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
-	$(EQUIV_LIB_DIR)/fakeregfile_64x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib)
+	$(EQUIV_LIB_DIR)/fakeregfile_64x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib \
+	$(EQUIV_LIB_DIR)/fakeram7_256x256.lib)
 
 .PHONY: equiv
 

@@ -14,14 +14,30 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $family]
   }
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+
+# the macros that the sources instantiate
+set macros {}
+foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram7_256x256} {
+  foreach source $sources {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    if {[regexp "\\m$macro\\M" $text]} {
+      lappend macros $macro
+      break
+    }
+  }
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef -library $platform/lef/fakeregfile_64x64.lef
-read_lef -library $platform/lef/fakeram_256x128.lef
+foreach macro $macros {
+  read_lef -library $platform/lef/$macro.lef
+}
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops go in after the floorplan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}

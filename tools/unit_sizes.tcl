@@ -16,8 +16,23 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $family]
   }
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+
+# the macros that the sources instantiate
+set macros {}
+foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram7_256x256} {
+  foreach source $sources {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    if {[regexp "\\m$macro\\M" $text]} {
+      lappend macros $macro
+      break
+    }
+  }
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set_register_policy keep
