@@ -403,3 +403,7 @@ a clock buffer behind its gate, so the macro clock arrivals are those of the der
 model. The spare cells are placed by the same stage as in the 16-peer block, 22 clusters with 462 cells, and
 are ordinary cells to the chip. The chains keep their ports and clocks, and their lengths, order and
 polarity must be taken from the derivative's own chain listing and SCANDEF.
+
+``make handoff`` writes the derivative's views into ``build/flow/handoff/haboob12`` (937.5 MHz) and
+``build/flow/handoff/haboob12_eco`` (975 MHz). They are the files of section Hand-off views, and
+each folder has a README.rst of the derivative.

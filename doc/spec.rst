@@ -148,6 +148,60 @@ below their estimate. The whole block is given in the Floorplan
 section. Only control state has a reset. Datapath registers have none, because each one is
 qualified by a valid bit that is reset.
 
+Placed cells by unit
+~~~~~~~~~~~~~~~~~~~~
+
+The picture ``runs/haboob_units.png`` shows the placed base of the release 1.1 run, drawn by
+``make unit-picture`` (``scripts/unit_picture.py``). Its placement equals release 1.0's, because
+the chains are rebuilt only after the clock tree. The sixteen key queues stand along the north
+edge, peer 0 westmost, and the eight value macros along the south edge, two to a bank. Registers
+and clock gates keep their hierarchical names and give their unit directly. Every other cell takes
+the unit that most named cells on its nets belong to, counted outward from the registers, with each
+net's vote divided among its cells and the clock and scan pins left out. Each 1.08 um tile shows
+the unit with the most cell area in it. The routed base of the same run is drawn in
+``runs/haboob_routed.png`` (``make routed-picture``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 34 14
+
+   * - colour
+     - unit
+     - instances
+     - cells
+   * - blue
+     - ingress writer and credit return
+     - u_ingress, u_credit
+     - 11,997
+   * - teal
+     - reorder state and head staging
+     - u_reorder, g_staging[*]
+     - 26,661
+   * - red
+     - select
+     - u_select
+     - 6,416
+   * - purple
+     - value read
+     - u_value_read
+     - 1,887
+   * - green, two shades by lane
+     - combine lanes
+     - g_lane[*].u_lane
+     - 16,578
+   * - orange
+     - egress packer
+     - u_egress
+     - 5,717
+   * - gold
+     - register ring, registers, reset synchronisers
+     - u_ring_node, u_regs, u_core_reset, u_ring_reset
+     - 6,714
+   * - grey
+     - tap and end cells, scan repeaters
+     -
+     - 10,795
+
 Pipeline
 --------
 

@@ -65,7 +65,7 @@ among them, and failed only record, because the first run had not recorded power
 Rounds in the release run
 -------------------------
 
-The release run (commit cfae95d, record Release run of both revisions) rebuilt the base and ran
+The release run (commit cfae95d, record Releases, section Release 1.0) rebuilt the base and ran
 the round again. It is the only round so far.
 
 ===================================== ============================================
@@ -95,7 +95,7 @@ one run.
 Release 1.1
 -----------
 
-The release 1.1 run (commit 7fdf180, record Release run of both revisions) ran the same round on
+The release 1.1 run (commit 7fdf180, record Releases, section Release 1.1) ran the same round on
 the base rebuilt with the chains in clock-tree order. The base meets 1.0256 ns in the flow's
 timing (setup +17.8 ps at SS, hold +8.4 ps at FF), so the round again touches no cell, and the
 sign-off of the ECO revision gives setup +28.7 ps at SS and hold +5.7 ps at FF.

@@ -10,7 +10,7 @@ on such a link the 5% derates give the hold check 10 to 13 ps of skew at the fas
 Runs at commit a91edc5, on ``build/flow/results/asap7/haboob/base/6_final.odb`` and its
 ``6_final.spef``. This database is the base on the bump grid, built at commit 6d0d97d, which
 signed off. ``4_cts.odb`` is timed from placement estimates, as the repair after the clock tree
-saw it. The release run (commit cfae95d, record Release run of both revisions) made the
+saw it. The release run (commit cfae95d, record Releases, section Release 1.0) made the
 final-database report again on its own rebuilt base and gave the same figures.
 
 .. code-block:: text

@@ -6,7 +6,7 @@ haboob_power's routed database of the release 1.5 build (record Macro clock gati
 size and spare cells, release 1.5), then ``make handoff``, ``make checks`` on each database and
 ``signoff run --record`` on haboob_metal, haboob_power, haboob_eco and haboob_fast, two at a time
 on 7 threads each, on the working tree that became commits 6defbad to 3c2f8b5. The layout steps
-ran with the scripts of commit 6defbad. The clean run of release 1.5 (record Release run of both revisions,
+ran with the scripts of commit 6defbad. The clean run of release 1.5 (record Releases,
 section Release 1.5) rebuilt the same databases from its commit. Timing before sign-off is the layout
 tool's, on extracted parasitics, at 937.5 MHz unless a period is named.
 

@@ -99,7 +99,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 18 tracks left by global route
      - 0 router, 0 deck
      - 12,847
-     - Release run of both revisions (last paragraph)
+     - Releases, section Release 1.0
    * - release run
      - cfae95d
      - make signoff from a clean clone, both whole sign-offs, own checks, views
@@ -109,7 +109,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 18 tracks left by global route
      - 0 router, 0 deck
      - 12,847 (ECO: 0 cells touched)
-     - Release run of both revisions
+     - Releases, section Release 1.0
    * - release 1.0
      - 31a650d
      - signoff run --release on both configurations, build of cfae95d
@@ -119,7 +119,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 18 tracks left by global route
      - 0 router, 0 deck
      - 12,847 (ECO: 0 cells touched)
-     - Release run of both revisions (The release bars)
+     - Releases, section Release 1.0, subsection The release bars
    * - scan chains by clock-tree leaf
      - a7739ef
      - final, whole sign-off of both revisions
@@ -139,7 +139,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 14 tracks left by global route
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells touched)
-     - Release run of both revisions (Release 1.1)
+     - Releases, section Release 1.1
    * - release 1.1
      - 78b4145
      - signoff run --release on both configurations, build of 7fdf180
@@ -149,7 +149,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 14 tracks left by global route
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells touched)
-     - Release run of both revisions (Release 1.1)
+     - Releases, section Release 1.1
    * - speed grade, base at 0.9524 ns
      - cf6bdde
      - routed base of release 1.1, timed only
@@ -189,7 +189,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 14 tracks left by global route
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells, grade: 877 cells touched)
-     - Release run of both revisions (Release 1.2)
+     - Releases, section Release 1.2
    * - release 1.2
      - 167f57e
      - signoff run --release on the three configurations, build of 4c285e2
@@ -199,7 +199,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 14 tracks left by global route
      - 0 router, 0 deck
      - 12,339 (ECO: 0 cells, grade: 877 cells touched)
-     - Release run of both revisions (Release 1.2)
+     - Releases, section Release 1.2
    * - functional ECO, first two databases (no setup repair, then repair; nearest flop of any leaf)
      - working tree before d364fbb
      - ECO routed, layout tool timing
@@ -239,7 +239,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - n/a
      - 0 router, 0 deck
      - 12,375 (598, 599 and 1,450 cells touched against the base)
-     - Release 1.3
+     - Releases, section Release 1.3
    * - summary leaf choice corrected
      - 4fe0167
      - functional ECO on the base
@@ -299,7 +299,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - n/a
      - 0 router, 0 deck
      - 12,395 (588 summary; 128 against haboob_summary; 716 and 2,111 against the base)
-     - Release 1.4, section Release 1.4 at commit fcf1865
+     - Releases, section Release 1.4 at commit fcf1865
    * - macro gates 5, ICGx5 in place of the leaf buffers (6fba732), gate stage
      - 6defbad, release 1.5 build
      - power ECO gate stage on haboob_summary
@@ -469,7 +469,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - n/a
      - 0 router, 0 deck
      - 10,988
-     - Release, section Release 1.6
+     - Releases, section Release 1.6
    * - haboob12, release bars
      - 8ab733c, build 4
      - signoff run --release; SIGNOFF PASS with goals and record
@@ -479,4 +479,4 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - n/a
      - 0 router, 0 deck
      - 10,988
-     - Release, section Release 1.6
+     - Releases, section Release 1.6

@@ -137,9 +137,9 @@ macros' 152.3 mW (base) do not change.
 Release 1.0 against 1.1
 -----------------------
 
-Release 1.0 figures are from its release run (commit cfae95d, record Release run of both
-revisions) and its cell report. Release 1.1 figures are from the base and ECO revision of the
-release 1.1 run (record Release run of both revisions, section Release 1.1), by ``make
+Release 1.0 figures are from its release run (commit cfae95d, record Releases,
+section Release 1.0) and its cell report. Release 1.1 figures are from the base and ECO revision of the
+release 1.1 run (record Releases, section Release 1.1), by ``make
 cell-report`` on the routed base where the row names no other source.
 
 .. list-table::

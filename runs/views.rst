@@ -275,7 +275,7 @@ obstruction stopped 5.76 um short of the north edge over the east half.
 Release 1.1
 -----------
 
-The release 1.1 run (commit 7fdf180, record Release run of both revisions) wrote both revisions'
+The release 1.1 run (commit 7fdf180, record Releases, section Release 1.1) wrote both revisions'
 views from its rebuilt base and passed this check in 97 s. The largest difference of any port was
 0.78 ps without a driving cell and 3.42 ps with it, and both abstracts passed with the same pin
 and supply figures as above. The scan chain order files of that release are checked by the scan
@@ -288,8 +288,8 @@ Release 1.2
 database of its first ECO round at 952.4 ps, gave a largest difference of 0.78 ps without a
 driving cell and 3.41 ps with it, and its abstract passed with the same pin and supply figures as
 the base's. The clock tree latencies of the grade's models differ from the base's by under 0.1 ps.
-The release 1.2 run repeats the check on all three revisions (runs/release.rst, section
-Release 1.2).
+The release 1.2 run repeats the check on all three revisions (record Releases,
+section Release 1.2).
 
 Not checked
 -----------
