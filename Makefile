@@ -13,6 +13,7 @@ include flow/eco.mk
 include flow/fast.mk
 include flow/bumps.mk
 include flow/haboob12.mk
+include flow/haboob_v256.mk
 include models/model.mk
 include tools/equiv.mk
 include tools/equiv_demo.mk

@@ -47,3 +47,33 @@ bench-haboob12: haboob12-copy haboob12-cases-check
 check-latency-haboob12: haboob12-copy
 	scripts/run_check.sh $(CHECK_BUILD)/latency_haboob12/latency.log python3 scripts/bench_latency.py \
 	  --design $(HABOOB12_COPY)/design.json --out $(CHECK_BUILD)/latency_haboob12 -- $(CHECK_SIM)
+
+# Wide value memory: the triply patched copy on one 256x256 macro a bank, whose model, bench and
+# cases are the triply patched copy's own
+HABOOB_V256_COPY = build/haboob_v256
+HABOOB_V256_PATCHES = $(METAL_PATCHES) derivative/haboob_v256/rtl.patch
+
+.PHONY: haboob_v256-copy haboob_v256-cases-check bench-haboob_v256 check-latency-haboob_v256
+
+$(HABOOB_V256_COPY)/design.json: $(HABOOB_V256_PATCHES) eco/make_copy.py design.json \
+  $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
+	python3 eco/make_copy.py $(HABOOB_V256_COPY) $(HABOOB_V256_PATCHES)
+
+haboob_v256-copy: $(HABOOB_V256_COPY)/design.json
+
+# the patch touches no model, so the copy's cases must be the triply patched copy's
+haboob_v256-cases-check: haboob_v256-copy metal-copy
+	@generated=$$(cd $(HABOOB_V256_COPY)/tests/cases && ls *.hex 2>/dev/null); \
+	test -n "$$generated" || { echo "FAIL cases: $(HABOOB_V256_COPY) holds no case file"; exit 1; }; \
+	if diff -r -q $(HABOOB_V256_COPY)/tests/cases $(METAL_COPY)/tests/cases && \
+	   diff -r -q -x __pycache__ $(HABOOB_V256_COPY)/model $(METAL_COPY)/model && \
+	   diff -r -q $(HABOOB_V256_COPY)/tb $(METAL_COPY)/tb; then \
+	  echo "PASS cases: $$(echo $$generated | wc -w) case files, the model and the bench equal to the triply patched copy's"; \
+	else echo "FAIL cases: the wide-memory copy's cases, model or bench differ from the triply patched copy's"; exit 1; fi
+
+bench-haboob_v256: haboob_v256-copy haboob_v256-cases-check
+	signoff run signoff/haboob_v256.toml --only lock,design,bench
+
+check-latency-haboob_v256: haboob_v256-copy
+	scripts/run_check.sh $(CHECK_BUILD)/latency_haboob_v256/latency.log python3 scripts/bench_latency.py \
+	  --design $(HABOOB_V256_COPY)/design.json --out $(CHECK_BUILD)/latency_haboob_v256 -- $(CHECK_SIM)

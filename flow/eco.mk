@@ -29,7 +29,7 @@ $(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.odb
 eco: $(ECO_DIR)/7_eco.gds
 
 # Hand-off views of one revision: $(1) name, $(2) results folder, $(3) stem, $(4) core period,
-# $(5) its README where it is not the 16-peer block's.
+# $(5) its README where it is not the 16-peer block's, $(6) the flow call of a level with its own macros.
 # Each corner's timing model is written in a session of its own. The kit has one set of
 # extraction rules, so both corners get the same SPEF.
 define handoff-views
@@ -38,7 +38,7 @@ $(HANDOFF_DIR)/$(1)/haboob_slow.lib: $(2)/$(3).gds flow/handoff.tcl $(FLOW_CONST
 	for corner in slow fast; do \
 	  CORE_PERIOD_PS=$(4) HANDOFF_DB=$(abspath $(2))/$(3).odb HANDOFF_SPEF=$(abspath $(2))/$(3).spef \
 	  HANDOFF_DIR=$(abspath $$(@D)) HANDOFF_CORNER=$$$$corner \
-	    $(FLOW_MAKE) run RUN_SCRIPT=flow/handoff.tcl LOG_DIR=$(abspath $$(@D)) RUN_LOG_NAME_STEM=views_$$$$corner \
+	    $(or $(6),$(FLOW_MAKE)) run RUN_SCRIPT=flow/handoff.tcl LOG_DIR=$(abspath $$(@D)) RUN_LOG_NAME_STEM=views_$$$$corner \
 	    > /dev/null || { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
 	cp $(2)/$(3).gds $$(@D)/haboob.gds

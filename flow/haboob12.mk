@@ -17,12 +17,12 @@ $(addprefix haboob12-,$(HABOOB12_STEPS)): haboob12-copy
 
 # The stream-out technology file names its LEFs relative to the DEF's folder, so each stage after
 # the flow gets one of its own: $(1) folder, $(2) stem.
-define haboob12-gds
+define derivative-gds
 $(1)/$(2).gds: $(1)/$(2).odb
-	$$(HABOOB12_FLOW_MAKE) do-klayout_tech do-klayout OBJECTS_DIR=$$(abspath $(1))/objects RESULTS_DIR=$$(abspath $(1))
-	GDS_ALLOW_EMPTY='$$(shell $$(HABOOB12_FLOW_MAKE) print-GDS_ALLOW_EMPTY | sed 's/^[^:]*: *//')' \
+	$(3) do-klayout_tech do-klayout OBJECTS_DIR=$$(abspath $(1))/objects RESULTS_DIR=$$(abspath $(1))
+	GDS_ALLOW_EMPTY='$$(shell $(3) print-GDS_ALLOW_EMPTY | sed 's/^[^:]*: *//')' \
 	  klayout -zz -rd design_name=haboob -rd in_def=$(1)/$(2).def \
-	  -rd in_files="$$(shell $$(HABOOB12_FLOW_MAKE) print-GDSOAS_FILES | sed 's/^[^:]*: *//')" \
+	  -rd in_files="$$(shell $(3) print-GDSOAS_FILES | sed 's/^[^:]*: *//')" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$(1)/objects/klayout.lyt \
 	  -r $$(FLOW_HOME)/util/def2stream.py > $(1)/$(2)_gds.log 2>&1 || (tail -20 $(1)/$(2)_gds.log; exit 1)
 endef
@@ -38,7 +38,7 @@ $(HABOOB12_DIR)/7_spares.odb: $(HABOOB12_RESULTS)/6_final.gds flow/spares.tcl fl
 	  > /dev/null || (tail -40 $(@D)/7_spares.log; exit 1)
 	@grep -E "^(spare|clusters|core_clk|nets|other|after routing)" $(@D)/7_spares.rpt
 
-$(eval $(call haboob12-gds,$(HABOOB12_DIR),7_spares))
+$(eval $(call derivative-gds,$(HABOOB12_DIR),7_spares,$$(HABOOB12_FLOW_MAKE)))
 
 haboob12: $(HABOOB12_DIR)/7_spares.gds
 
@@ -60,7 +60,7 @@ $(HABOOB12_ECO_DIR)/7_eco.odb: $(HABOOB12_ECO_DIR)/cells.tsv flow/eco.tcl $(FLOW
 	  || (tail -40 $(@D)/7_eco.log; exit 1)
 	@grep -E "^(touched|slvt|eco|the base)" $(@D)/7_eco_round.rpt
 
-$(eval $(call haboob12-gds,$(HABOOB12_ECO_DIR),7_eco))
+$(eval $(call derivative-gds,$(HABOOB12_ECO_DIR),7_eco,$$(HABOOB12_FLOW_MAKE)))
 
 haboob12-eco: $(HABOOB12_ECO_DIR)/7_eco.gds
 

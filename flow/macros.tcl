@@ -44,14 +44,26 @@ set key_channel 8.0
 # site grid they stood 20 nm apart and the router flagged the pins.
 set back_gap 0.03
 
-# south row: the value banks, two macros a bank, pairs back to back from the west band on
+# south row: the value banks from the west band on, either two macros a bank in pairs back to back
+# or one wide macro a bank with its pin channel on its west side
 set values [macros_of $block fakeram_256x128]
-if {[llength $values] == 0 || [llength $values] % 2} {
-  error "macros: expected value macros in pairs, found [llength $values]"
-}
-set x [snap_up [expr {$core_x0 + $west_band}] $site_width]
-foreach {first second} $values {
-  set x [snap_up [expr {[put_pair [list $first $second] $x $core_y0 $value_channel $site_width $dbu] + $back_gap}] $site_width]
+set wide_values [macros_of $block fakeram7_256x256]
+if {[llength $values] > 0} {
+  if {[llength $values] % 2} { error "macros: expected value macros in pairs, found [llength $values]" }
+  set x [snap_up [expr {$core_x0 + $west_band}] $site_width]
+  foreach {first second} $values {
+    set x [snap_up [expr {[put_pair [list $first $second] $x $core_y0 $value_channel $site_width $dbu] + $back_gap}] $site_width]
+  }
+} elseif {[llength $wide_values] > 0} {
+  set bank_channel 12.0
+  set x [snap_up [expr {$core_x0 + $west_band}] $site_width]
+  foreach macro $wide_values {
+    put_macro $macro $x $core_y0 R0 $dbu
+    set x [expr {$x + [[$macro getMaster] getWidth] / double($dbu)}]
+    if {$macro ne [lindex $wide_values end]} { set x [snap_up [expr {$x + $bank_channel}] $site_width] }
+  }
+} else {
+  error "macros: no value macro found"
 }
 set value_east $x
 

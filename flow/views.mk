@@ -2,12 +2,13 @@ VIEWS_BUILD ?= build/views
 VIEWS_STA ?= sta -no_init -exit
 VIEWS_TOLERANCE_PS = 5
 VIEWS_LOAD = $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' constraints/haboob.sdc)
-views-libs = $(shell $(FLOW_MAKE) print-$(1)_LIB_FILES | sed 's/^[^:]*: *//')
+views-libs = $(shell $(or $(2),$(FLOW_MAKE)) print-$(1)_LIB_FILES | sed 's/^[^:]*: *//')
 
 .PHONY: views-check views-timing views-abstract
 
 # Timing model of one revision and corner against the block's own timing: $(1) revision,
-# $(2) corner, $(3) database without its extension, $(4) core period, $(5) library list.
+# $(2) corner, $(3) database without its extension, $(4) core period, $(5) library list, $(6) the
+# flow call of a level with its own macros.
 # Each pair of tables is made once without a driving cell, as the model is written, and once
 # with the constraints' driving cell.
 define views-timing
@@ -20,7 +21,7 @@ views-timing-$(1)-$(2):
 	@status=0; for drive in none constraints; do \
 	  dir=$(VIEWS_BUILD)/$(1)_$(2)_$$$$drive; mkdir -p $$$$dir; \
 	  export VIEWS_DRIVE=$$$$drive VIEWS_LOAD=$$(VIEWS_LOAD) CORE_PERIOD_PS=$(4) \
-	    VIEWS_LIBS="$$(call views-libs,$(5))"; \
+	    VIEWS_LIBS="$$(call views-libs,$(5),$(6))"; \
 	  VIEWS_SIDE=model VIEWS_MODEL=$(HANDOFF_DIR)/$(1)/haboob_$(2).lib VIEWS_TABLE=$$$$dir/model.tsv \
 	    $$(VIEWS_STA) scripts/compare_views.tcl > $$$$dir/model.log 2>&1 \
 	    || { tail -5 $$$$dir/model.log; echo "FAIL views: $(1) $(2) model not timed"; status=1; continue; }; \
@@ -80,6 +81,11 @@ $(eval $(call views-timing,haboob12_eco,fast,$(HABOOB12_ECO_DIR)/7_eco,$(ECO_PER
 $(eval $(call views-abstract,haboob12,$(HABOOB12_DIR)/7_spares.def,$(HABOOB12_BUMPS)))
 $(eval $(call views-abstract,haboob12_eco,$(HABOOB12_ECO_DIR)/7_eco.def,$(HABOOB12_BUMPS)))
 
+# the wide-memory derivative
+$(eval $(call views-timing,haboob_v256,slow,$(HABOOB_V256_DIR)/7_spares,$(ECO_PERIOD_PS),SLOW,$$(HABOOB_V256_FLOW_MAKE)))
+$(eval $(call views-timing,haboob_v256,fast,$(HABOOB_V256_DIR)/7_spares,$(ECO_PERIOD_PS),FAST,$$(HABOOB_V256_FLOW_MAKE)))
+$(eval $(call views-abstract,haboob_v256,$(HABOOB_V256_DIR)/7_spares.def,$(HABOOB_V256_BUMPS)))
+
 # Every view check runs, so that one miss does not hide another. The views are no
 # prerequisite: a check never starts the layout flow, and a missing view fails it.
 VIEWS_CHECKS = views-timing-base-slow views-timing-base-fast views-timing-summary-slow views-timing-summary-fast \
@@ -87,7 +93,8 @@ VIEWS_CHECKS = views-timing-base-slow views-timing-base-fast views-timing-summar
 	views-timing-eco-slow views-timing-eco-fast views-timing-fast-slow views-timing-fast-fast \
 	views-abstract-base views-abstract-summary views-abstract-power views-abstract-metal views-abstract-eco \
 	views-abstract-fast views-timing-haboob12-slow views-timing-haboob12-fast views-timing-haboob12_eco-slow \
-	views-timing-haboob12_eco-fast views-abstract-haboob12 views-abstract-haboob12_eco
+	views-timing-haboob12_eco-fast views-abstract-haboob12 views-abstract-haboob12_eco views-timing-haboob_v256-slow \
+	views-timing-haboob_v256-fast views-abstract-haboob_v256
 views-check:
 	@status=0; for check in $(VIEWS_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \

@@ -19,7 +19,8 @@ import sys
 from pathlib import Path
 
 PROBE = "tb/haboob_probe.sv"
-MODELS = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x128.v", "tb/models/ICGx2_ASAP7_75t_L.v"]
+MODELS = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v",
+          "tb/models/ICGx2_ASAP7_75t_L.v"]
 
 
 def main():

@@ -11,6 +11,7 @@ UTILISATION = 0.54
 ASPECT = 1.6
 HALO_UM = 2.0
 VALUE_CHANNEL_UM = 10.0
+BANK_CHANNEL_UM = 12.0
 KEY_CHANNEL_UM = 8.0
 WEST_BAND_UM = 25.0
 CORE_CHAINS = 16
@@ -22,9 +23,11 @@ LEFS = [
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeregfile_64x64.lef",
     "fakeram_256x128.lef",
+    "fakeram7_256x256.lef",
 ]
 
 VALUE_MACRO = "fakeram_256x128"
+WIDE_VALUE_MACRO = "fakeram7_256x256"
 KEY_MACRO = "fakeregfile_64x64"
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
@@ -258,16 +261,33 @@ def check_macros(check, design, masters, peers):
     dbu = design["dbu"]
     x0, y0, x1, y1 = core_box(design)
     values = macros_of(design, VALUE_MACRO)
+    wide_values = macros_of(design, WIDE_VALUE_MACRO)
     keys = macros_of(design, KEY_MACRO)
-    check.expect(len(values) == 8, f"macros: {len(values)} value macros, not 8")
+    if wide_values and not values:
+        values = wide_values
+        check.expect(len(values) == 4, f"macros: {len(values)} wide value macros, not 4")
+    else:
+        check.expect(len(values) == 8 and not wide_values,
+                     f"macros: {len(values)} value macros and {len(wide_values)} wide ones, not 8 and 0")
     check.expect(len(keys) == peers, f"macros: {len(keys)} key queues, not {peers}")
     for name, component in values + keys:
         check.expect(component["status"] == "FIXED", f"macros: {name} is {component['status']}, not fixed")
         check.expect(component["x"] % 54 == 0 and component["y"] % 270 == 0, f"macros: {name} off the placement grid")
         box = component_box(component, masters, dbu)
         check.expect(box[0] >= x0 and box[1] >= y0 and box[2] <= x1 and box[3] <= y1, f"macros: {name} outside the core")
+    boxes = None
     if len(values) == 8:
         boxes = check_row(check, "value row", values, masters, dbu, VALUE_CHANNEL_UM, lambda space: 0.024 <= space <= 0.09)
+    elif len(values) == 4 and values[0][1]["master"] == WIDE_VALUE_MACRO:
+        # one macro a bank, pins west, each with its own channel on that side
+        orients = [component["orient"] for _, component in values]
+        check.expect(orients == ["N"] * 4, f"macros: wide value row orientations {orients}, not R0")
+        boxes = [component_box(component, masters, dbu) for _, component in values]
+        for index in range(3):
+            space = (boxes[index + 1][0] - boxes[index][2]) / dbu
+            check.expect(abs(space - BANK_CHANNEL_UM) <= 0.06,
+                         f"macros: wide value row channel {index} is {space:.3f} um, not {BANK_CHANNEL_UM}")
+    if boxes:
         check.expect(all(box[1] == y0 for box in boxes), "macros: value row not on the south edge of the core")
         start = (boxes[0][0] - x0) / dbu
         check.expect(abs(start - WEST_BAND_UM) <= 1.0, f"macros: value row starts {start:.2f} um from the west edge")
@@ -292,7 +312,7 @@ def check_keepouts(check, design, masters, macros):
     # cell sits on a row site.
     row_heights = {y for x, y, count, step in design["rows"]}
     cells = [component for component in design["components"].values()
-             if component["master"] not in (VALUE_MACRO, KEY_MACRO) and component["x"] is not None]
+             if component["master"] not in (VALUE_MACRO, WIDE_VALUE_MACRO, KEY_MACRO) and component["x"] is not None]
     legal = all(component["y"] in row_heights and component["x"] % 54 == 0 for component in cells)
     inside = 0
     for component in cells:

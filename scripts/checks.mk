@@ -8,7 +8,8 @@ CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
 CHECK_DIR = $(CHECK_BUILD)/$(CHECK_STAGE)
 CHECK_NETLIST = $(CHECK_DIR)/haboob.v
 CHECK_RTL ?= rtl/haboob_pkg.sv $(filter-out rtl/haboob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CHECK_MODELS = tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeregfile_64x64.v
+CHECK_MODELS = tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v \
+  tb/models/fakeregfile_64x64.v
 CHECK_CELLS = $(CHECK_BUILD)/cells.v
 
 # slow corner libraries for the layout report
@@ -19,12 +20,12 @@ CHECK_LIBS = $(foreach vt,LVT SLVT,\
   $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
-  $(CHECK_LIB_DIR)/fakeregfile_64x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib
+  $(CHECK_LIB_DIR)/fakeregfile_64x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram7_256x256.lib
 CHECK_PARTS ?= utilisation,slvt,clock,timing
 CHECK_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(CHECK_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(CHECK_LEF_DIR)/fakeregfile_64x64.lef \
-  $(CHECK_LEF_DIR)/fakeram_256x128.lef
+  $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeram7_256x256.lef
 
 .PHONY: checks check-netlist check-scan check-chains check-reset check-reset-netlist check-layout check-latency
 

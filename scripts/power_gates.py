@@ -12,6 +12,7 @@ import sys
 MACROS = {
     "fakeregfile_64x64": {"rclk": "ren_in", "wclk": "wen_in"},
     "fakeram_256x128": {"clk": "ce_in"},
+    "fakeram7_256x256": {"clk": "ce_in"},
 }
 GATE = "ICGx2_ASAP7_75t_L"
 
