@@ -59,8 +59,9 @@ export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The trunk, the upper half of the levels, gets the wider rule. The tree holds the macro clock pins
-# within the registers' latency range, so they are not taken off it.
+# The trunk, the upper half of the levels, gets the wider rule. The macro clock pins stay on the
+# tree. Behind their gates they arrive before the earliest register (on extracted wires 24 ps on the
+# 16-peer base, 41 ps on haboob12), and the sign-off times them as built.
 export CTS_ARGS = -repair_clock_nets -apply_ndr half \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

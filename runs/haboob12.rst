@@ -72,8 +72,8 @@ the own checks, on estimated wires, gives:
 
 The sign-off, on extracted parasitics at SS, gives a core_clk skew of 50.2 ps, a mean arrival of
 252.4 ps and port registers within 14.3 ps. The 16-peer haboob_metal has a layout report skew of
-54.5 ps with 1,063 tree cells. The wider spread of the derivative's layout report was not traced
-to its sinks.
+54.5 ps with 1,063 tree cells. Section Clock skew of the layout report traces both figures to their
+sinks.
 
 Hold cells
 ----------
@@ -226,7 +226,7 @@ haboob12 is signed off at 937.5 MHz. haboob12_eco passed every other check at 97
 signed off, because its frozen check cannot run. The round changed nothing, so its final DEF is
 the start database that ``[frozen]`` names, and the sign-off does not compare a layout with
 itself. The 16-peer rounds of releases 1.0 and 1.1 also touched no cell and passed the frozen
-check. Why those runs differ was not traced.
+check, and section Frozen check of the round traces why.
 
 The item now stands in ``signoff/pending`` as a fault of the command (``haboob12_eco:frozen``), so
 a later run of the configuration ends SIGNOFF OPEN while the round touches nothing. ``make
@@ -342,12 +342,185 @@ second or the third build is not recorded.
 The 16-peer levels were rebuilt in a copy of the build with the derivative's script changes, and
 all six DEFs equal those of release 1.5 byte for byte.
 
+Clock skew of the layout report
+-------------------------------
+
+The layout report's core_clk skew of 92.7 ps is a real spread of the built tree over the sinks that
+the report counts. It is not an error of the wire estimate, since the same sinks spread 91.5 ps on
+the flow's extracted parasitics. The report takes every pin behind the tree's buffers and clock
+gates as a sink, so its 14,659 sinks are the 14,627 register clock pins and the 32 macro clock
+pins. The sign-off counts the register clock pins only, and on extracted parasitics these spread
+50.2 ps in the layout tool, the sign-off's own figure.
+
+The earliest sinks are the value macros. Each macro clock pin is driven by a BUFx12f of its own
+behind the wrapper's ICGx2, and the value read gates hang from leaves of the upper tree, so
+u_value_read.g_bank[0].u_low's clock passes six cells, the gate included, where a register clock
+passes seven to nine. The eight value macro pins arrive at 215.6 to 234.9 ps and the 24 key queue
+pins at 244.8 to 282.6 ps, extracted. The earliest register clock pins are egress out_data port
+registers and two spare flops on clkbuf_leaf_550_core_clk (BUFx6f, 14 sinks, 35.5 um) at 256.9 ps,
+and the sign-off names the same out_data[107] as its earliest port register. The latest are
+registers of g_lane[9] (accumulator and sum_load, 304.7 to 307.1 ps), each alone on a BUFx4 leaf
+below u_accumulator_gate or u_align_gate. The subtrees of these two gates carry nets of 146.8 and
+165.5 um (clknet_2_1__f__017085_ and clknet_0__017102_) with 72 and 79 ps of slew at SS.
+
+The estimate moves single sinks by -13.3 to +21.3 ps against the extraction (+9.7 ps on average
+over the register clock pins). Its latest sinks are spare_7_5_flop_0 and _1 at 318.5 ps, on
+clkbuf_leaf_567_core_clk (BUFx8, 22 sinks, 107.8 um routed), the leaf that the spare stage joined
+them to. The estimate puts 20.5 ps on that leaf's wire and the extraction 10.3 ps, which places
+them at 299.4 ps. The estimate also narrows the spread of the other registers from 48.2 to 33.7 ps,
+so its total agrees with the extraction only because other sinks end the range. Reading the flow's
+wire settings (``flow/rc.tcl``) after the platform's changed no arrival.
+
+In haboob_metal the gate stage of release 1.5 put an ICGx5 in place of each macro pin's leaf
+buffer, which made the macro clocks about 20 ps later (record Macro clock gating, section Clock
+trace of the gate size). Its macro pins then set both ends of its 54.5 ps, 8.2 ps below its earliest
+register and 20.3 ps above its latest, around a register spread of 26.0 ps. The derivative's
+92.7 ps splits into 33.7 ps of registers and port registers, 12.9 ps of the two spare flops above
+them and 46.1 ps of the value macros below them. Of the 38.2 ps between the two reports, 17.6 ps
+come from the macros, 12.9 ps from the spare flops and 7.7 ps from the registers. On extracted
+wires and at sign-off the derivative's register clock pins spread 13.6 and 15.7 ps more than
+haboob_metal's. The derivative's macros are timed with these arrivals at sign-off, which passes
+setup and hold.
+
+Arrival at SS (max rise, ps), earliest to latest, with the spread. The sign-off columns are the
+sign-off's per-pin arrivals in the release 1.6 build, on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - haboob12, estimate
+     - haboob12, extracted
+     - haboob12, sign-off
+     - haboob_metal, estimate
+     - haboob_metal, extracted
+     - haboob_metal, sign-off
+   * - counted by the report
+     - 14,659: 225.8 to 318.5 (92.7)
+     - 215.6 to 307.1 (91.5)
+     - not counted
+     - 16,461: 283.0 to 337.5 (54.5)
+     - 271.8 to 313.1 (41.4)
+     - not counted
+   * - macro clock pins
+     - 32: 225.8 to 297.1 (71.3)
+     - 215.6 to 282.6 (67.0)
+     - not counted
+     - 40: 283.0 to 337.5 (54.5)
+     - 271.8 to 313.1 (41.4)
+     - not counted
+   * - register clock pins
+     - 14,627: 271.9 to 318.5 (46.6)
+     - 256.9 to 307.1 (50.2)
+     - 238.2 to 288.4 (50.2)
+     - 16,421: 291.2 to 317.2 (26.0)
+     - 273.6 to 310.2 (36.6)
+     - 253.5 to 288.0 (34.5)
+   * - of these, other registers
+     - 13,980: 271.9 to 305.6 (33.7)
+     - 258.9 to 307.1 (48.2)
+     - 240.4 to 288.4 (48.0)
+     - 15,752: 291.2 to 317.2 (26.0)
+     - 273.6 to 310.2 (36.6)
+     - 253.5 to 288.0 (34.5)
+   * - of these, port registers
+     - 603: 273.3 to 298.4 (25.1)
+     - 256.9 to 286.2 (29.3)
+     - 238.2 to 265.7 (27.5)
+     - 603: 292.1 to 313.9 (21.8)
+     - 277.4 to 304.6 (27.2)
+     - 256.4 to 283.8 (27.4)
+   * - of these, spare flops
+     - 44: 273.5 to 318.5 (45.1)
+     - 257.1 to 299.4 (42.3)
+     - 238.3 to 276.8 (38.5)
+     - 66: 292.4 to 315.0 (22.6)
+     - 275.8 to 297.5 (21.7)
+     - 255.8 to 277.0 (21.2)
+   * - clock gate pins, counted by neither
+     - 124: 158.5 to 241.7
+     - 152.4 to 230.2
+     - not listed
+     - 140: 160.9 to 274.2
+     - 147.7 to 251.7
+     - not listed
+
+The latest and the earliest 1% of the report's sinks (147 each) are, estimated and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - estimate
+     - extracted
+   * - earliest
+     - 28 macro pins (every value macro), 109 registers (46 in g_lane[0]), 8 port registers, 2 spare
+       flops
+     - 28 macro pins, 79 registers, 36 port registers (u_ingress, u_egress and u_ring_node), 4 spare
+       flops
+   * - latest
+     - 137 registers (65 in u_ingress, 26 in g_lane[14]), 5 port registers, 4 spare flops, the
+       wclk of g_staging[11]
+     - 140 registers (50 in u_ingress, 28 in g_lane[9]), 3 port registers, 4 spare flops
+
+The trace ran in the layout tool on ``build/flow/haboob12/spares/7_spares.odb`` and
+``build/flow/metal/8_metal.odb`` of the release 1.6 build, with the SS libraries, the functional
+constraints and the clock walk of the layout report, once with the report's estimate and once
+with the SPEF beside each database. The trace script and its per-sink tables are not committed.
+
+.. code-block:: text
+
+   read_db 7_spares.odb
+   read_liberty ...                      (CHECK_LIBS of scripts/checks.mk)
+   source $FLOW_HOME/platforms/asap7/setRC.tcl
+   read_sdc constraints/haboob_func.sdc  (CORE_PERIOD_PS 1025.6, clock_tree_built 1)
+   estimate_parasitics -placement        (or: read_spef 7_spares.spef)
+   get_property $pin arrival_max_rise    (each sink, its leaf's input and output)
+
+The estimate reproduced the report's line exactly (225.8 to 318.5 ps, 14,659 sinks). The SPEF left
+781 drivers unannotated in haboob12 and 1,048 in haboob_metal, all spare cell outputs, tie outputs
+and unused macro outputs, none of them on a clock net. The sign-off's arrivals lie 15.2 to 22.7 ps
+below the flow's extraction read this way, 20.0 ps on average, and that offset was not traced. Why
+the tree builder leaves each gated macro clock one buffer deep was not traced either, and no layout
+step was run again. The FF corner, the early (min) arrivals and ring_clk were not traced. The
+flow's clock tree settings say that the tree holds the macro clock pins within the registers'
+latency range, but the value macros arrive 41.3 ps before the earliest register in the derivative
+and 23.9 ps before it in the 16-peer base (extracted).
+
+Frozen check of the round
+-------------------------
+
+The check judges content, not paths. With ``[frozen] start`` naming a byte copy of haboob12's
+``7_spares.def`` under another folder, the check stopped in 10 s with the same "frozen.start is the
+final layout itself". The round's DEF and its start are written by the same ``write_def`` of the
+layout tool, from databases that hold the same layout, so the two files are equal byte for byte.
+
+The rounds of releases 1.0 and 1.1 named the flow's own ``6_final.def`` as the start. The flow's
+final stage begins that file with a comment line that names the layout tool and its version, and
+the round's ``write_def`` in a script session writes no such line. On the current 16-peer base, a
+DEF written again from ``6_final.odb`` in a script session differs from the flow's ``6_final.def``
+by that first line alone (diff of 2 lines). The two DEFs of 1.0 and 1.1 therefore differed in one
+comment line while the layout was the same, and the check compared them and passed. The 1.0 and
+1.1 builds were not rebuilt for this, so the claim rests on the writers being the same at those
+commits (``flow/eco.tcl`` at 31a650d writes ``7_eco.def`` with ``write_def`` in a script session,
+as now).
+
+The round reads haboob12's database, ``7_spares.odb``, and naming that database as the start was
+tried next. The check then stopped with ``openroad exited with 1: Error: incompatible database
+schema revision 0.139 > 0.129``: the sign-off's own OpenROAD is older than the layout tool that
+wrote the database, which the machine's notes also say (give the sign-off DEF, not the database).
+So the configuration keeps the DEF start, the row stays in ``signoff/pending`` with these two
+traced causes as its reason, and ``make haboob12-eco-frozen`` stays as the stand-in. Adding a
+comment line to either file to make the bytes differ would pass the check without any new
+evidence, and was not done.
+
 Not run or open
 ---------------
 
 - haboob12_eco is not signed off. Its frozen check ends with an error because the round touched
-  nothing and its final layout is its start. The other 28 checks passed, the item is pending as a
-  fault of the command, and ``make haboob12-eco-frozen`` stands in.
+  nothing and its final DEF equals its start byte for byte, and the start's database cannot be read
+  by the check (section Frozen check of the round). The other 28 checks passed, the item is pending
+  as a fault of the command, and ``make haboob12-eco-frozen`` stands in.
 - The record runs had no goal on synthesized cells or power. The figures meet the targets (61,070
   cells at most 88,000, 82.59 mW at most 91.8 and 83.97 mW at most 93.2), but the goals added by
   DR-64 have not yet run.
@@ -356,8 +529,11 @@ Not run or open
   netlist, and that to the RTL by the sign-off.
 - The sign-off's DRC deck ran on 101 of the die's 504 windows. 53,255 markers in 14 rules that
   stock blocks also break were not judged.
-- The layout report's core_clk skew (92.7 ps on estimated wires, 50.2 ps at sign-off) was not
-  traced to its sinks.
+- The layout report's core_clk skew of 92.7 ps is the built tree's, 91.5 ps on extracted wires. It
+  counts the 32 macro clock pins, which arrive up to 41.3 ps before the earliest register, and the
+  register clock pins alone spread 50.2 ps, the sign-off's figure (section Clock skew of the layout
+  report). The layout report still counts the macro clock pins in its skew and still estimates the
+  wires of a routed database.
 - Mutant survivors, reasoned and not proved on haboob12: the test enable of peer 2's key queue read
   gate tied high (proved harmless only on one 16-peer key queue, design review DR-55), and peer 2's
   ``fetch && !scan_en`` stuck at 1, which reads the macro every cycle while the read data is used
