@@ -48,15 +48,14 @@ equiv: $(EQUIV_INPUTS)/haboob_checked.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/st
 # A patched revision against its patched netlist, register by register. The patched netlist has
 # no scan, so scan_en and scan_mode are held low and the scan outputs are compared on neither
 # side: $(1) name, $(2) database without extension, $(3) folder of the patched synthesis, $(4) the
-# spare list, whose free flops the checked copy leaves out, $(5) RTL files that stand as the
-# reference in place of the patched netlist.
+# spare list, whose free flops the checked copy leaves out.
 define equiv-patched
 .PHONY: equiv-$(1)
-equiv-$(1): $(2).odb $(3)/haboob.v $(5)
+equiv-$(1): $(2).odb $(3)/haboob.v
 	@mkdir -p $(FLOW_BUILD)/equiv_$(1)/in
 	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(FLOW_BUILD)/equiv_$(1)/in/patched.findings -o $(FLOW_BUILD)/equiv_$(1)/in/patched.v \
-	  $(or $(5),$(3)/haboob.v) > $(FLOW_BUILD)/equiv_$(1)/ref.log 2>&1 \
+	  $(3)/haboob.v > $(FLOW_BUILD)/equiv_$(1)/ref.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)/ref.log; exit 1)
 	EQUIV_DB=$(2).odb EQUIV_NETLIST=$(FLOW_BUILD)/equiv_$(1)/in/eco_scan.v EQUIV_CHECKED=$(FLOW_BUILD)/equiv_$(1)/in/eco.v \
 	  $(if $(4),EQUIV_SPARES=$(4)) \
@@ -68,7 +67,7 @@ equiv-$(1): $(2).odb $(3)/haboob.v $(5)
 	cd $$$$(realpath $(FLOW_BUILD)/equiv_$(1)) || exit 1; \
 	rm -f report.json eqcheck.log; \
 	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
-	tail -n 2 run.log; echo "equivalence of $(1) with the $(if $(5),RTL,patched netlist): exit $$$$status"; exit $$$$status
+	tail -n 2 run.log; echo "equivalence of $(1) with the patched netlist: exit $$$$status"; exit $$$$status
 endef
 
 $(eval $(call equiv-patched,summary,$(SUMMARY_DIR)/7_summary,$(SUMMARY_SYNTH)))
@@ -110,10 +109,35 @@ $(eval $(call equiv-patched,haboob12,$(HABOOB12_DIR)/7_spares,$(HABOOB12_BUILD)/
 $(eval $(call equiv-patched,haboob12_eco,$(HABOOB12_ECO_DIR)/7_eco,$(HABOOB12_BUILD)/synth,$(HABOOB12_SPARE_LIST)))
 $(eval $(call equiv-routed,haboob12_eco,$(HABOOB12_ECO_DIR)/7_eco,$(HABOOB12_DIR)/7_spares))
 
+# A routed netlist against its RTL, as the placed netlist is compared, registers free and the
+# synthesis stages as hints: $(1) name, $(2) database without extension, $(3) folder of its
+# synthesis, $(4) RTL files, $(5) the spare list, whose free flops the checked copy leaves out.
+define equiv-rtl
+.PHONY: equiv-$(1)
+equiv-$(1): $(2).odb $(3)/haboob.v $(4)
+	@mkdir -p $(FLOW_BUILD)/equiv_$(1)/in
+	$(SYNTH_TOOL) ref --top haboob $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(FLOW_BUILD)/equiv_$(1)/in/ref.findings -o $(FLOW_BUILD)/equiv_$(1)/in/ref.v $(4) \
+	  > $(FLOW_BUILD)/equiv_$(1)/ref.log 2>&1 || (tail -20 $(FLOW_BUILD)/equiv_$(1)/ref.log; exit 1)
+	EQUIV_DB=$(2).odb EQUIV_NETLIST=$(FLOW_BUILD)/equiv_$(1)/in/haboob_routed.v \
+	  EQUIV_CHECKED=$(FLOW_BUILD)/equiv_$(1)/in/haboob_checked.v $(if $(5),EQUIV_SPARES=$(5)) \
+	  $(LAYOUT_TOOL) -no_init -exit tools/equiv_netlist.tcl > $(FLOW_BUILD)/equiv_$(1)/netlist.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/equiv_$(1)/netlist.log; exit 1)
+	rm -rf $(FLOW_BUILD)/equiv_$(1)/in/stages
+	cp -r $(3)/stages $(FLOW_BUILD)/equiv_$(1)/in/stages
+	libs=$$$$(printf "'%s', " $(EQUIV_LIBS)); \
+	sed -e "s|@LIBERTY@|$$$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_job.yaml > $(FLOW_BUILD)/equiv_$(1)/job.yaml
+	cd $$$$(realpath $(FLOW_BUILD)/equiv_$(1)) || exit 1; \
+	rm -f report.json eqcheck.log; \
+	$(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	tail -n 2 run.log; echo "equivalence of $(1) with its RTL: exit $$$$status"; exit $$$$status
+endef
+
 # the wide-memory derivative against its own synthesized netlist and against its RTL
 HABOOB_V256_SPARE_LIST = $(HABOOB_V256_DIR)/7_spares.spares.tsv
 $(eval $(call equiv-patched,haboob_v256,$(HABOOB_V256_DIR)/7_spares,$(HABOOB_V256_BUILD)/synth,$(HABOOB_V256_SPARE_LIST)))
-$(eval $(call equiv-patched,haboob_v256_rtl,$(HABOOB_V256_DIR)/7_spares,$(HABOOB_V256_BUILD)/synth,$(HABOOB_V256_SPARE_LIST),$(addprefix $(HABOOB_V256_COPY)/,$(BASE_RTL))))
+$(eval $(call equiv-rtl,haboob_v256_rtl,$(HABOOB_V256_DIR)/7_spares,$(HABOOB_V256_BUILD)/synth,$(addprefix $(HABOOB_V256_COPY)/,$(BASE_RTL)),$(HABOOB_V256_SPARE_LIST)))
 
 .PHONY: equiv-fast
 equiv-fast: $(addprefix equiv-fast_,$(FAST_ROUNDS)) $(addsuffix -scan,$(addprefix equiv-fast_,$(FAST_ROUNDS)))
