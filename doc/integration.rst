@@ -407,3 +407,78 @@ polarity must be taken from the derivative's own chain listing and SCANDEF.
 ``make handoff`` writes the derivative's views into ``build/flow/handoff/haboob12`` (937.5 MHz) and
 ``build/flow/handoff/haboob12_eco`` (975 MHz). They are the files of section Hand-off views, and
 each folder has a README.rst of the derivative.
+
+Wide value memory derivative
+----------------------------
+
+haboob_v256 is the 16-peer engine with one 256-bit value macro a bank, at 975 MHz (Haboob-SRE
+specification, section Wide value memory derivative). It has the same ports, port budgets, pin
+sides and pin order on each edge, register ring node, resets and scan ports as the 16-peer block,
+and it sends the collective summary with SEQUENCE. Its behaviour at the ports is that of
+haboob_eco. The figures below are from the haboob_v256 build of the release 1.7 work, and its
+sign-off figures, tree latencies, IR drop and power follow in its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 16-peer block
+     - haboob_v256
+   * - die
+     - 293.76 x 185.76 um, 54,569 um2
+     - 289.818 x 183.600 um, 53,211 um2
+   * - core_clk
+     - 937.5 MHz, 975 MHz and 1.05 GHz revisions
+     - 975 MHz only
+   * - macros
+     - 24, with eight fakeram_256x128
+     - 20, with four fakeram7_256x256
+   * - pitch of the 313 west pins, the 291 east pins
+     - 0.573 um, 0.617 um
+     - 0.566 um, 0.609 um
+   * - core_clk pin on the north edge
+     - x = 156.88 um, alone in the middle gap
+     - x = 154.96 um, alone in the middle gap
+   * - VDD and VSS bump sites
+     - 24 and 15
+     - 24 and 15
+   * - IR feed points, VDD and VSS
+     - 648 and 405
+     - 630 and 405
+   * - M9 straps of the supply pins, VDD and VSS
+     - 52 and 52
+     - 52 and 51
+   * - macro clock gates
+     - 40, ICGx5 in place of the macros' leaf buffers
+     - 36, ICGx2 with a clock buffer behind each
+   * - spare cells
+     - 693 in 33 clusters
+     - 714 in 34 clusters
+   * - core_clk scan chains
+     - 1,019 to 1,056 flops
+     - 1,022 to 1,033 flops
+
+The chip's floorplan must reserve the smaller outline. The pin sides do not change. The transport
+lands the same 313 west pins over 179.28 um of core height in place of 181.44 um, and egress its
+291 east pins likewise. The north pins keep their seven gaps between the key-queue pairs, which are
+narrower (8.25 um in place of 8.81 um), so the chip's clock and reset wiring must reach the new
+places.
+
+The bump sites follow the rule of section Supply on the smaller die and give the same 24 VDD and
+15 VSS sites. The IR analysis feeds each rail at the M9 straps under its bumps, generated into
+``signoff/haboob_v256_bumps.toml`` by ``make haboob_v256-bumps`` from the derivative's final DEF.
+The block's share of the IR budget stays 3% per rail. The specification charges each value macro
+6.0 mW for it, the power of the pair that it replaces, so the block's own drop rests on the same
+macro power as in the 16-peer block.
+
+The macro clocks are gated as in haboob12, with a clock buffer behind each gate, so the macro clock
+arrivals are those of the derivative's own timing model. The spare cells are placed by the same
+stage as in the 16-peer block and are ordinary cells to the chip. The chains keep their ports and
+clocks, and their lengths, order and polarity must be taken from the derivative's own chain listing
+and SCANDEF.
+
+``make handoff`` writes the derivative's views into ``build/flow/handoff/haboob_v256``. They are the
+files of section Hand-off views, timed at 1.0256 ns (975 MHz) only, and the folder has a README.rst
+of the derivative. The block also meets the slower clock of 937.5 MHz, since a longer period only
+adds setup margin, but it is signed off and modelled at 975 MHz alone.

@@ -673,3 +673,21 @@ data.
 
 At 16 peers the snapshot holds the enables in bits 335:320 and the limits from bit 336 up, and the
 commit holds the limits from bit 16 up.
+
+Wide value memory derivative
+----------------------------
+
+haboob_v256 is the 16-peer block with one 256-bit value macro a bank (Haboob-SRE specification,
+section Wide value memory derivative). Nothing changes at its ports or in its registers. Its ports,
+their widths and budgets, the transfers, the collective summary with SEQUENCE, the ring frames, the
+register map with its reset values, the commit and snapshot handshakes (128 and 448 bits), the
+resets and the scan ports are those given above for 16 peers, and every rule above that names
+PEERS holds with PEERS = 16. in_data and out_data keep their 288 bits, in_peer and cr_peer carry
+peers 0 to 15, and PEER_ENABLE reads 0x0000FFFF after a ring reset.
+
+The value memory is internal. A slot's values still go to bank slot[1:0] at address
+{peer, slot[5:2]}, and a bank still serves one read or one write in each cycle with the pop's read
+first, so the outcomes of section Where requests meet, CNT_BANK_CONFLICTS, in_ready, the credit
+messages and the run latency are those of the 16-peer block. At its ports haboob_v256 behaves as
+haboob_eco does, and like haboob_eco it is timed at a core_clk period of 1.0256 ns (975 MHz), at
+which its port budgets apply.

@@ -1585,6 +1585,311 @@ The worst setup path in func runs from u_value_read.lane_value[30] into lane 1's
 the worst hold path from scan_in[0] into the scan input of u_regs.counter[132]. Since the round
 changed nothing, haboob12_eco has the same layout and differs only in its period.
 
+Wide value memory derivative
+----------------------------
+
+Release 1.7 adds haboob_v256, the 16-peer block with each value bank in one fakeram7_256x256 macro,
+256 bits wide, where the 16-peer levels hold a pair of fakeram_256x128. Its RTL is the triply
+patched copy that haboob_metal is built from, with the patch in ``derivative/haboob_v256``, which
+changes only the value memory and the macro list of the design description. As in haboob12, the
+collective summary, SEQUENCE and the macro clock gates are part of its RTL and are built by
+synthesis. The layout runs the base's scripts and constraints on the derivative's own netlist,
+settings and build folder, and then the spare stage of section Spare cells. haboob_v256 is built and
+signed off at 975 MHz only (``signoff/haboob_v256.toml``). It has no 937.5 MHz level and no timing
+round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - level
+     - core_clk
+     - built as
+   * - haboob_v256
+     - 975 MHz
+     - the derivative's RTL copy through the base's layout steps, then spare cells
+
+The specification's limits for haboob_v256 are those of the 16-peer block. The table gives those
+that differ, and the die area, to which the outline below is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - limit
+     - 16-peer block
+     - haboob_v256
+   * - core_clk period
+     - 1.06667 ns, 1.02564 ns in haboob_eco
+     - 1.02564 ns
+   * - macro power for the IR analysis, value macro
+     - 3.0 mW a fakeram_256x128
+     - 6.0 mW a fakeram7_256x256
+   * - die area
+     - at most 54,600 um2
+     - at most 54,600 um2
+   * - workload power
+     - no goal
+     - at most 93.2 mW, the figure of haboob_eco
+
+The figures of this section come from the haboob_v256 build of the release 1.7 work, unless another
+run is named. They are the flow's own figures, and the sign-off figures follow in the run record of
+haboob_v256.
+
+What the memory change alters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - triply patched 16-peer copy
+     - haboob_v256
+   * - value macro, size
+     - fakeram_256x128, 16.72 x 84.0 um
+     - fakeram7_256x256, 33.25 x 84.0 um
+   * - value macros, area
+     - 8, 11,236 um2
+     - 4, 11,172 um2
+   * - haboob_value_ram instances a bank
+     - 2 (g_bank[b].u_low, g_bank[b].u_high), 128 bits each
+     - 1 (g_bank[b].u_ram), 256 bits
+   * - signal pins a value macro, pitch on its pin edge
+     - 267, 0.288 um
+     - 523, 0.144 um
+   * - macro clock gates (key queues, value macros)
+     - 40 (32, 8)
+     - 36 (32, 4)
+   * - macros in all
+     - 24
+     - 20
+
+The wrapper haboob_value_ram takes the whole value word and holds one macro and its own clock gate
+(u_gate, enable ce, test enable scan_en). haboob_value_read instantiates one wrapper a bank as
+g_bank[b].u_ram, so the macro is u_value_read.g_bank[b].u_ram.u_ram. Value i of a slot sits in bits
+16i + 15 down to 16i of the macro word. The bank's ce, we and address logic, the rule that the pop's
+read wins and the queued write waits (wq_ready = ~read_bank), the bank select register bank_2 and
+the bank mux are those of the 16-peer block, and so are a slot's bank and address (section Value
+banks and write queues). The two macros of a pair always shared their enable, write enable and
+address, so the wide macro acts as the pair did, and a bank still serves one read or one write in
+each cycle. Bank conflicts, the write queues, the cycle numbers of section Pipeline and the pop
+rate do not change.
+
+The wide macro has all 523 signal pins on its west edge in M4, 0.144 um apart within each group,
+which is every third M4 track where the narrow macro uses every sixth. From south to north they are
+rd_out[0] to rd_out[255] (y 0.048 to 36.8 um within the macro), wd_in, addr_in, we_in, ce_in and clk
+(y 83.7 um), with about 3 um between the groups. The macro obstructs M1 to M4 over its whole area.
+Its Liberty view equals that of fakeram_256x128 except for the width and the area (2,751.883
+against 1,375.941), so it has the same arcs, the same 1.345 pJ on each clock edge and the same
+leakage. One access of the wide macro is therefore charged what one access of one narrow macro is
+charged, half of what a pair costs, while the data pins are charged by the pin as before. These are
+the kit's generated views and no real 256-bit macro, so every power figure that rests on them is an
+estimate.
+
+Size
+~~~~
+
+The table compares the derivative with the triply patched 16-peer copy, both synthesized with every
+module kept as a level of its own (``tools/unit_sizes.tcl``, release 1.7 work). Each count is the
+module's own cells and registers over all its instances. Macros count in the last unit row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - unit
+     - triply patched copy (cells, registers)
+     - haboob_v256 (cells, registers)
+     - change (cells, registers)
+   * - ingress writer
+     - 9,108, 3,681
+     - 9,196, 3,681
+     - +88, 0
+   * - reorder state
+     - 15,829, 3,292
+     - 15,848, 3,292
+     - +19, 0
+   * - head staging
+     - 7,326, 2,032
+     - 7,017, 2,032
+     - -309, 0
+   * - select
+     - 6,426, 1,353
+     - 6,450, 1,353
+     - +24, 0
+   * - value read
+     - 1,244, 335
+     - 1,243, 335
+     - -1, 0
+   * - combine
+     - 17,257, 1,744
+     - 17,061, 1,744
+     - -196, 0
+   * - egress packer
+     - 5,444, 2,759
+     - 5,309, 2,759
+     - -135, 0
+   * - credit return
+     - 1,221, 128
+     - 1,220, 128
+     - -1, 0
+   * - register ring
+     - 6,836, 1,795
+     - 6,843, 1,795
+     - +7, 0
+   * - wrappers and top level, with the macros
+     - 358, 14
+     - 338, 14
+     - -20, 0
+   * - whole block
+     - 71,049, 17,133
+     - 70,525, 17,133
+     - -524, 0
+
+The derivative has four macros and four clock gates fewer, and the same registers. The bank mux
+is the same 256-bit AND-OR of four words in both, so the value read keeps its size. The other
+changes, of up to a few hundred cells in units whose RTL is the same, are the spread of synthesis.
+The flat synthesis of the flow gives 69,475 cells, of which 20 are macros (16 key queues and 4 value
+macros), and 17,133 registers, against 69,680 cells and 17,133 registers for the 16-peer copy.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section RTL freeze on the derivative's own area. The first routed
+build, with the core sized from the synthesized estimate (49,100 um2), held 27,507 um2 of cells, taps
+and macros (56.02%, layout report of its 6_final). With ROUTED_AREA_UM2 = 27507 in the derivative's
+layout settings, 54% gives a core of 50,939 um2. At 1.6:1 its width is 285.5 um, 285.498 um on the
+site grid, and its height 178.4 um, rounded to 179.280 um (83 steps of 2.16 um). The core is
+therefore 285.498 x 179.280 um (aspect 1.592) and 51,184 um2, and with the 2.16 um margin the die is
+289.818 x 183.600 um, 53,211 um2, within the 54,600 um2 of the limit. The 16-peer die is
+293.76 x 185.76 um, 54,569 um2. The rebuilt derivative fills 53.74% of its core (27,506 um2, layout
+report of its 6_final), and 53.89% with the spare cells. The macros take 14,917 um2 against 14,981.
+
+The macro script places the south row by query. The four wide macros stand in R0, pins to the west,
+at the core's south edge from x = 27.16 um, the end of the 25 um west band, with 12 um between
+them. Each pin edge thus faces a space of its own. Bank 0 faces the west band, where the write
+queues that drive its wd_in stand, and banks 1 to 3 face 12 um channels. The macros stand at
+x = 27.16, 72.41, 117.67 and 162.92 um, and the row ends at 196.17 um, where the 16-peer row of four
+pairs ends at 201.18 um. A 12 um channel has about 770 vertical tracks on M3, M5 and M7 for the 523
+pins on one side of it, where a 10 um channel of the 16-peer block has about 640 tracks for about 530
+pins from both sides.
+
+The sixteen key queues stand along the north edge in peer order as eight mirrored pairs, at
+y = 153.36 um with 8.25 um gaps between the pairs (8.81 um in the 16-peer block). The pin script is
+unchanged. The west and east edges keep their order, with the 313 west pins about 0.57 um apart, and
+the north pins keep their seven gaps, with core_clk alone in the middle gap at x = 154.96 um. The
+middle band between the value row and the key row is 67.2 um high, and the lanes have 91.5 um of
+core width east of the value row.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is built by the same script, with its pitches taken from the 50 um bump pitch, on the bump
+sites that fall on the derivative's die (Haboob-SRE integration notes, section Wide value memory
+derivative). They are 24 VDD and 15 VSS sites, as on the 16-peer die. The IR analysis feeds each rail
+at the M9 straps under its bumps, 630 points for VDD and 405 for VSS, which ``make haboob_v256-bumps``
+writes into ``signoff/haboob_v256_bumps.toml`` from the derivative's own final DEF.
+
+The macro grid lays M5 straps 0.312 um wide every 1.35 um over every macro and joins them to its M4
+supply rails and, through M6 and M7, to the M8 straps. Over each wide macro this gives 24 VDD and 25
+VSS straps, where a narrow macro of the routed 16-peer base has 11 to 13 a net.
+
+The specification charges each wide macro 6.0 mW for the IR analysis, the power of the pair that it
+replaces on almost the same area (2,793 against 2 x 1,404 um2), and each key queue 1.5 mW. The
+sign-off adds these to the macros' own Liberty power. The macros are thus charged 48 mW in all, as
+in the 16-peer block, and each strap over a wide macro carries about what a strap over a narrow
+macro carries. The Liberty part falls, because a bank has one clock pin and one leakage in place of
+two. With a value bank accessed in about two cycles in five (section Macro clock gating, subsection
+Power), a gated clock pin of a value macro takes about 2.62 x 0.4 = 1.05 mW at 975 MHz, so the four
+pins that are gone save about 4.2 mW and the leakage about 0.5 mW. The workload should therefore draw
+about 4.7 mW less than haboob_eco's 93.2 mW, an estimate that rests on the generated views. The
+sign-off gives (sign-off figure) mW on the workload and a worst static IR drop of (sign-off figure)
+on VDD and (sign-off figure) on VSS, against the limit of 3% a rail.
+
+Timing
+~~~~~~
+
+The value read keeps the cycles of section Pipeline. In cycle 1 the registered pop record selects
+the bank and drives its ce, we and address, and ce also enables the bank's clock gate. In cycle 2
+the macro's read data passes the bank mux, an AND-OR of the four banks' words under the registered
+one-hot bank_2, into the 256 lane_value registers of u_value_read, which feed the sixteen lanes.
+At 1,025.6 ps a path has 993.6 ps after the setup uncertainty. The macro gives rd_out 218 ps after
+its clock in the typical-only view, 240 ps with the 1.10 late derate that the constraints give every
+fakeram and fakeregfile cell, which leaves about 750 ps for the wire, the mux, the 5% derate on
+them and the register's setup.
+
+All 256 read bits of a bank now leave one 36.8 um stretch at the south end of one macro's west edge,
+in lane order from south to north, where a 16-peer bank splits them between the two macros of a pair
+across one channel. The four pin edges stand at x = 27.16 to 162.92 um, so the four inputs of each
+mux bit lie up to 136 um apart, and the lanes stand east of the row and above it. The longest read
+wire, from bank 0 to the east edge of the core, is about 260 um. The macros obstruct only M1 to M4,
+so read wires may cross them on M5 to M7, where M5 is shared with the macro grid's straps. The view
+gives rd_out a fixed delay whatever its load, and only its output slew grows, so the timing of the
+long read wires rests on their own RC and is an estimate.
+
+The macro clock gates are the wrapper's ICGx2, built by synthesis and placed by the layout, and the
+tree builder drives each of the 36 macro clock pins from a clock buffer of its own behind its gate,
+as in haboob12. The ICGx5 of section Macro clock gating belongs to the 16-peer levels alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - flow's timing after the spare stage
+     - 1,025.6 ps
+     - 1,066.67 ps
+   * - setup at SS, func
+     - +31.0 ps
+     - +72.1 ps
+   * - setup at SS, shift
+     - +114.7 ps
+     -
+   * - hold at FF, func and shift
+     - +8.4 ps
+     - +8.4 ps
+
+The figures at 1,066.67 ps are those of the routed derivative before the spare stage, and show the
+margin at the base clock, although no level is signed off there. SLVT takes 4.33% of the standard
+cells (3,493 of 80,655) against the cap of 32%. The sign-off gives setup (sign-off figure) at SS and
+hold (sign-off figure) at FF, and the worst setup path is named in the run record of haboob_v256.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The scan chains are those of section Scan. Chains 0 to 15 hold the 16,360 core_clk flops, 1,022 or
+1,023 each, and chain 16 the ring domain's 767 flops. The spare stage runs unchanged on the routed
+derivative. Its 9 x 6 grid spans the 289.818 x 183.600 um die at a pitch of 32.20 x 30.60 um, and a
+cluster of 21 cells stands at 34 of the 54 centres. These 714 spare cells stay under the stage's
+limit of 800 and are 0.89% of the derivative's 80,655 standard cells (taps and fill left out). No cell
+of the routed derivative moved. The 68 spare flops join the chains as in the 16-peer block, and the
+sixteen core_clk chains then hold 1,022 to 1,033 flops, within the 40 flops that the stage allows
+between them. Every other clock sink moved by at most 5.5 ps at SS. The chain listing and SCANDEF are
+written from the derivative's own database.
+
+Verification
+~~~~~~~~~~~~
+
+The patch changes no model, bench or case file. ``make haboob_v256-cases-check`` fails unless the
+copy's cases, reference model and bench equal those of the triply patched copy, so the twelve bench
+runs, the cases and the expected results are those of haboob_metal. The bench runs on the copy's RTL
+and on its netlists with the behavioural model ``tb/models/fakeram7_256x256.v``, which is the narrow
+model at 256 bits: an edge with ce_in and we_in high writes the word, an edge with ce_in high and
+we_in low reads it, and rd_out holds at every other edge. ``make check-latency-haboob_v256`` measures
+the run latency on the RTL with the pop probe. The workload gives (sign-off figure) pops per 1,000
+cycles against the 750 required.
+
+Equivalence treats the 20 macros as boxes and compares them at their pins alone. The routed netlist,
+with its scan chains, repair cells and spares, is proved equivalent to the derivative's synthesized
+netlist register by register with scan_en and scan_mode held low (``make equiv-haboob_v256``). This
+proves that every macro pin is driven and loaded as synthesis left it, but nothing about what a
+macro does. What the macro does, the width and bit order of the value word through the wrapper and
+the bank's read and write in each cycle rest on the model and on the bench. A word written and read
+through the same permutation of its bits passes both. Against the copy's RTL, the placed netlist
+(``make haboob_v256-equiv``) and the routed netlist (``make equiv-haboob_v256_rtl``) are proved
+equivalent with registers free and the synthesis stages as hints, as the base's placed netlist is,
+and the sign-off's own checks compare the synthesized netlist with the RTL.
+
 RTL freeze
 ----------
 
