@@ -52,29 +52,34 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
 ci: model-test model-test-metal model-test-haboob12 bench bench-summary bench-power bench-metal bench-haboob12 \
-	mutant-proof-queue check-latency place floorplan-check equiv early haboob12-place haboob12-floorplan-check haboob12-early
+	bench-haboob_v256 mutant-proof-queue check-latency place floorplan-check equiv early haboob12-place \
+	haboob12-floorplan-check haboob12-early haboob_v256-place haboob_v256-floorplan-check haboob_v256-early
 
 # The layout flow step by step, the functional ECO on the routed base, the clock gates and spare
 # cells on it, the metal change on those and the timing ECO rounds on the metal change, then the
-# twelve-peer derivative and its round, then the whole sign-off of the eight levels and the own
-# checks on each routed database, whose scan shift
-# takes its chains from the hand-off views. Each step's wall time and exit code go to
-# $(SIGNOFF_TIMES).
-# The eight sign-off runs go two at a time, each on 7 threads, which the machine's 15 cores and
-# 47 GB hold (two runs took 27 GB at their peak).
+# twelve-peer derivative and its round, the wide-memory derivative, then the whole sign-off of the
+# nine levels and the own checks on each routed database, whose scan shift takes its chains from the
+# hand-off views. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
+# The nine sign-off runs go two at a time, each on 7 threads, which the machine's 15 cores and
+# 47 GB hold (two runs took 27 GB at their peak), and the ninth alone.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PAIRS = $(SIGNOFF_CONFIG)+signoff/haboob_summary.toml signoff/haboob_power.toml+signoff/haboob_metal.toml \
-	signoff/haboob_eco.toml+signoff/haboob_fast.toml signoff/haboob12.toml+signoff/haboob12_eco.toml
+	signoff/haboob_eco.toml+signoff/haboob_fast.toml signoff/haboob12.toml+signoff/haboob12_eco.toml \
+	signoff/haboob_v256.toml
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps \
 	summary-synth summary equiv-summary power-synth power equiv-power metal-synth metal equiv-metal eco equiv-eco \
 	equiv-eco-scan fast-endpoints fast equiv-fast haboob12-synth haboob12-floorplan haboob12-place haboob12-cts \
 	haboob12-grt haboob12-route haboob12-final haboob12-routed-picture haboob12-bumps haboob12-equiv haboob12 \
-	equiv-haboob12 haboob12-eco equiv-haboob12_eco equiv-haboob12_eco-scan handoff
+	equiv-haboob12 haboob12-eco equiv-haboob12_eco equiv-haboob12_eco-scan haboob_v256-synth haboob_v256-floorplan \
+	haboob_v256-place haboob_v256-cts haboob_v256-grt haboob_v256-route haboob_v256-final haboob_v256-routed-picture \
+	haboob_v256-bumps haboob_v256-equiv haboob_v256 equiv-haboob_v256 equiv-haboob_v256_rtl handoff
 SUMMARY_CHECKS = SCAN_INTENT=$(SUMMARY_DIR)/7_summary.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 SPARE_CHECKS = SCAN_INTENT=$(POWER_DIR)/7_power.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 HABOOB12_CHECKS = CHECK_BUILD=build/checks/haboob12 CHECK_RTL="$(addprefix build/haboob12/,$(BASE_RTL))" \
 	SCAN_INTENT=$(HABOOB12_DIR)/7_spares.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
+HABOOB_V256_CHECKS = CHECK_BUILD=build/checks/haboob_v256 CHECK_RTL="$(addprefix $(HABOOB_V256_COPY)/,$(BASE_RTL))" \
+	SCAN_INTENT=$(HABOOB_V256_DIR)/7_spares.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
@@ -92,7 +97,8 @@ signoff:
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for config in $${pair/+/ }; do cat build/signoff_$$(basename $$config .toml).log; done; \
 	done; \
-	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency check-latency-haboob12 || status=1; \
+	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency check-latency-haboob12 \
+	  check-latency-haboob_v256 || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/base/haboob_scan_chains.txt || status=1; \
 	$(call timed,checks_summary) $(MAKE) --no-print-directory checks CHECK_DB=$(SUMMARY_DIR)/7_summary.odb \
@@ -109,15 +115,23 @@ signoff:
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
 	$(call timed,checks_haboob12_eco) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB12_ECO_DIR)/7_eco.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob12_eco/haboob_scan_chains.txt $(HABOOB12_CHECKS) || status=1; \
+	$(call timed,checks_haboob_v256) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB_V256_DIR)/7_spares.odb \
+	  SCAN_ORDER=$(HANDOFF_DIR)/haboob_v256/haboob_scan_chains.txt $(HABOOB_V256_CHECKS) || status=1; \
 	$(call timed,haboob12_eco_frozen) $(MAKE) --no-print-directory haboob12-eco-frozen || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	$(call timed,reports_haboob12) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB12_DIR)/7_spares.odb \
 	  REPORT_SYNTH=$(HABOOB12_BUILD)/synth/haboob.v REPORT_DIR=build/checks/haboob12/reports \
 	  CELL_PARTS=cells,hold,links,paths || status=1; \
+	$(call timed,reports_power) $(MAKE) --no-print-directory cell-report REPORT_DB=$(POWER_DIR)/7_power.odb \
+	  REPORT_SYNTH=$(POWER_SYNTH)/haboob.v REPORT_DIR=build/checks/power/reports CELL_PARTS=cells,hold,links,paths \
+	  || status=1; \
+	$(call timed,reports_haboob_v256) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB_V256_DIR)/7_spares.odb \
+	  REPORT_SYNTH=$(HABOOB_V256_BUILD)/synth/haboob.v REPORT_DIR=build/checks/haboob_v256/reports \
+	  CELL_PARTS=cells,hold,links,paths || status=1; \
 	cat $(SIGNOFF_TIMES); exit $$status
 
-# the release bars on the eight levels, after a passing 'make signoff'
+# the release bars on the nine levels, after a passing 'make signoff'
 release:
 	status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
