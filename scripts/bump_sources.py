@@ -29,18 +29,26 @@ def read_def(path):
         if net is None:
             continue
         boxes = wires.setdefault(net.group(1), [])
+        # Special wires end flush with their points unless a point gives an extension.
         for shape in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\S+)\s+(\d+)([^()]*)"
-                                 r"\( ([-\d]+) ([-\d]+)(?: [-\d]+)? \)\s*\( ([-\d*]+) ([-\d*]+)(?: [-\d]+)? \)",
+                                 r"\( ([-\d]+) ([-\d]+)(?: ([-\d]+))? \)\s*\( ([-\d*]+) ([-\d*]+)(?: ([-\d]+))? \)",
                                  statement):
-            layer, width, _, x0, y0, x1, y1 = shape.groups()
+            layer, width, _, x0, y0, start_extension, x1, y1, end_extension = shape.groups()
             if layer != LAYER:
                 continue
             x1 = x0 if x1 == "*" else x1
             y1 = y0 if y1 == "*" else y1
             half = int(width) / 2
             x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
-            boxes.append(((min(x0, x1) - half) / units, (min(y0, y1) - half) / units,
-                          (max(x0, x1) + half) / units, (max(y0, y1) + half) / units))
+            start_extension = int(start_extension or 0)
+            end_extension = int(end_extension or 0)
+            low_extension, high_extension = ((start_extension, end_extension) if (x0, y0) <= (x1, y1)
+                                             else (end_extension, start_extension))
+            if x0 == x1:
+                box = (x0 - half, min(y0, y1) - low_extension, x0 + half, max(y0, y1) + high_extension)
+            else:
+                box = (min(x0, x1) - low_extension, y0 - half, max(x0, x1) + high_extension, y0 + half)
+            boxes.append(tuple(value / units for value in box))
         for rect in re.finditer(r"\+ RECT (\S+) \( ([-\d]+) ([-\d]+) \) \( ([-\d]+) ([-\d]+) \)", statement):
             if rect.group(1) == LAYER:
                 x0, y0, x1, y1 = (int(value) / units for value in rect.groups()[1:])
