@@ -118,6 +118,7 @@ signoff:
 	$(call timed,checks_haboob_v256) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB_V256_DIR)/7_spares.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob_v256/haboob_scan_chains.txt $(HABOOB_V256_CHECKS) || status=1; \
 	$(call timed,haboob12_eco_frozen) $(MAKE) --no-print-directory haboob12-eco-frozen || status=1; \
+	$(call timed,haboob_v256_power_standin) $(MAKE) --no-print-directory haboob_v256-power-standin || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	$(call timed,reports_haboob12) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB12_DIR)/7_spares.odb \
