@@ -12,6 +12,8 @@ worked on release 1.0's databases. Rows from DR-33 on come from a review of the 
 worked on release 1.1's routed base at 952.4 ps. Rows from DR-56 on come from a review of the
 spare cells and the metal change of release 1.5, worked on the built databases. Rows from DR-61 on
 come from a review of the twelve-peer derivative's specification, worked on its first routed build.
+Rows from DR-66 on come from a review of the wide value memory derivative, worked on its routed
+database after the spare stage, its first whole sign-off run and its hand-off views check.
 
 .. list-table::
    :header-rows: 1
@@ -839,3 +841,98 @@ The faults below are in the documents, the hand-off views and the checks of the 
        is met by 48,571 um2. The specification, section Twelve-peer derivative, gives the
        derivation from the derivative's own routed area.
      - reading of the derivative's limits against its layout settings
+
+Review of the wide value memory derivative
+------------------------------------------
+
+The specification, interface and integration notes of haboob_v256 were worked against its RTL
+copy, the views of fakeram7_256x256, its routed database after the spare stage (with the flow's
+extraction), its first whole sign-off run, its equivalence runs and the check of its hand-off
+views. The value memory holds in every case worked. A bank serves one read or one write in each
+cycle, the pop's read wins, and every read bit reaches its lane value register with at least
+305.0 ps of setup slack at SS. The faults below are in the hand-off views, the sign-off
+configuration, the power goal and one figure of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-66
+     - The hand-off timing model of haboob_v256 misses the block's own timing at scan_in[5]. With
+       the constraints' driving cell at the slow corner the views check gives +6.41 ps of input
+       setup and -6.26 ps of input hold against the 5 ps it allows, and the fast corner was not
+       checked because the rule stopped there. The twelve-peer derivative missed the same check
+       on the same port for the same cause (record Twelve-peer derivative, section Builds). The
+       layout settings of haboob_v256 leave PORT_BUFFER_REACH_UM unset, and 13 inputs of the
+       routed derivative reach their first cell over more than 50 um of wire (scan_in[16]
+       94.0 um, scan_in[5] 83.5 um, scan_in[9] 66.9 um).
+     - medium
+     - Fixed in release 1.7. PORT_BUFFER_REACH_UM = 50 in ``flow/config_haboob_v256.mk``, as in
+       the twelve-peer settings, and the derivative rebuilt from its clock tree on the frozen
+       outline, then the spare stage. The views check then passes at both corners. The same run
+       showed 18 bump feed points past the top ends of the M9 straps, which the abstract check
+       failed, and the bump script now ends special wires flush.
+     - views check of haboob_v256 at the slow and the fast corner (``make handoff``), and the
+       distance from each input pin to its first cell on the rebuilt database
+   * - DR-67
+     - The sign-off of haboob_v256 measures no power and no IR drop, and its workload power goal
+       has no figure. The locked limits of the level still give macro power for
+       fakeram_256x128, which haboob_v256 does not hold, and both checks refuse an entry that is
+       not a macro of the layout. The three pending rows call this a fault of the sign-off
+       command, but the command refuses a configuration that names an absent macro, and the
+       stand-in runs the same checks on an edited copy of the locked limits, so its figures are
+       not those of the locked configuration. The specification's limits for haboob_v256 list the
+       value macro as fakeram7_256x256 at 6.0 mW alone (section Wide value memory derivative).
+     - medium
+     - Open. The limits file is the specification's locked copy and cannot be changed in the
+       project, and the lock admits only rows of the 'tool:' form in the pending list. The three
+       rows keep that form and name the limits entry as the cause. ``make
+       haboob_v256-power-standin`` runs the power, IR and goal checks on a copy of the limits
+       without that one entry, and the run record gives its figures as the stand-in's, not as
+       sign-off figures. Dropping the entry from the locked limits is left to the
+       specification's owner.
+     - sign-off of haboob_v256 with power, IR and goals passing and no pending row of the level
+   * - DR-68
+     - The workload power goal of haboob_v256 (at most 93.2 mW, the figure of haboob_eco) is meant
+       to show that the wide macros cost no more than the pairs. The view of fakeram7_256x256
+       charges one access what one fakeram_256x128 access costs (1.345 pJ on each clock edge and
+       128.9 uW of leakage), so removing four macro clock pins and four leakages lowers the
+       figure by about 4.7 mW on the view alone, as the specification estimates. A derivative
+       whose standard cells draw up to about 4.7 mW more than those of haboob_eco therefore still
+       meets the goal.
+     - low
+     - Fixed in release 1.7 in the documents. The run record of haboob_v256 gives the workload
+       power with the macros and the standard cells apart against haboob_eco, and the
+       specification says that the goal is met on the kit's generated view and that the figure is
+       an estimate.
+     - power of the sign-off's workload for haboob_v256 and haboob_eco at TT, macros apart, in
+       the run record of haboob_v256 (after DR-67)
+   * - DR-69
+     - The specification, section Wide value memory derivative, subsection Timing, gives the
+       longest read wire as about 260 um, from bank 0 to the east edge of the core. In the
+       routed derivative the read nets end at the bank mux and the lane value registers, which
+       stand from x = 45.9 to 248.3 um. Bank 0's 256 read nets are 38.4 to 107.6 um long, bank 3's
+       47.9 to 86.6 um, and those of banks 1 and 2 at most 63.0 and 28.0 um. The worst read path
+       at SS keeps 305.0 ps of setup slack (bank 3 into lane_value[155]), and banks 0, 1 and 2 keep
+       410.7, 420.3 and 311.2 ps, all on the flow's extraction of the spare stage.
+     - low
+     - Fixed in release 1.7. The subsection gives the routed read lengths and the read slack of
+       each bank, with the build that made them, in place of the 260 um bound. Both rest on the
+       typical-only view and are estimates.
+     - setup paths through the rd_out pins of each bank at SS on the routed derivative, and the
+       sign-off's setup at SS of haboob_v256
+
+Not shown as faults: the behavioural model of fakeram7_256x256 holds rd_out on a write, while the
+kit's model drives the old word (and ORs the new word into the array, so it cannot serve). The
+design never uses rd_out after a write, because lane_value is taken only in the cycle after a read
+and is qualified by lane_valid, so no bench result depends on it, but the bench's activity on the
+read nets, and thus the power figure, is lower than a macro that drives rd_out on every access would
+give. Hold repair put 476 hold cells ahead of the 1,024 wd_in pins and one ahead of a ce_in pin.
+The own checks of haboob_v256 were not read on the reviewed build, because the layout report under
+its check folder was that of the first build (core of 49,100 um2). They ran on the release build
+(run record of haboob_v256).

@@ -1822,8 +1822,12 @@ them and the register's setup.
 All 256 read bits of a bank now leave one 36.8 um stretch at the south end of one macro's west edge,
 in lane order from south to north, where a 16-peer bank splits them between the two macros of a pair
 across one channel. The four pin edges stand at x = 27.16 to 162.92 um, so the four inputs of each
-mux bit lie up to 136 um apart, and the lanes stand east of the row and above it. The longest read
-wire, from bank 0 to the east edge of the core, is about 260 um. The macros obstruct only M1 to M4,
+mux bit lie up to 136 um apart, and the lanes stand east of the row and above it. The read nets end
+at the bank mux and the lane value registers, which the placer put between x = 45.9 and 248.3 um.
+On the routed derivative after the spare stage (its second build, before the port buffers of its
+release build), bank 0's 256 read nets are 38.4 to 107.6 um long, bank 3's 47.9 to 86.6 um, and
+those of banks 1 and 2 at most 63.0 and 28.0 um. With the flow's extraction the worst read path of
+each bank keeps 410.7, 420.3, 311.2 and 305.0 ps of setup slack at SS (banks 0 to 3). The macros obstruct only M1 to M4,
 so read wires may cross them on M5 to M7, where M5 is shared with the macro grid's straps. The view
 gives rd_out a fixed delay whatever its load, and only its output slew grows, so the timing of the
 long read wires rests on their own RC and is an estimate.
