@@ -51,9 +51,11 @@ floorplan-check: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 
+# The twelve-peer derivative's placement checks run in make signoff, which leaves CI room for those of
+# the wide-memory derivative within its 20 minutes.
 ci: model-test model-test-metal model-test-haboob12 bench bench-summary bench-power bench-metal bench-haboob12 \
-	bench-haboob_v256 mutant-proof-queue check-latency place floorplan-check equiv early haboob12-place \
-	haboob12-floorplan-check haboob12-early haboob_v256-place haboob_v256-floorplan-check haboob_v256-early
+	bench-haboob_v256 mutant-proof-queue check-latency place floorplan-check equiv early haboob_v256-place \
+	haboob_v256-floorplan-check haboob_v256-early
 
 # The layout flow step by step, the functional ECO on the routed base, the clock gates and spare
 # cells on it, the metal change on those and the timing ECO rounds on the metal change, then the
@@ -67,13 +69,15 @@ SIGNOFF_PAIRS = $(SIGNOFF_CONFIG)+signoff/haboob_summary.toml signoff/haboob_pow
 	signoff/haboob_eco.toml+signoff/haboob_fast.toml signoff/haboob12.toml+signoff/haboob12_eco.toml \
 	signoff/haboob_v256.toml
 SIGNOFF_TIMES = build/signoff_times.txt
-SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final routed-picture bumps \
-	summary-synth summary equiv-summary power-synth power equiv-power metal-synth metal equiv-metal eco equiv-eco \
-	equiv-eco-scan fast-endpoints fast equiv-fast haboob12-synth haboob12-floorplan haboob12-place haboob12-cts \
-	haboob12-grt haboob12-route haboob12-final haboob12-routed-picture haboob12-bumps haboob12-equiv haboob12 \
-	equiv-haboob12 haboob12-eco equiv-haboob12_eco equiv-haboob12_eco-scan haboob_v256-synth haboob_v256-floorplan \
-	haboob_v256-place haboob_v256-cts haboob_v256-grt haboob_v256-route haboob_v256-final haboob_v256-routed-picture \
-	haboob_v256-bumps haboob_v256-equiv haboob_v256 equiv-haboob_v256 equiv-haboob_v256_rtl handoff
+SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final \
+	routed-picture bumps summary-synth summary equiv-summary power-synth power equiv-power metal-synth \
+	metal equiv-metal eco equiv-eco equiv-eco-scan fast-endpoints fast equiv-fast haboob12-synth \
+	haboob12-floorplan haboob12-place haboob12-floorplan-check haboob12-early haboob12-cts haboob12-grt \
+	haboob12-route haboob12-final haboob12-routed-picture haboob12-bumps haboob12-equiv haboob12 \
+	equiv-haboob12 haboob12-eco equiv-haboob12_eco equiv-haboob12_eco-scan haboob_v256-synth \
+	haboob_v256-floorplan haboob_v256-place haboob_v256-floorplan-check haboob_v256-early haboob_v256-cts \
+	haboob_v256-grt haboob_v256-route haboob_v256-final haboob_v256-routed-picture haboob_v256-bumps \
+	haboob_v256-equiv haboob_v256 equiv-haboob_v256 equiv-haboob_v256_rtl handoff
 SUMMARY_CHECKS = SCAN_INTENT=$(SUMMARY_DIR)/7_summary.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 SPARE_CHECKS = SCAN_INTENT=$(POWER_DIR)/7_power.scan_intent.txt CHAIN_SPREAD=$(SUMMARY_CHAIN_SPREAD)
 HABOOB12_CHECKS = CHECK_BUILD=build/checks/haboob12 CHECK_RTL="$(addprefix build/haboob12/,$(BASE_RTL))" \
