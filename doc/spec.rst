@@ -1763,8 +1763,9 @@ layout settings, 54% gives a core of 50,939 um2. At 1.6:1 its width is 285.5 um,
 site grid, and its height 178.4 um, rounded to 179.280 um (83 steps of 2.16 um). The core is
 therefore 285.498 x 179.280 um (aspect 1.592) and 51,184 um2, and with the 2.16 um margin the die is
 289.818 x 183.600 um, 53,211 um2, within the 54,600 um2 of the limit. The 16-peer die is
-293.76 x 185.76 um, 54,569 um2. The rebuilt derivative fills 53.74% of its core (27,506 um2, layout
-report of its 6_final), and 53.89% with the spare cells. The macros take 14,917 um2 against 14,981.
+293.76 x 185.76 um, 54,569 um2. The release build of the derivative fills 53.91% of its core with
+the spare cells (27,592 um2, layout report of the own checks). The macros take 14,917 um2 against
+14,981.
 
 The macro script places the south row by query. The four wide macros stand in R0, pins to the west,
 at the core's south edge from x = 27.16 um, the end of the 25 um west band, with 12 um between
@@ -1804,8 +1805,12 @@ two. With a value bank accessed in about two cycles in five (section Macro clock
 Power), a gated clock pin of a value macro takes about 2.62 x 0.4 = 1.05 mW at 975 MHz, so the four
 pins that are gone save about 4.2 mW and the leakage about 0.5 mW. The workload should therefore draw
 about 4.7 mW less than haboob_eco's 93.2 mW, an estimate that rests on the generated views. The
-sign-off gives (sign-off figure) mW on the workload and a worst static IR drop of (sign-off figure)
-on VDD and (sign-off figure) on VSS, against the limit of 3% a rail.
+sign-off's power and IR checks refuse the locked limits' entry for fakeram_256x128, a macro that
+haboob_v256 does not hold, so they are pending. The same checks on a copy of the limits without that
+entry (``make haboob_v256-power-standin``, run record of haboob_v256) give 88.58 mW on the workload
+and a worst static IR drop of 1.23% on VDD and 2.34% on VSS, against the limit of 3% a rail. The
+goal of 93.2 mW is met partly on the kit's generated view of the wide macro, which charges one
+access what one narrow macro's access costs, so the figure is an estimate.
 
 Timing
 ~~~~~~
@@ -1844,31 +1849,36 @@ as in haboob12. The ICGx5 of section Macro clock gating belongs to the 16-peer l
      - 1,025.6 ps
      - 1,066.67 ps
    * - setup at SS, func
-     - +31.0 ps
-     - +72.1 ps
+     - +33.1 ps
+     - +74.7 ps
    * - setup at SS, shift
-     - +114.7 ps
+     - +90.7 ps
      -
    * - hold at FF, func and shift
-     - +8.4 ps
-     - +8.4 ps
+     - +8.6 ps
+     - +8.6 ps
 
 The figures at 1,066.67 ps are those of the routed derivative before the spare stage, and show the
-margin at the base clock, although no level is signed off there. SLVT takes 4.33% of the standard
-cells (3,493 of 80,655) against the cap of 32%. The sign-off gives setup (sign-off figure) at SS and
-hold (sign-off figure) at FF, and the worst setup path is named in the run record of haboob_v256.
+margin at the base clock, although no level is signed off there. SLVT takes 5.80% of the standard
+cells (4,685 of 80,750) against the cap of 32%. The sign-off gives setup +42.7 ps at SS and
+hold +8.5 ps at FF (record run of haboob_v256), and the worst setup path is named in its run record.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
+
+As on haboob12, inputs whose first cell lies more than 50 um from the pin get a BUFx2 at the pin
+after the clock tree (PORT_BUFFER_REACH_UM = 50). Without it, the second build's hand-off model
+missed the block's timing at scan_in[5] by 6.41 ps at SS against the 5 ps that the views check
+allows (design review, DR-66). The release build buffers 13 inputs.
 
 The scan chains are those of section Scan. Chains 0 to 15 hold the 16,360 core_clk flops, 1,022 or
 1,023 each, and chain 16 the ring domain's 767 flops. The spare stage runs unchanged on the routed
 derivative. Its 9 x 6 grid spans the 289.818 x 183.600 um die at a pitch of 32.20 x 30.60 um, and a
 cluster of 21 cells stands at 34 of the 54 centres. These 714 spare cells stay under the stage's
-limit of 800 and are 0.89% of the derivative's 80,655 standard cells (taps and fill left out). No cell
+limit of 800 and are 0.88% of the derivative's 80,750 standard cells (taps and fill left out). No cell
 of the routed derivative moved. The 68 spare flops join the chains as in the 16-peer block, and the
 sixteen core_clk chains then hold 1,022 to 1,033 flops, within the 40 flops that the stage allows
-between them. Every other clock sink moved by at most 5.5 ps at SS. The chain listing and SCANDEF are
+between them. Every other clock sink moved by at most 5.6 ps at SS. The chain listing and SCANDEF are
 written from the derivative's own database.
 
 Verification
@@ -1880,8 +1890,8 @@ runs, the cases and the expected results are those of haboob_metal. The bench ru
 and on its netlists with the behavioural model ``tb/models/fakeram7_256x256.v``, which is the narrow
 model at 256 bits: an edge with ce_in and we_in high writes the word, an edge with ce_in high and
 we_in low reads it, and rd_out holds at every other edge. ``make check-latency-haboob_v256`` measures
-the run latency on the RTL with the pop probe. The workload gives (sign-off figure) pops per 1,000
-cycles against the 750 required.
+the run latency on the RTL with the pop probe. The workload gives 784 pops per 1,000
+cycles against the 750 required (record run of haboob_v256).
 
 Equivalence treats the 20 macros as boxes and compares them at their pins alone. The routed netlist,
 with its scan chains, repair cells and spares, is proved equivalent to the derivative's synthesized

@@ -480,3 +480,33 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 10,988
      - Releases, section Release 1.6
+   * - haboob_v256, build 1, core from the synthesized estimate (49,100 um2)
+     - working tree before 859aa06
+     - final
+     - +48.8 (layout tool, 1,025.6 ps)
+     - 0
+     - +8.1 (layout tool)
+     - 3 gcell edges after repair, all with free tracks
+     - 0 router
+     - 27,507 um2 of cells, taps and macros
+     - Wide value memory derivative, section Builds
+   * - haboob_v256, build 2, core 285.498 x 179.280 um from that area
+     - 859aa06
+     - final, spare stage, whole sign-off, hand-off views; views check failed (scan_in[5] 6.41 ps at SS, limit 5)
+     - +41.0 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 4 gcell edges, all with free tracks
+     - 0 router, 0 deck
+     - 12,398
+     - Wide value memory derivative, section Builds
+   * - haboob_v256, build 3, port buffers at 50 um, recorded
+     - content of 9b350ab
+     - final, spare stage, hand-off views, views check passed; signoff run --record SIGNOFF OPEN (power, IR, power goal pending: the limits name an absent macro); power stand-in passed (88.58 mW)
+     - +42.7 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - 6 gcell edges, all with free tracks
+     - 0 router, 0 deck
+     - 12,405
+     - Wide value memory derivative, section Sign-off

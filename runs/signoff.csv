@@ -127,3 +127,18 @@ haboob_summary,setup_slack_ns,0.045525
 haboob_summary,synth_cells,69642
 haboob_summary,timed_endpoints,73018
 haboob_summary,wire_length_um,818583
+haboob_v256,bench_pops_per_kcycle,784
+haboob_v256,bench_pops_per_kcycle_collective,790
+haboob_v256,bench_startup_cycles,46
+haboob_v256,cell_area_um2,12405
+haboob_v256,core_area_um2,51184.1
+haboob_v256,die_area_um2,53210.6
+haboob_v256,excepted_endpoints,10726
+haboob_v256,exceptions,10
+haboob_v256,hold_slack_ns,0.008463
+haboob_v256,max_delays_ns,1
+haboob_v256,period_ns,1.0256
+haboob_v256,setup_slack_ns,0.042728
+haboob_v256,synth_cells,69455
+haboob_v256,timed_endpoints,71364
+haboob_v256,wire_length_um,806146

@@ -6,8 +6,9 @@ peer streams, each sorted by a 32-bit index, into one union stream. Where severa
 same index, their sixteen BF16 values are summed in FP32 in pop order and rounded once to BF16. It
 is one flat ASAP7 block of 293.76 x 185.76 um with 16 key-queue register files and 8 value SRAMs,
 timed at SS (0.63 V, 100 C). The frozen base is closed at 937.5 MHz, and the later 16-peer levels
-are changes on its routed database. The twelve-peer derivative is built from synthesis by the
-base's scripts on its own outline.
+are changes on its routed database. Two derivatives are built from synthesis by the base's scripts
+on their own outlines: haboob12 with twelve peers, and haboob_v256 with one 256x256 value SRAM a
+bank in place of each pair.
 
 | level | what it is | core clock |
 |---|---|---|
@@ -19,7 +20,7 @@ base's scripts on its own outline.
 | haboob_fast | speed grade, timing ECO on haboob_metal, delivered | 1.05 GHz |
 | haboob12 | twelve-peer derivative (PEERS = 12, 20 SRAMs) with its spare cells | 937.5 MHz |
 | haboob12_eco | timing ECO round on haboob12 | 975 MHz |
-| haboob_v256 | release 1.7, see `runs/haboob_v256.rst` (to be filled) | (to be filled) |
+| haboob_v256 | the 16-peer function on one 256x256 value SRAM a bank (4 value SRAMs), built from its own synthesis | 975 MHz |
 
 ![placed base, cells coloured by unit](runs/haboob_units.png)
 
@@ -32,35 +33,36 @@ Targets and results
 
 | figure | target | haboob_eco | haboob12, haboob12_eco | haboob_v256 |
 |---|---|---|---|---|
-| core clock | 937.5 MHz, then 975 MHz by timing ECO | 975 MHz (1.0256 ns) | 937.5 MHz (1.0667 ns), 975 MHz (1.0256 ns) | release 1.7, see `runs/haboob_v256.rst` (to be filled) |
-| setup slack, SS, 5% OCV | not negative | +19.3 ps | +95.6 ps, +54.5 ps | (to be filled) |
-| hold slack, FF | not negative | +7.3 ps | +7.2 ps, +7.2 ps | (to be filled) |
-| power at the workload, TT, estimate | the level's own goal | 93.2 mW (at most 95.0) | 82.59 mW (at most 91.8), 83.97 mW (at most 93.2) | (to be filled) |
-| sustained workload | at least 750 pops per kcycle | 784 (790 within collectives) | 795 (799 within collectives) | (to be filled) |
-| run latency, on the RTL | at most 8 cycles after the last pop | worst 7 over 11,345 runs | worst 7 over 11,253 runs | (to be filled) |
-| cells at synthesis | about 50,000, an estimate | 69,656 standard cells, 24 macros | 61,070 standard cells, 20 macros (at most 88,000) | (to be filled) |
-| cells touched by ECO | at most 4% | 1,534 of 80,076 with the summary, gates and spares (limit 3,203) | 0 of 70,573 by the round (limit 2,822) | (to be filled) |
-| die, core aspect | about 1.6:1 at 54% | 293.76 x 185.76 um (54,569 um2), 1.595, 52.8% | 277.614 x 174.960 um (48,571 um2), 1.602, 54.21% | (to be filled) |
-| spare cells | at most 1%, flops on the chains | 693 in 33 clusters, 54 used by the metal change, all held by the round | 462 in 22 clusters (0.58%), 44 flops | (to be filled) |
-| scan chains | full scan, chains within 40 flops | 17 chains, 17,185 flops, core_clk chains 1,019 to 1,056 | 17 chains, 15,295 flops, core_clk chains 911 to 919 | (to be filled) |
-| static IR drop VDD, VSS, estimate | 3% per rail | 1.02%, 1.84% | 1.00%, 1.83% and 1.02%, 1.88% | (to be filled) |
-| SLVT share | at most 32% | 3.97% | 4.72% | (to be filled) |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean, deck on 101 of 504 windows | (to be filled) |
-| equivalence | netlists equal to the RTL, rounds to their start | proved equal to the triply patched netlist and, scan included, to haboob_metal | routed netlists equal to the synthesized netlist, the round to haboob12 with scan | (to be filled) |
-| sign-off | SIGNOFF PASS and the release bars | PASS, release bars passed | haboob12 PASS with the release bars, haboob12_eco OPEN (frozen) | (to be filled) |
+| core clock | 937.5 MHz, then 975 MHz by timing ECO | 975 MHz (1.0256 ns) | 937.5 MHz (1.0667 ns), 975 MHz (1.0256 ns) | 975 MHz (1.0256 ns), from its own synthesis |
+| setup slack, SS, 5% OCV | not negative | +19.3 ps | +95.6 ps, +54.5 ps | +42.7 ps |
+| hold slack, FF | not negative | +7.3 ps | +7.2 ps, +7.2 ps | +8.5 ps |
+| power at the workload, TT, estimate | the level's own goal | 93.2 mW (at most 95.0) | 82.59 mW (at most 91.8), 83.97 mW (at most 93.2) | 88.58 mW (at most 93.2), stand-in run, pending in the sign-off |
+| sustained workload | at least 750 pops per kcycle | 784 (790 within collectives) | 795 (799 within collectives) | 784 (790 within collectives) |
+| run latency, on the RTL | at most 8 cycles after the last pop | worst 7 over 11,345 runs | worst 7 over 11,253 runs | worst 7 over 11,345 runs |
+| cells at synthesis | about 50,000, an estimate | 69,656 standard cells, 24 macros | 61,070 standard cells, 20 macros (at most 88,000) | 69,455 standard cells, 20 macros (at most 100,000) |
+| cells touched by ECO | at most 4% | 1,534 of 80,076 with the summary, gates and spares (limit 3,203) | 0 of 70,573 by the round (limit 2,822) | none, built at 975 MHz from synthesis |
+| die, core aspect | about 1.6:1 at 54% | 293.76 x 185.76 um (54,569 um2), 1.595, 52.8% | 277.614 x 174.960 um (48,571 um2), 1.602, 54.21% | 289.818 x 183.600 um (53,211 um2, at most 54,600), 1.592, 53.91% |
+| spare cells | at most 1%, flops on the chains | 693 in 33 clusters, 54 used by the metal change, all held by the round | 462 in 22 clusters (0.58%), 44 flops | 714 in 34 clusters (0.88%), 68 flops |
+| scan chains | full scan, chains within 40 flops | 17 chains, 17,185 flops, core_clk chains 1,019 to 1,056 | 17 chains, 15,295 flops, core_clk chains 911 to 919 | 17 chains, 17,195 flops, core_clk chains 1,022 to 1,033 |
+| static IR drop VDD, VSS, estimate | 3% per rail | 1.02%, 1.84% | 1.00%, 1.83% and 1.02%, 1.88% | 1.23%, 2.34%, stand-in run, pending in the sign-off |
+| SLVT share | at most 32% | 3.97% | 4.72% | 5.80% (layout report) |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean, deck on 101 of 504 windows | 0 markers, clean, deck on 111 of 551 windows |
+| equivalence | netlists equal to the RTL, rounds to their start | proved equal to the triply patched netlist and, scan included, to haboob_metal | routed netlists equal to the synthesized netlist, the round to haboob12 with scan | placed and routed netlists equal to the RTL, routed netlist equal to its synthesized netlist |
+| sign-off | SIGNOFF PASS and the release bars | PASS, release bars passed | haboob12 PASS with the release bars, haboob12_eco OPEN (frozen) | OPEN: power, IR and the power goal pending, since the limits name a macro it does not hold; 25 checks passed |
 
 Figures of haboob_eco are from the clean `make signoff` run of release 1.5 at 2457705, whose 16-peer
 DEFs release 1.6 rebuilt byte for byte. Figures of haboob12 and haboob12_eco are from their record
 sign-off runs (`runs/haboob12.rst`), whose DEFs the clean run of release 1.6 rebuilt byte for byte,
-and their run latency from that clean run. Both runs are in `runs/release.rst`, whose section
-Targets and results holds the full tables of the eight levels.
+and their run latency from that clean run. Figures of haboob_v256 are from its record sign-off
+run, its own checks and its power stand-in (`runs/haboob_v256.rst`). The runs are in
+`runs/release.rst`, whose section Targets and results holds the full tables of the levels.
 
 Releases
 --------
 
 | release | commit | what it added |
 |---|---|---|
-| 1.7 | (to be filled) | haboob_v256, see `runs/haboob_v256.rst` (to be filled) |
+| 1.7 | (to be filled) | haboob_v256 on one 256x256 value SRAM a bank at 975 MHz, the open items of release 1.6 traced |
 | 1.6 | 8ab733c | the twelve-peer derivative haboob12 and its 975 MHz round haboob12_eco, fixes of the release 1.5 findings |
 | 1.5 | 2457705 | 693 spare cells, and SEQUENCE in each terminator by a metal change on them |
 | 1.4 | fcf1865 | each SRAM clock gated by its own enable, which halves the block's power |
@@ -75,11 +77,15 @@ and wall times, is recorded in `runs/release.rst`.
 Open items
 ----------
 
-- haboob12_eco is not signed off. Its round touched no cell, so the sign-off's frozen check cannot
-  compare it with haboob12 and gives SIGNOFF OPEN. The item stands in `signoff/pending` as a fault
-  of the command, and `make haboob12-eco-frozen` stands in for it.
-- At 8ab733c the release bars were applied to haboob12, haboob_metal and haboob_eco only. The
-  other 16-peer levels keep release 1.5's DEFs, on which `make release` passed.
+- haboob12_eco is not signed off. Its round touched no cell, so its DEF equals its start byte for
+  byte, and the sign-off's frozen check refuses to compare a layout with itself (SIGNOFF OPEN). The
+  item stands in `signoff/pending` as a fault of the command, and `make haboob12-eco-frozen` stands
+  in for it.
+- haboob_v256 is not signed off. Its locked limits give macro power for fakeram_256x128, which it
+  does not hold, and the sign-off's power and IR checks refuse that entry (SIGNOFF OPEN on power,
+  IR and the power goal). `make haboob_v256-power-standin` runs those checks on a copy of the
+  limits without that one entry and passes.
+- RELEASE_BARS_NOTE
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
@@ -93,8 +99,8 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 | target | what it does |
 |---|---|
 | `make ci` | model self-checks, sign-off on the sources and copies, placement, equivalence and early checks |
-| `make signoff` | rebuilds the eight levels to GDS with their views, runs the whole sign-off and the own checks |
-| `make release` | the release bars on the eight levels, after a passing `make signoff` |
+| `make signoff` | rebuilds the nine levels to GDS with their views, runs the whole sign-off and the own checks |
+| `make release` | the release bars on the nine levels, after a passing `make signoff` |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC and scan order of each level |
 | `make model` | the protocol models, outside CI |
 
