@@ -85,7 +85,7 @@ Open items
   does not hold, and the sign-off's power and IR checks refuse that entry (SIGNOFF OPEN on power,
   IR and the power goal). `make haboob_v256-power-standin` runs those checks on a copy of the
   limits without that one entry and passes.
-- RELEASE_BARS_NOTE
+- The release bars of release 1.7 are recorded in `runs/release.rst`, section Release 1.7.
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
