@@ -62,8 +62,9 @@ ci: model-test model-test-metal model-test-haboob12 bench bench-summary bench-po
 # twelve-peer derivative and its round, the wide-memory derivative, then the whole sign-off of the
 # nine levels and the own checks on each routed database, whose scan shift takes its chains from the
 # hand-off views. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
-# The nine sign-off runs go two at a time, each on 7 threads, which the machine's 15 cores and
-# 47 GB hold (two runs took 27 GB at their peak), and the ninth alone.
+# The nine sign-off runs go two at a time, each on 7 threads, and the ninth alone. Two runs took
+# 27 GB at their peak in release 1.6, but the OOM killer stopped one of a pair in the clean run of
+# release 1.7 on the machine's 47 GB, and such a run must be run again on its own.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PAIRS = $(SIGNOFF_CONFIG)+signoff/haboob_summary.toml signoff/haboob_power.toml+signoff/haboob_metal.toml \
 	signoff/haboob_eco.toml+signoff/haboob_fast.toml signoff/haboob12.toml+signoff/haboob12_eco.toml \

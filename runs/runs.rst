@@ -510,3 +510,23 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 12,405
      - Wide value memory derivative, section Sign-off
+   * - release 1.7, nine levels
+     - 6e10de7, clean clone beside the lock, empty build folder
+     - make signoff; six 16-peer levels and haboob12 SIGNOFF PASS (haboob_eco after its OOM-killed run was run again), haboob12_eco OPEN (frozen, tool row), haboob_v256 OPEN (power, IR, power goal, tool rows); every own check passed; 178.8 min
+     - +42.7 (haboob_v256, sign-off)
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,405 (haboob_v256)
+     - Releases, section Release 1.7
+   * - haboob_eco and haboob12, release bars
+     - 6e10de7, clean run's build
+     - signoff run --release; SIGNOFF PASS both
+     - as the clean run
+     - 0
+     - as the clean run
+     - n/a
+     - 0 router, 0 deck
+     - as the clean run
+     - Releases, section Release 1.7

@@ -62,7 +62,7 @@ Releases
 
 | release | commit | what it added |
 |---|---|---|
-| 1.7 | (to be filled) | haboob_v256 on one 256x256 value SRAM a bank at 975 MHz, the open items of release 1.6 traced |
+| 1.7 | 6e10de7 | haboob_v256 on one 256x256 value SRAM a bank at 975 MHz, the open items of release 1.6 traced |
 | 1.6 | 8ab733c | the twelve-peer derivative haboob12 and its 975 MHz round haboob12_eco, fixes of the release 1.5 findings |
 | 1.5 | 2457705 | 693 spare cells, and SEQUENCE in each terminator by a metal change on them |
 | 1.4 | fcf1865 | each SRAM clock gated by its own enable, which halves the block's power |
