@@ -520,9 +520,9 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 12,405 (haboob_v256)
      - Releases, section Release 1.7
-   * - haboob_eco and haboob12, release bars
+   * - haboob_eco, haboob12, haboob_metal and haboob_fast, release bars
      - 6e10de7, clean run's build
-     - signoff run --release; SIGNOFF PASS both
+     - signoff run --release; SIGNOFF PASS all four
      - as the clean run
      - 0
      - as the clean run

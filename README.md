@@ -85,7 +85,9 @@ Open items
   does not hold, and the sign-off's power and IR checks refuse that entry (SIGNOFF OPEN on power,
   IR and the power goal). `make haboob_v256-power-standin` runs those checks on a copy of the
   limits without that one entry and passes.
-- The release bars of release 1.7 are recorded in `runs/release.rst`, section Release 1.7.
+- At 6e10de7 the release bars passed on haboob_eco, haboob_metal, haboob_fast and haboob12, and
+  were not run on haboob, haboob_summary and haboob_power, whose DEFs equal release 1.5's, where
+  `make release` passed (`runs/release.rst`, section Release 1.7).
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
