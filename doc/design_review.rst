@@ -889,14 +889,14 @@ configuration, the power goal and one figure of the specification.
        not those of the locked configuration. The specification's limits for haboob_v256 list the
        value macro as fakeram7_256x256 at 6.0 mW alone (section Wide value memory derivative).
      - medium
-     - Open. The limits file is the specification's locked copy and cannot be changed in the
-       project, and the lock admits only rows of the 'tool:' form in the pending list. The three
-       rows keep that form and name the limits entry as the cause. ``make
-       haboob_v256-power-standin`` runs the power, IR and goal checks on a copy of the limits
-       without that one entry, and the run record gives its figures as the stand-in's, not as
-       sign-off figures. Dropping the entry from the locked limits is left to the
-       specification's owner.
-     - sign-off of haboob_v256 with power, IR and goals passing and no pending row of the level
+     - Fixed in release 1.7.1. The specification's limits for haboob_v256 now name only the
+       macros the level holds (fakeregfile_64x64 at 1.5 mW and fakeram7_256x256 at 6.0 mW). The
+       entry for fakeram_256x128 misstated the requirements, and the sign-off was right to
+       refuse it. The three pending rows and the stand-in target are gone, and the power and IR
+       checks of the level run in its own sign-off.
+     - haboob_v256's power, IR and goal checks in its sign-off (``signoff run`` on
+       ``signoff/haboob_v256.toml``, record in the run record of haboob_v256, section Power and
+       IR)
    * - DR-68
      - The workload power goal of haboob_v256 (at most 93.2 mW, the figure of haboob_eco) is meant
        to show that the wide macros cost no more than the pairs. The view of fakeram7_256x256

@@ -35,24 +35,3 @@ haboob_v256-bumps: haboob_v256-final
 
 # hand-off views
 $(eval $(call handoff-views,haboob_v256,$(HABOOB_V256_DIR),7_spares,$(ECO_PERIOD_PS),flow/handoff_readme_haboob_v256.rst,$(HABOOB_V256_FLOW_MAKE)))
-
-# The power and IR checks refuse the locked limits' macro power of fakeram_256x128, a macro that
-# haboob_v256 does not hold (signoff/pending). This check stands in for them: the same configuration
-# on a copy of the limits without that one entry, with the bench and placement for the goals' figures.
-HABOOB_V256_STANDIN = build/standin/haboob_v256
-.PHONY: haboob_v256-power-standin
-haboob_v256-power-standin:
-	@rm -rf $(HABOOB_V256_STANDIN); mkdir -p $(HABOOB_V256_STANDIN)
-	grep -v '^macro_mw\.fakeram_256x128 ' signoff/haboob_v256.limits.toml > $(HABOOB_V256_STANDIN)/limits.toml
-	@test "$$(diff signoff/haboob_v256.limits.toml $(HABOOB_V256_STANDIN)/limits.toml | grep -c '^[<>]')" = 1 \
-	  || { echo "FAIL power stand-in: the limits copy differs in more than the one entry"; exit 1; }
-	sed 's#"signoff/haboob_v256.limits.toml"#"$(HABOOB_V256_STANDIN)/limits.toml"#' signoff/haboob_v256.toml \
-	  > $(HABOOB_V256_STANDIN)/haboob_v256.toml
-	@grep -q '$(HABOOB_V256_STANDIN)/limits.toml' $(HABOOB_V256_STANDIN)/haboob_v256.toml \
-	  || { echo "FAIL power stand-in: the configuration copy does not include the limits copy"; exit 1; }
-	signoff run -j $(SIGNOFF_THREADS) $(HABOOB_V256_STANDIN)/haboob_v256.toml --only bench,placement,power,ir,goals \
-	  --out $(HABOOB_V256_STANDIN)/run > $(HABOOB_V256_STANDIN)/run.log 2>&1; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^total |^drop/|^SIGNOFF' $(HABOOB_V256_STANDIN)/run.log; \
-	for check in power ir goals; do \
-	  grep -qE "^PASS  $$check " $(HABOOB_V256_STANDIN)/run.log || { echo "FAIL power stand-in: $$check did not pass"; exit 1; }; \
-	done; echo "PASS power stand-in: power, IR and goals pass on the limits without the absent macro's entry"

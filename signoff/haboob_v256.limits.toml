@@ -11,7 +11,6 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeram_256x128 = 3.0
 # one 256x256 value macro replaces a pair of 256x128 ones on the same area, so it takes the pair's power
 macro_mw.fakeram7_256x256 = 6.0
 
