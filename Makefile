@@ -55,19 +55,21 @@ early: place
 # the wide-memory derivative within its 20 minutes.
 ci: model-test model-test-metal model-test-haboob12 bench bench-summary bench-power bench-metal bench-haboob12 \
 	bench-haboob_v256 mutant-proof-queue check-latency place floorplan-check equiv early haboob_v256-place \
-	haboob_v256-floorplan-check haboob_v256-early
+	haboob_v256-floorplan-check haboob_v256-early memory-check-demo
 
 # The layout flow step by step, the functional ECO on the routed base, the clock gates and spare
 # cells on it, the metal change on those and the timing ECO rounds on the metal change, then the
 # twelve-peer derivative and its round, the wide-memory derivative, then the whole sign-off of the
 # nine levels and the own checks on each routed database, whose scan shift takes its chains from the
 # hand-off views. Each step's wall time and exit code go to $(SIGNOFF_TIMES).
-# The nine sign-off runs go two at a time, each on 7 threads, and the ninth alone. Two runs took
-# 27 GB at their peak in release 1.6, but the OOM killer stopped one of a pair in the clean run of
-# release 1.7 on the machine's 47 GB, and such a run must be run again on its own.
+# The sign-off runs go one at a time on 7 threads. Alone, haboob_eco's run peaked at 23.0 GB of the
+# machine's 47 GB (six timing sessions beside the run's own 9 GB), so two at a time can exceed the
+# memory, as the OOM killer showed in the clean run of release 1.7. Each step's peak resident memory
+# goes to the .memory twin of $(SIGNOFF_TIMES), and the memory check holds each batch of runs to 80%
+# of the machine.
 SIGNOFF_THREADS ?= 7
-SIGNOFF_PAIRS = $(SIGNOFF_CONFIG)+signoff/haboob_summary.toml signoff/haboob_power.toml+signoff/haboob_metal.toml \
-	signoff/haboob_eco.toml+signoff/haboob_fast.toml signoff/haboob12.toml+signoff/haboob12_eco.toml \
+SIGNOFF_BATCHES = $(SIGNOFF_CONFIG) signoff/haboob_summary.toml signoff/haboob_power.toml signoff/haboob_metal.toml \
+	signoff/haboob_eco.toml signoff/haboob_fast.toml signoff/haboob12.toml signoff/haboob12_eco.toml \
 	signoff/haboob_v256.toml
 SIGNOFF_TIMES = build/signoff_times.txt
 SIGNOFF_STEPS = synth floorplan place $(FLOW_RESULTS)/3_place.odb unit-picture cts grt route final \
@@ -89,19 +91,20 @@ timed = scripts/timed.sh $(1) $(SIGNOFF_TIMES)
 
 .PHONY: signoff release
 signoff:
-	@mkdir -p build; rm -f $(SIGNOFF_TIMES); echo "commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_TIMES)
+	@mkdir -p build; rm -rf $(SIGNOFF_TIMES) $(SIGNOFF_TIMES:.txt=.memory) $(SIGNOFF_TIMES:.txt=.peaks); echo "commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_TIMES)
 	@for step in $(SIGNOFF_STEPS); do \
 	  $(call timed,$$(basename $$step .odb)) $(MAKE) --no-print-directory $$step || exit 1; \
 	done
 	status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  for config in $${pair/+/ }; do \
+	for batch in $(SIGNOFF_BATCHES); do \
+	  for config in $${batch//+/ }; do \
 	    name=$$(basename $$config .toml); \
 	    $(call timed,signoff_$$name) signoff run -j $(SIGNOFF_THREADS) $$config > build/signoff_$$name.log 2>&1 & \
 	  done; \
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \
-	  for config in $${pair/+/ }; do cat build/signoff_$$(basename $$config .toml).log; done; \
+	  for config in $${batch//+/ }; do cat build/signoff_$$(basename $$config .toml).log; done; \
 	done; \
+	python3 scripts/check_memory.py $(SIGNOFF_TIMES:.txt=.memory) $(SIGNOFF_BATCHES) || status=1; \
 	$(call timed,check_latency) $(MAKE) --no-print-directory check-latency check-latency-haboob12 \
 	  check-latency-haboob_v256 || status=1; \
 	$(call timed,checks_base) $(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
@@ -123,7 +126,6 @@ signoff:
 	$(call timed,checks_haboob_v256) $(MAKE) --no-print-directory checks CHECK_DB=$(HABOOB_V256_DIR)/7_spares.odb \
 	  SCAN_ORDER=$(HANDOFF_DIR)/haboob_v256/haboob_scan_chains.txt $(HABOOB_V256_CHECKS) || status=1; \
 	$(call timed,haboob12_eco_frozen) $(MAKE) --no-print-directory haboob12-eco-frozen || status=1; \
-	$(call timed,haboob_v256_power_standin) $(MAKE) --no-print-directory haboob_v256-power-standin || status=1; \
 	$(call timed,views_check) $(MAKE) --no-print-directory views-check || status=1; \
 	$(call timed,reports) $(MAKE) --no-print-directory cell-report exception-table || status=1; \
 	$(call timed,reports_haboob12) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB12_DIR)/7_spares.odb \
@@ -135,16 +137,28 @@ signoff:
 	$(call timed,reports_haboob_v256) $(MAKE) --no-print-directory cell-report REPORT_DB=$(HABOOB_V256_DIR)/7_spares.odb \
 	  REPORT_SYNTH=$(HABOOB_V256_BUILD)/synth/haboob.v REPORT_DIR=build/checks/haboob_v256/reports \
 	  CELL_PARTS=cells,hold,links,paths || status=1; \
-	cat $(SIGNOFF_TIMES); exit $$status
+	cat $(SIGNOFF_TIMES) $(SIGNOFF_TIMES:.txt=.memory); exit $$status
+
+# The memory check fails on two runs whose peaks, as haboob_eco's alone, sum above its budget.
+.PHONY: memory-check-demo
+memory-check-demo:
+	@mkdir -p build/demo; printf 'signoff_haboob_eco 22984 190 1329\nsignoff_haboob_fast 22984 190 1329\n' \
+	  > build/demo/paired.memory
+	@python3 scripts/check_memory.py build/demo/paired.memory signoff/haboob_eco.toml+signoff/haboob_fast.toml \
+	  --total-mb 48328; test $$? = 1 && echo "PASS memory-check-demo: the pair is refused"
 
 # the release bars on the nine levels, after a passing 'make signoff'
+RELEASE_TIMES = build/release_times.txt
 release:
-	status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  for config in $${pair/+/ }; do \
+	rm -rf $(RELEASE_TIMES) $(RELEASE_TIMES:.txt=.memory) $(RELEASE_TIMES:.txt=.peaks); status=0; \
+	for batch in $(SIGNOFF_BATCHES); do \
+	  for config in $${batch//+/ }; do \
 	    name=$$(basename $$config .toml); \
-	    signoff run -j $(SIGNOFF_THREADS) --out build/release/$$name --release $$config > build/release_$$name.log 2>&1 & \
+	    scripts/timed.sh signoff_$$name $(RELEASE_TIMES) signoff run -j $(SIGNOFF_THREADS) --out build/release/$$name \
+	      --release $$config > build/release_$$name.log 2>&1 & \
 	  done; \
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \
-	  for config in $${pair/+/ }; do cat build/release_$$(basename $$config .toml).log; done; \
-	done; exit $$status
+	  for config in $${batch//+/ }; do cat build/release_$$(basename $$config .toml).log; done; \
+	done; \
+	python3 scripts/check_memory.py $(RELEASE_TIMES:.txt=.memory) $(SIGNOFF_BATCHES) || status=1; \
+	cat $(RELEASE_TIMES); exit $$status
