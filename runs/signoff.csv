@@ -138,6 +138,7 @@ haboob_v256,exceptions,10
 haboob_v256,hold_slack_ns,0.008463
 haboob_v256,max_delays_ns,1
 haboob_v256,period_ns,1.0256
+haboob_v256,power_mw,88.583
 haboob_v256,setup_slack_ns,0.042728
 haboob_v256,synth_cells,69455
 haboob_v256,timed_endpoints,71364
