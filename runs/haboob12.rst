@@ -514,6 +514,10 @@ traced causes as its reason, and ``make haboob12-eco-frozen`` stays as the stand
 comment line to either file to make the bytes differ would pass the check without any new
 evidence, and was not done.
 
+At release 1.7.1 the check was tried again with the same sign-off version (1.6d), by ``signoff run
+-j 2 --only frozen signoff/haboob12_eco.toml`` on the dev build of the same DEFs. It stopped in
+8 s with the same "frozen.start is the final layout itself", so the row stands.
+
 Not run or open
 ---------------
 

@@ -11,9 +11,10 @@ subsection Size: 70,525 cells and 17,133 registers kept by module against 71,049
 Runs: ``make haboob_v256-synth`` to ``haboob_v256-final``, ``haboob_v256-bumps``, ``haboob_v256``,
 ``haboob_v256-routed-picture``, ``haboob_v256-equiv``, ``equiv-haboob_v256``,
 ``equiv-haboob_v256_rtl``, the hand-off views with their check, the own checks and the cell report
-(``build/checks/haboob_v256``), ``make haboob_v256-power-standin``, and ``signoff run --record`` on
+(``build/checks/haboob_v256``), a power stand-in run, and ``signoff run --record`` on
 ``signoff/haboob_v256.toml`` on 7 threads, in the working tree of the release 1.7 work at commit
-9b350ab. Timing before sign-off is the layout tool's, on extracted parasitics at the end of the
+9b350ab. The sign-off on the specification's corrected limits is the record run of release 1.7.1
+(section Sign-off), on the same routed database. Timing before sign-off is the layout tool's, on extracted parasitics at the end of the
 flow. The figures below are those of the third build unless another build is named.
 
 Builds
@@ -175,20 +176,42 @@ compare the synthesized netlist with the RTL.
 Power and IR
 ------------
 
-The sign-off's power and IR checks of haboob_v256 refuse the locked limits' macro power of
-fakeram_256x128, a macro that this level does not hold, and stop before measuring (pending rows
-of the 'tool:' form, design review DR-67). ``make haboob_v256-power-standin`` runs the bench,
-placement, power, IR and goal checks on a copy of the limits without that one entry, and its
-figures are the stand-in's, not sign-off figures:
+The specification's limits for haboob_v256 name the macros the level holds, fakeregfile_64x64 at
+1.5 mW and fakeram7_256x256 at 6.0 mW. At release 1.7 they also gave fakeram_256x128 at 3.0 mW, a
+macro this level does not hold. That entry misstated the requirements, and the sign-off rightly
+refused it, so in release 1.7 the power and IR checks and the power goal measured nothing and stood
+in the pending list (design review DR-67). A stand-in run then ran the same checks on a copy of the
+limits without the entry. With the corrected limits of release 1.7.1 the sign-off measures them
+itself (record run of 1.7.1, ``signoff run -j 7 --record signoff/haboob_v256.toml``):
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 432 s
-   PASS  ir           2 of 2 items passed, 693 s
+   PASS  power        4 of 4 items passed, 831 s
+   PASS  ir           2 of 2 items passed, 1048 s
    PASS  goals        3 of 3 items passed, 0 s
-   total 88.58 mW on the run test=workload +period_ns=1.0256, mode func, corner TT
-   drop/VDD 1.2317 % (at most 3), 8.62 mV at clkbuf_8_4__f_core_clk (108.216, 8.37)
-   drop/VSS 2.342 % (at most 3), 16.4 mV at _096248_ (115.047, 2.7)
+   power total   88.58 mW on the run test=workload +period_ns=1.0256, mode func, corner TT
+   ir drop/VDD   1.2317 % (at most 3), 8.62 mV at clkbuf_8_4__f_core_clk (108.216, 8.37)
+   ir drop/VSS   2.342 % (at most 3), 16.4 mV at _096248_ (115.047, 2.7)
+   goals power_mw 88.583 (at most 93.2)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - sign-off, release 1.7.1
+     - stand-in, release 1.7
+   * - workload power at TT
+     - 88.58 mW
+     - 88.58 mW
+   * - IR drop, VDD
+     - 1.2317%
+     - 1.2317%
+   * - IR drop, VSS
+     - 2.342%
+     - 2.342%
+
+The figures are the same, since the stand-in's copy of the limits equals the corrected file.
 
 Against haboob_eco's whole sign-off run of release 1.6 (the delivered 16-peer part at the same
 clock):
@@ -222,8 +245,9 @@ draw 0.38 mW less than haboob_eco's.
 Sign-off
 --------
 
-The record run (``signoff run --record``, 28.6 minutes on 7 threads) ended OPEN on the three
-pending items alone:
+The record run of release 1.7.1 (``signoff run -j 7 --record``, 21 minutes alone on the machine,
+peak resident memory 22.3 GB) passed on the corrected limits. Its record added power_mw to
+``runs/signoff.csv``, and every other figure equals release 1.7's record:
 
 .. code-block:: text
 
@@ -231,13 +255,10 @@ pending items alone:
    hold/func/FF   0.008463 ns, u_ingress.g_queue[1].first_data[180]$_DFF_P_/QN to u_value_read.g_bank[1].u_ram.u_ram/wd_in[180]
    setup/shift/SS 0.10692 ns, ring_rst_n to u_ring_node.copy_limit[53]$_DFFE_PP_/D
    hold/shift/FF  0.008584 ns, g_staging[13].u_staging.stage_key[78]$_DFFE_PP_/QN to g_staging[13].u_staging.stage_key[12]$_DFFE_PP_/SI
-   slew/func/SS   0 pins over; worst rebuffer9592/Y 0.2677 ns (at most 0.32)
-   port_skew/func/SS/core_clk 0.011167 ns (at most 0.05128), 0 of 638 port registers over
-   OPEN  power        0 of 1 items passed, 1084 s
-   OPEN  ir           0 of 1 items passed, 1084 s
-   OPEN  goals        2 of 3 items passed, 0 s
-   figures: bench_pops_per_kcycle=784 synth_cells=69455 die_area_um2=53211 core_area_um2=51184 setup_slack_ns=0.042728 hold_slack_ns=0.008463
-   SIGNOFF OPEN haboob_v256 (not signed off): 25 passed; open: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_pops_per_kcycle=784 synth_cells=69455 die_area_um2=53211 core_area_um2=51184 power_mw=88.583 setup_slack_ns=0.042728 hold_slack_ns=0.008463
+   SIGNOFF PASS haboob_v256: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In release 1.7 the same record run ended OPEN on power, ir and goals, for the limits entry above.
 
 Coverage is 99.7% of lines and 98.4% of branches, and 29 of 30 mutants and 20 of 20 control
 mutants are caught. The worst setup path runs from a lane value register into a combine lane, as in
@@ -248,8 +269,6 @@ constraints' driving cell).
 Not run or open
 ---------------
 
-- haboob_v256 is SIGNOFF OPEN, not PASS: its power and IR checks and its power goal are pending
-  (above), and it therefore cannot pass ``signoff run --release``.
 - The register-to-register and input-port hold-cell changes against haboob_power were counted and
   not traced to their paths.
 - The read wire lengths and per-bank read slacks of the specification come from the second build;

@@ -512,7 +512,7 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - Wide value memory derivative, section Sign-off
    * - release 1.7, nine levels
      - 6e10de7, clean clone beside the lock, empty build folder
-     - make signoff; six 16-peer levels and haboob12 SIGNOFF PASS (haboob_eco after its OOM-killed run was run again), haboob12_eco OPEN (frozen, tool row), haboob_v256 OPEN (power, IR, power goal, tool rows); every own check passed; 178.8 min
+     - make signoff; six 16-peer levels and haboob12 SIGNOFF PASS (haboob_eco after its OOM-killed run was run again), haboob12_eco OPEN (frozen, tool row), haboob_v256 OPEN (power, IR, power goal pending, since the limits then named a macro it does not hold); every own check passed; 178.8 min
      - +42.7 (haboob_v256, sign-off)
      - 0
      - +8.5 (FF)
@@ -530,3 +530,13 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - as the clean run
      - Releases, section Release 1.7
+   * - haboob_v256, build 3, on the corrected limits of release 1.7.1
+     - 576ebb1
+     - signoff run --record SIGNOFF PASS, power and IR measured by the sign-off (88.58 mW; 1.23%, 2.34%); 21.0 min alone, peak 22.3 GB
+     - +42.7 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - as build 3
+     - 0 router, 0 deck
+     - 12,405
+     - Wide value memory derivative, section Sign-off
