@@ -540,3 +540,13 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 12,405
      - Wide value memory derivative, section Sign-off
+   * - release 1.7.1, nine levels
+     - 576ebb1, clean clone beside the lock, empty build folder
+     - make signoff, sign-off runs one at a time; six 16-peer levels, haboob12 and haboob_v256 SIGNOFF PASS, haboob12_eco OPEN (frozen); every own check and the memory check passed; nine DEFs equal release 1.7's; 259.2 min
+     - +42.7 (haboob_v256, sign-off)
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,405 (haboob_v256)
+     - Releases, section Release 1.7.1

@@ -36,7 +36,7 @@ Targets and results
 | core clock | 937.5 MHz, then 975 MHz by timing ECO | 975 MHz (1.0256 ns) | 937.5 MHz (1.0667 ns), 975 MHz (1.0256 ns) | 975 MHz (1.0256 ns), from its own synthesis |
 | setup slack, SS, 5% OCV | not negative | +19.3 ps | +95.6 ps, +54.5 ps | +42.7 ps |
 | hold slack, FF | not negative | +7.3 ps | +7.2 ps, +7.2 ps | +8.5 ps |
-| power at the workload, TT, estimate | the level's own goal | 93.2 mW (at most 95.0) | 82.59 mW (at most 91.8), 83.97 mW (at most 93.2) | 88.58 mW (at most 93.2), stand-in run, pending in the sign-off |
+| power at the workload, TT, estimate | the level's own goal | 93.2 mW (at most 95.0) | 82.59 mW (at most 91.8), 83.97 mW (at most 93.2) | 88.58 mW (at most 93.2) |
 | sustained workload | at least 750 pops per kcycle | 784 (790 within collectives) | 795 (799 within collectives) | 784 (790 within collectives) |
 | run latency, on the RTL | at most 8 cycles after the last pop | worst 7 over 11,345 runs | worst 7 over 11,253 runs | worst 7 over 11,345 runs |
 | cells at synthesis | about 50,000, an estimate | 69,656 standard cells, 24 macros | 61,070 standard cells, 20 macros (at most 88,000) | 69,455 standard cells, 20 macros (at most 100,000) |
@@ -44,17 +44,17 @@ Targets and results
 | die, core aspect | about 1.6:1 at 54% | 293.76 x 185.76 um (54,569 um2), 1.595, 52.8% | 277.614 x 174.960 um (48,571 um2), 1.602, 54.21% | 289.818 x 183.600 um (53,211 um2, at most 54,600), 1.592, 53.91% |
 | spare cells | at most 1%, flops on the chains | 693 in 33 clusters, 54 used by the metal change, all held by the round | 462 in 22 clusters (0.58%), 44 flops | 714 in 34 clusters (0.88%), 68 flops |
 | scan chains | full scan, chains within 40 flops | 17 chains, 17,185 flops, core_clk chains 1,019 to 1,056 | 17 chains, 15,295 flops, core_clk chains 911 to 919 | 17 chains, 17,195 flops, core_clk chains 1,022 to 1,033 |
-| static IR drop VDD, VSS, estimate | 3% per rail | 1.02%, 1.84% | 1.00%, 1.83% and 1.02%, 1.88% | 1.23%, 2.34%, stand-in run, pending in the sign-off |
+| static IR drop VDD, VSS, estimate | 3% per rail | 1.02%, 1.84% | 1.00%, 1.83% and 1.02%, 1.88% | 1.23%, 2.34% |
 | SLVT share | at most 32% | 3.97% | 4.72% | 5.80% (layout report) |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean, deck on 101 of 504 windows | 0 markers, clean, deck on 111 of 551 windows |
 | equivalence | netlists equal to the RTL, rounds to their start | proved equal to the triply patched netlist and, scan included, to haboob_metal | routed netlists equal to the synthesized netlist, the round to haboob12 with scan | placed and routed netlists equal to the RTL, routed netlist equal to its synthesized netlist |
-| sign-off | SIGNOFF PASS and the release bars | PASS, release bars passed | haboob12 PASS with the release bars, haboob12_eco OPEN (frozen) | OPEN: power, IR and the power goal pending, since the limits name a macro it does not hold; 25 checks passed |
+| sign-off | SIGNOFF PASS and the release bars | PASS in the clean run of 1.7.1, release bars passed at 6e10de7 | haboob12 PASS in the clean run of 1.7.1 with the release bars at 6e10de7, haboob12_eco OPEN (frozen) | PASS in the clean run of 1.7.1, release bars not yet run |
 
 Figures of haboob_eco are from the clean `make signoff` run of release 1.5 at 2457705, whose 16-peer
-DEFs release 1.6 rebuilt byte for byte. Figures of haboob12 and haboob12_eco are from their record
-sign-off runs (`runs/haboob12.rst`), whose DEFs the clean run of release 1.6 rebuilt byte for byte,
+DEFs releases 1.6 to 1.7.1 rebuilt byte for byte. Figures of haboob12 and haboob12_eco are from their record
+sign-off runs (`runs/haboob12.rst`), whose DEFs the clean runs of releases 1.6 to 1.7.1 rebuilt byte for byte,
 and their run latency from that clean run. Figures of haboob_v256 are from its record sign-off
-run, its own checks and its power stand-in (`runs/haboob_v256.rst`). The runs are in
+run of release 1.7.1 on the corrected limits and its own checks (`runs/haboob_v256.rst`). The runs are in
 `runs/release.rst`, whose section Targets and results holds the full tables of the levels.
 
 Releases
@@ -62,6 +62,7 @@ Releases
 
 | release | commit | what it added |
 |---|---|---|
+| 1.7.1 | 576ebb1 | haboob_v256 signed off on its corrected limits, the sign-off runs one at a time within the machine's memory |
 | 1.7 | 6e10de7 | haboob_v256 on one 256x256 value SRAM a bank at 975 MHz, the open items of release 1.6 traced |
 | 1.6 | 8ab733c | the twelve-peer derivative haboob12 and its 975 MHz round haboob12_eco, fixes of the release 1.5 findings |
 | 1.5 | 2457705 | 693 spare cells, and SEQUENCE in each terminator by a metal change on them |
@@ -79,15 +80,15 @@ Open items
 
 - haboob12_eco is not signed off. Its round touched no cell, so its DEF equals its start byte for
   byte, and the sign-off's frozen check refuses to compare a layout with itself (SIGNOFF OPEN). The
-  item stands in `signoff/pending` as a fault of the command, and `make haboob12-eco-frozen` stands
-  in for it.
-- haboob_v256 is not signed off. Its locked limits give macro power for fakeram_256x128, which it
-  does not hold, and the sign-off's power and IR checks refuse that entry (SIGNOFF OPEN on power,
-  IR and the power goal). `make haboob_v256-power-standin` runs those checks on a copy of the
-  limits without that one entry and passes.
-- At 6e10de7 the release bars passed on haboob_eco, haboob_metal, haboob_fast and haboob12, and
-  were not run on haboob, haboob_summary and haboob_power, whose DEFs equal release 1.5's, where
-  `make release` passed (`runs/release.rst`, section Release 1.7).
+  item stands in `signoff/pending` as a 'tool:' row, since the check cannot judge a round that
+  changed nothing, and `make haboob12-eco-frozen` stands in for it. It cannot pass the release bars
+  while the row stands.
+- The release bars of release 1.7.1 passed on haboob (`make release` limited to it). They were not
+  applied to the other seven passing levels at 576ebb1, since the clean run took 259 minutes with
+  the sign-off runs one at a time. At 6e10de7, whose nine DEFs release 1.7.1 rebuilt byte for
+  byte, they passed on haboob_eco, haboob_metal, haboob_fast and haboob12; haboob_summary,
+  haboob_power and haboob_v256 have not had them on these DEFs (`runs/release.rst`, section
+  Release 1.7.1).
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
