@@ -695,8 +695,8 @@ already be close to 975 MHz:
   for the ECO
 * before RTL freeze the cells on endpoints that fail at 1.0256 ns number fewer than 1,000
 
-Each ECO round reports its touched instances against the 4% limit and is proved equivalent to the
-frozen netlist.
+Each ECO round reports its touched instances against the 4% limit, stops with an error and writes
+no database where they exceed it, and is proved equivalent to the frozen netlist.
 
 Speed grade at 1.05 GHz
 -----------------------
@@ -862,8 +862,8 @@ The ECO is applied to the base's routed database in the layout tool's own comman
    again and the free sites are filled.
 
 The ECO's netlist is proved equivalent to the patched netlist. At most 1% of the base's standard
-cells (800 of 80,076) may be added, resized, replaced or removed, and no base cell may move. The
-sixteen core_clk chains must stay within 40 flops of each other, and the chain listing and
+cells (800 of 80,076) may be added, resized, replaced or removed, and no base cell may move; above
+that count the ECO stops with an error and writes no database. The sixteen core_clk chains must stay within 40 flops of each other, and the chain listing and
 SCANDEF of each patched revision are written from its own database.
 
 The summary is a change of function asked for after release 1.2, so it is a revision of its own

@@ -6,7 +6,8 @@ HANDOFF_DIR = $(FLOW_BUILD)/handoff
 .PHONY: eco handoff
 
 # Timing ECO at the raised clock, on the routed metal revision. It counts its cells, with those of
-# the summary, the gates and the spares, against the base's cell table.
+# the summary, the gates and the spares, against the base's cell table, and stops with an error,
+# writing no database, where they exceed 4% of the base's standard cells.
 $(ECO_DIR)/7_eco.odb: $(METAL_DIR)/8_metal.gds flow/eco.tcl $(FLOW_CONSTRAINTS)
 	@mkdir -p $(@D)
 	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START_DB=$(abspath $(METAL_DIR))/8_metal.odb \

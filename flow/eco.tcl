@@ -200,7 +200,7 @@ if {$repair_setup || $repair_hold} {
   note "the base meets $period ps at both corners, so the round touches nothing"
 }
 
-# touched cells against the limit, antenna diodes included
+# touched cells against the limit, antenna diodes included; over the limit the round stops here
 set added {}
 set resized {}
 set moved {}
@@ -247,7 +247,8 @@ set touched [expr {$added + $resized + $moved + $removed}]
 note [format "touched cells, functional change and round against the base: %d added, %d resized, %d moved, %d removed, %d in all = %.2f%% of %d standard cells (limit 4%%, %d cells)" \
   $added $resized $moved $removed $touched [expr {100.0 * $touched / $cells}] $cells $limit]
 if {$touched > $limit} {
-  note "eco: the changes touch more cells than the limit allows"
+  close $report
+  error "eco: the changes touch $touched cells, over the limit of $limit"
 }
 
 # threshold mix after the round

@@ -26,7 +26,8 @@ $(eval $(call fast-endpoints,$(FAST_DIR)/8_fast_endpoints.rpt,$(FAST_DIR)/8_fast
 
 # One ECO round on the database of the round before, the routed metal revision for the first:
 # $(1) round, $(2) database of the round before without extension. Every round counts its changes
-# against the frozen base's cell table, which the functional ECO writes.
+# against the frozen base's cell table, which the functional ECO writes, and stops with an error,
+# writing no database, where they exceed 4% of the base's standard cells.
 define fast-round
 $(FAST_DIR)/8_$(1)_round.odb: $(2).odb flow/fast_eco.tcl $(FLOW_CONSTRAINTS) | $(FAST_DIR)/base_endpoints.rpt
 	@mkdir -p $$(@D)

@@ -368,7 +368,8 @@ proc note_changes {label reference} {
 note_changes "this round" $start
 set touched [note_changes "all rounds" $base]
 if {$touched > $limit} {
-  note "eco: the rounds touch more cells than the limit allows"
+  close $report
+  error "eco: the rounds touch $touched cells, over the limit of $limit"
 }
 
 # threshold mix after the round

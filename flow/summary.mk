@@ -13,7 +13,8 @@ $(SUMMARY_DIR)/patch.tcl: $(SUMMARY_SYNTH)/haboob.v $(FLOW_BUILD)/synth/haboob.v
 	python3 scripts/eco_cones.py --frozen $(FLOW_BUILD)/synth/haboob.v --patched $(SUMMARY_SYNTH)/haboob.v \
 	  --routed $(FLOW_RESULTS)/6_final.v --liberty $(EQUIV_LIBS) --tcl $@ --report $(@D)/patch.rpt
 
-# the functional ECO on the routed base
+# the functional ECO on the routed base; above SUMMARY_CELL_LIMIT touched cells it stops with an
+# error and writes no database
 $(SUMMARY_DIR)/7_summary.odb: $(SUMMARY_DIR)/patch.tcl flow/summary_eco.tcl flow/scan.tcl $(FLOW_CONSTRAINTS)
 	ECO_START_DB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_START_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
 	  ECO_PATCH=$(abspath $<) ECO_SCAN_INTENT=$(abspath $(FLOW_RESULTS))/4_cts_scan_intent.txt \

@@ -541,7 +541,10 @@ note [format "touched cells: %d added, %d resized, %d threshold swaps, %d moved,
 foreach kind [lsort [dict keys $by_kind]] {
   note "  $kind: [dict get $by_kind $kind]"
 }
-if {$touched > $cell_limit} { note "summary eco: the change touches more cells than the limit allows" }
+if {$touched > $cell_limit} {
+  close $report
+  error "summary eco: the change touches $touched cells, over the limit of $cell_limit"
+}
 
 set logic 0
 set slvt 0
