@@ -101,11 +101,11 @@ Transport
 
 The transport logic must keep the rules of the Haboob-SRE interface, section Transport rules. At
 chip level this means that its per-engine credit counters and sequence numbers are cleared by the
-same reset as core_rst_n, and that it never resends a slot. A COMMIT that changes the peer set is
-written only once the collective before the one it is meant for has started, and the transport
-learns COMMIT_COUNT over the register ring before it sends any element of the collective that the
-commit is meant for. A commit that changes only limits may be written at any time. A commit
-reaches COMMIT_COUNT within about 20 ring cycles of being applied.
+same reset as core_rst_n, and that it never resends a slot. When a COMMIT may be written, and
+when the collective that it is meant for may start, are given in that section: the transport
+learns COMMIT_COUNT over the register ring before it sends any element of that collective. An
+applied commit shows in COMMIT_COUNT within the age bound of a snapshot register, given in the
+Haboob-SRE interface, section Registers.
 
 Credits come as one message a cycle on cr_valid, cr_peer and cr_count, with no ready, so the
 transport must take one every cycle. The transport may send an element only against a credit
@@ -145,8 +145,9 @@ Register ring
 The block is one node of the chip's register ring. A frame is addressed by its hop count, which
 every node ahead of the target decrements, and each node adds one ring_clk cycle of latency. Frames
 are exactly six bytes followed by at least one idle cycle, and the ring has no backpressure. After
-a ring reset the node forwards nothing until it has seen an idle cycle, so a frame cut by the reset
-is dropped downstream. The frame format and register map are in the Haboob-SRE interface,
+a ring reset the node forwards nothing until it has sampled an idle cycle at ring_clk edge R1 + 3
+or later (R1 as in the Haboob-SRE interface, section Resets), so a frame cut by the reset is
+dropped downstream. The frame format and register map are in the Haboob-SRE interface,
 sections Register ring and Registers.
 
 Scan

@@ -163,7 +163,8 @@ Elements and terminators
 
 An element is 288 bits. Bits 31:0 hold the index, and bits 32+16i+15 down to 32+16i hold BF16
 value i (i from 0 to 15). in_slot is the element's sequence number modulo 64 within its peer.
-Sequence numbers run on across collectives and restart at 0 only after a core reset.
+A peer's elements may arrive in any slot order within its credit window, and its stream order is
+slot order. Sequence numbers run on across collectives and restart at 0 only after a core reset.
 
 A terminator has in_last high. in_data is ignored, but the terminator takes a slot and a credit
 like an element. In each collective every active peer sends its elements in strictly increasing
@@ -281,6 +282,8 @@ when the peer is enabled in the active configuration and 0 otherwise.
   frees every live peer's terminator slot.
 
 A lowered limit therefore holds returns back until held plus occupied is below the new limit.
+An enabled peer with limit 0 is granted no credit, so a collective that needs more of its slots
+than it holds never ends.
 After a core reset held and occupied are zero, so every enabled peer is granted its limit, one
 peer per cycle.
 
@@ -319,15 +322,15 @@ with done low and a hop count above zero the node forwards it with the count les
 with done high pass unchanged. A burst that is not six bytes long changes no register. It is
 still forwarded, possibly with its hop count, done bit or data bytes changed, and the next node
 drops it too. After its reset ends a node ignores ring_in and holds ring_out_valid low until it
-has seen an idle cycle. Unknown addresses read 0. Writes to them or to read-only registers are
-ignored, and the frame is still marked done.
+has sampled an idle cycle at edge R1 + 3 or later (R1 as in section Resets). Unknown addresses
+read 0. Writes to them or to read-only registers are ignored, and the frame is still marked done.
 
 Registers
 ---------
 
 Addresses are 8 bits and data 32 bits. Configuration registers hold the pending copy in the ring
-domain. Registers marked snapshot are ring-domain copies of core state, refreshed at least every
-16 ring cycles.
+domain. Registers marked snapshot are ring-domain copies of core state. A read returns core state
+at most 16 ring cycles older than the ring_clk edge that decodes B1.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +355,9 @@ domain. Registers marked snapshot are ring-domain copies of core state, refreshe
      - COMMIT
      - WO, RO
      - 0
-     - a write with any data commits the pending copy, bit 0 reads 1 while a commit is in
-       flight
+     - a write with any data commits the pending copy. Bit 0 reads 1 from the COMMIT write
+       until its handshake with the core completes, and 0 while a received commit waits in the
+       core to be applied
    * - 0x03
      - COMMIT_COUNT
      - RO
@@ -368,13 +372,13 @@ domain. Registers marked snapshot are ring-domain copies of core state, refreshe
      - CREDIT_LIMIT[p]
      - RW
      - 64
-     - pending limit of peer p in bits 6:0. A written value above 64, compared over all 32 data
-       bits, is stored as 64.
+     - pending limit of peer p in bits 6:0, bits 31:7 read 0. A written value above 64, compared
+       over all 32 data bits, is stored as 64.
    * - 0x20 + p
      - ACTIVE_LIMIT[p]
      - RO
      - 0 until the first snapshot
-     - active limit of peer p (snapshot)
+     - active limit of peer p in bits 6:0, bits 31:7 read 0 (snapshot)
    * - 0x30
      - CNT_ELEMENTS
      - RO
@@ -447,7 +451,7 @@ boundary) or the core is idle. The core is idle when no peer has fetched a key s
 boundary or reset. A fetch in the same cycle counts as started, so a commit never applies at the
 edge of a collective's first fetch. A commit that reaches the core while another waits replaces
 it. Each applied commit adds one to COMMIT_COUNT, so the count can advance once for several
-COMMIT writes, and software should write COMMIT only after the previous one has been applied.
+COMMIT writes.
 Grants for a newly enabled peer or a raised limit follow the credit rule from the edge at which
 the commit is applied. A commit that changes the enables must never be applied while the next
 collective's first keys are being fetched. The transport rule on COMMIT_COUNT ensures this,
@@ -510,11 +514,12 @@ A reset of one domain alone leaves the other domain running.
      - kept
      - all PEERS enabled, limit 64
    * - snapshot registers
-     - kept until the first snapshot after the reset brings the cleared values
+     - kept until the first snapshot after the reset, which lands within 10 ring cycles of R1,
+       brings the cleared values
      - read 0 until the first snapshot copy (see Registers)
    * - frames on the ring
      - pass as before
-     - cut, the node waits for an idle cycle
+     - cut, the node waits for an idle cycle (see Register ring)
    * - commit in flight
      - applied after the reset unless the ring had seen it acknowledged, so possibly twice
      - applied whole or not at all, as COMMIT_COUNT shows
@@ -565,16 +570,19 @@ The transport must keep these rules, and the testbench's transport model checks 
 * Send an element only against a credit held for its peer, so that the credits it holds plus the
   peer's elements buffered in the engine never exceed 64.
 * Never send a duplicate slot.
-* Send every active peer's stream in strictly increasing index order with exactly one terminator
-  per collective.
+* Send every active peer's stream in strictly increasing index order by slot with exactly one
+  terminator per collective.
 * Clear every credit and sequence number for this engine with a core reset, and restart each
   peer at slot 0 after it.
 * Write a COMMIT that changes the peer set only once the collective before the one it is meant
   for has started (its first union element has left egress, or later), and hold back every element
   of the collective it is meant for until COMMIT_COUNT has advanced past the value read before the
-  COMMIT. A commit that reaches an idle core applies to the next collective to start, so a commit
-  written before the previous collective has started could land on that one instead. The protocol
-  model check found this case. A commit that changes only limits may be written at any time.
+  COMMIT. With no peer active, such a COMMIT may be written at once, and it applies at once. A
+  commit that reaches an idle core applies to the next collective to start, so a commit written
+  before the previous collective has started could land on that one instead. The protocol model
+  check found this case.
+* Write a COMMIT that changes the peer set only after every earlier COMMIT has been applied. A
+  COMMIT that changes only limits may be written at any time.
 * Send nothing for a disabled peer. Credits that it holds stay held, so a later enable grants
   only the limit less the credits held and the slots occupied.
 

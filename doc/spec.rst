@@ -371,6 +371,10 @@ N / 0.75, that is when N is at least 12 S. The fill alone sets this limit at 192
 S = 20 it is 240 pops. Shorter collectives fall below 0.75. The sustained figure is measured on long collectives and the bench
 reports the start-up cost beside it.
 
+The sustained figure holds when the transport keeps every live peer supplied, for example by
+sending in about pop order. A transport that interleaves peers at random can leave heads missing
+and fall below 0.75 pops per cycle.
+
 Configuration and credits
 -------------------------
 
@@ -395,7 +399,8 @@ request is high. The commit carries PEERS enables and PEERS 7-bit limits (128 bi
 from the ring to the core. The snapshot carries the nine counters, COMMIT_COUNT and the active
 configuration (448 bits) from the core to the ring. A full four-phase exchange passes each
 synchroniser twice, about six ring cycles and six core cycles, so a snapshot lands about every
-7 ring cycles, well inside the 16 ring cycles that the ring's copies may lag. Because the
+7 ring cycles, well inside the bound on a snapshot register's age given in the Haboob-SRE
+interface, section Registers. Because the
 handshakes are level based, either side can reset at any point and the exchange restarts cleanly.
 
 After a core reset the core holds off its first snapshot capture for 16 core cycles. The ring's
