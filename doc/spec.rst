@@ -868,8 +868,9 @@ The ECO is applied to the base's routed database in the layout tool's own comman
 
 The ECO's netlist is proved equivalent to the patched netlist. At most 1% of the base's standard
 cells (800 of 80,076) may be added, resized, replaced or removed, and no base cell may move; above
-that count the ECO stops with an error and writes no database. The sixteen core_clk chains must stay within 40 flops of each other, and the chain listing and
-SCANDEF of each patched revision are written from its own database.
+that count the ECO stops with an error and writes no database. The sixteen core_clk chains must
+stay within 40 flops of each other, and the chain listing and SCANDEF of each patched revision are
+written from its own database.
 
 The summary is a change of function asked for after release 1.2, so it is a revision of its own
 with its own sign-off. In release 1.3 the 975 MHz and 1.05 GHz rounds ran on haboob_summary's

@@ -550,3 +550,23 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 12,405 (haboob_v256)
      - Releases, section Release 1.7.1
+   * - ECO touched-cell checks, each limit lowered in an uncommitted copy
+     - bbb38b7, on release 1.7.1's reference build
+     - make of the step's target alone; each stopped with an error and exit 2: round 1,534 cells over 1,500, speed grade 2,426 over 2,400, functional change 588 over 500
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Releases, section Release 1.7.2, subsection Touched-cell limits
+   * - release 1.7.2, nine levels
+     - a82df63, clean clone beside the lock, empty build folder
+     - make signoff, sign-off runs one at a time; six 16-peer levels, haboob12 and haboob_v256 SIGNOFF PASS, haboob12_eco OPEN (frozen); every own check and the memory check passed; nine DEFs equal release 1.7.1's; 270.6 min
+     - +42.7 (haboob_v256, sign-off)
+     - 0
+     - +8.5 (FF)
+     - n/a
+     - 0 router, 0 deck
+     - 12,405 (haboob_v256)
+     - Releases, section Release 1.7.2

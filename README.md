@@ -48,11 +48,11 @@ Targets and results
 | SLVT share | at most 32% | 3.97% | 4.72% | 5.80% (layout report) |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean, deck on 101 of 504 windows | 0 markers, clean, deck on 111 of 551 windows |
 | equivalence | netlists equal to the RTL, rounds to their start | proved equal to the triply patched netlist and, scan included, to haboob_metal | routed netlists equal to the synthesized netlist, the round to haboob12 with scan | placed and routed netlists equal to the RTL, routed netlist equal to its synthesized netlist |
-| sign-off | SIGNOFF PASS and the release bars | PASS in the clean run of 1.7.1, release bars passed at 6e10de7 | haboob12 PASS in the clean run of 1.7.1 with the release bars at 6e10de7, haboob12_eco OPEN (frozen) | PASS in the clean run of 1.7.1, release bars not yet run |
+| sign-off | SIGNOFF PASS and the release bars | PASS in the clean run of 1.7.2, release bars passed at 6e10de7 | haboob12 PASS in the clean run of 1.7.2 with the release bars at 6e10de7, haboob12_eco OPEN (frozen) | PASS in the clean run of 1.7.2, release bars not yet run |
 
 Figures of haboob_eco are from the clean `make signoff` run of release 1.5 at 2457705, whose 16-peer
-DEFs releases 1.6 to 1.7.1 rebuilt byte for byte. Figures of haboob12 and haboob12_eco are from their record
-sign-off runs (`runs/haboob12.rst`), whose DEFs the clean runs of releases 1.6 to 1.7.1 rebuilt byte for byte,
+DEFs releases 1.6 to 1.7.2 rebuilt byte for byte. Figures of haboob12 and haboob12_eco are from their record
+sign-off runs (`runs/haboob12.rst`), whose DEFs the clean runs of releases 1.6 to 1.7.2 rebuilt byte for byte,
 and their run latency from that clean run. Figures of haboob_v256 are from its record sign-off
 run of release 1.7.1 on the corrected limits and its own checks (`runs/haboob_v256.rst`). The runs are in
 `runs/release.rst`, whose section Targets and results holds the full tables of the levels.
@@ -62,6 +62,7 @@ Releases
 
 | release | commit | what it added |
 |---|---|---|
+| 1.7.2 | a82df63 | the ECO steps stop the build where they touch more cells than their limits allow |
 | 1.7.1 | 576ebb1 | haboob_v256 signed off on its corrected limits, the sign-off runs one at a time within the machine's memory |
 | 1.7 | 6e10de7 | haboob_v256 on one 256x256 value SRAM a bank at 975 MHz, the open items of release 1.6 traced |
 | 1.6 | 8ab733c | the twelve-peer derivative haboob12 and its 975 MHz round haboob12_eco, fixes of the release 1.5 findings |
@@ -83,12 +84,11 @@ Open items
   item stands in `signoff/pending` as a 'tool:' row, since the check cannot judge a round that
   changed nothing, and `make haboob12-eco-frozen` stands in for it. It cannot pass the release bars
   while the row stands.
-- The release bars of release 1.7.1 passed on haboob (`make release` limited to it). They were not
-  applied to the other seven passing levels at 576ebb1, since the clean run took 259 minutes with
-  the sign-off runs one at a time. At 6e10de7, whose nine DEFs release 1.7.1 rebuilt byte for
-  byte, they passed on haboob_eco, haboob_metal, haboob_fast and haboob12; haboob_summary,
-  haboob_power and haboob_v256 have not had them on these DEFs (`runs/release.rst`, section
-  Release 1.7.1).
+- The release bars were not applied at release 1.7.2 (a82df63), whose clean run took 270.6 minutes
+  with the sign-off runs one at a time. Its nine DEFs equal those of release 1.7.1, where they
+  passed on haboob, and of release 1.7 (6e10de7), where they passed on haboob_eco, haboob_metal,
+  haboob_fast and haboob12. haboob_summary, haboob_power and haboob_v256 have not had them on these
+  DEFs (`runs/release.rst`, sections Release 1.7.2 and Release 1.7.1).
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
