@@ -48,7 +48,7 @@ Targets and results
 | SLVT share | at most 32% | 3.97% | 4.72% | 5.80% (layout report) |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean, deck on 101 of 504 windows | 0 markers, clean, deck on 111 of 551 windows |
 | equivalence | netlists equal to the RTL, rounds to their start | proved equal to the triply patched netlist and, scan included, to haboob_metal | routed netlists equal to the synthesized netlist, the round to haboob12 with scan | placed and routed netlists equal to the RTL, routed netlist equal to its synthesized netlist |
-| sign-off | SIGNOFF PASS and the release bars | PASS in the clean run of 1.7.2, release bars passed at 6e10de7 | haboob12 PASS in the clean run of 1.7.2 with the release bars at 6e10de7, haboob12_eco OPEN (frozen) | PASS in the clean run of 1.7.2, release bars not yet run |
+| sign-off | SIGNOFF PASS and the release bars | PASS in the clean run of 1.7.2, release bars passed at 6e10de7 | haboob12 PASS in the clean run of 1.7.2 with the release bars at 6e10de7, haboob12_eco OPEN (frozen) | PASS in the clean run of 1.7.2 with the release bars at a82df63 |
 
 Figures of haboob_eco are from the clean `make signoff` run of release 1.5 at 2457705, whose 16-peer
 DEFs releases 1.6 to 1.7.2 rebuilt byte for byte. Figures of haboob12 and haboob12_eco are from their record
@@ -84,11 +84,11 @@ Open items
   item stands in `signoff/pending` as a 'tool:' row, since the check cannot judge a round that
   changed nothing, and `make haboob12-eco-frozen` stands in for it. It cannot pass the release bars
   while the row stands.
-- The release bars were not applied at release 1.7.2 (a82df63), whose clean run took 270.6 minutes
-  with the sign-off runs one at a time. Its nine DEFs equal those of release 1.7.1, where they
-  passed on haboob, and of release 1.7 (6e10de7), where they passed on haboob_eco, haboob_metal,
-  haboob_fast and haboob12. haboob_summary, haboob_power and haboob_v256 have not had them on these
-  DEFs (`runs/release.rst`, sections Release 1.7.2 and Release 1.7.1).
+- The release bars passed at release 1.7.2 (a82df63) on haboob_summary and haboob_v256, applied
+  one level at a time after its clean run of 270.6 minutes. Its nine DEFs equal those of release
+  1.7.1, where they passed on haboob, and of release 1.7 (6e10de7), where they passed on
+  haboob_eco, haboob_metal, haboob_fast and haboob12. haboob_power has not had them on these DEFs
+  (`runs/release.rst`, section Release 1.7.2).
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
