@@ -570,9 +570,9 @@ without macros (14,981 um2 in the 16-peer block, 14,045 um2 in haboob12).
      - 0 router, 0 deck
      - 12,405 (haboob_v256)
      - Releases, section Release 1.7.2
-   * - haboob_summary and haboob_v256, release bars
+   * - haboob_summary, haboob_v256 and haboob_power, release bars
      - a82df63, clean run's build
-     - make release, one level at a time; SIGNOFF PASS both (1,443 s, 24.3 GB; 1,508 s, 21.2 GB)
+     - make release, one level at a time; SIGNOFF PASS all three (1,443 s, 24.3 GB; 1,508 s, 21.2 GB; 1,622 s, 22.4 GB)
      - as the clean run
      - 0
      - as the clean run

@@ -84,11 +84,10 @@ Open items
   item stands in `signoff/pending` as a 'tool:' row, since the check cannot judge a round that
   changed nothing, and `make haboob12-eco-frozen` stands in for it. It cannot pass the release bars
   while the row stands.
-- The release bars passed at release 1.7.2 (a82df63) on haboob_summary and haboob_v256, applied
-  one level at a time after its clean run of 270.6 minutes. Its nine DEFs equal those of release
-  1.7.1, where they passed on haboob, and of release 1.7 (6e10de7), where they passed on
-  haboob_eco, haboob_metal, haboob_fast and haboob12. haboob_power has not had them on these DEFs
-  (`runs/release.rst`, section Release 1.7.2).
+- The release bars passed at release 1.7.2 (a82df63) on haboob_summary, haboob_power and
+  haboob_v256, applied one level at a time after its clean run of 270.6 minutes. The other passing
+  levels had them on the same DEFs: haboob at release 1.7.1, and haboob_eco, haboob_metal,
+  haboob_fast and haboob12 at release 1.7 (6e10de7) (`runs/release.rst`, section Release 1.7.2).
 - The known weaknesses are listed in `runs/release.rst`, section Known weaknesses, and the review
   findings in `doc/design_review.rst`.
 
